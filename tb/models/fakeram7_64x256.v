@@ -1,0 +1,24 @@
+// Simulation model of the fakeram7_64x256 macro; a write replaces the whole word.
+module fakeram7_64x256 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input [5:0] addr_in,
+  input [255:0] wd_in,
+  output reg [255:0] rd_out
+);
+
+  reg [255:0] memory [0:63];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule

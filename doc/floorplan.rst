@@ -1,0 +1,379 @@
+Floorplan
+=========
+
+The block is laid out along its data flow, from west to east: a narrow strip for the ring node,
+the clock-domain crossings, the counters and the scan ports; the low feature column for channels
+0 to 31; the centre with key generation, the run sorter, the merge tree, the gather control and
+the map; and the high feature column for channels 32 to 63. Voxels enter on the north edge,
+parents and map records leave on the south edge, and each half of the feature buses stays over
+the column that stores and reduces it. The scripts find every macro by its master and its RTL
+instance path and derive every position below from the core outline, so the figures follow the
+netlist until the outline is frozen at RTL freeze.
+
+All coordinates are in micrometres from the die's lower-left corner. The figures are those of the
+first full synthesis (12,546 flops, 7,754.5 um² of standard cells after the scan swap).
+
+Outline
+-------
+
+The core holds the standard cells of the synthesised, scan-swapped netlist and the 12 macros at
+53% utilisation. Each plain flop is counted at the area of its scan twin, because the swap follows
+the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, scan-swapped
+     - 7,754.5 um²
+   * - macros (4 x 2,793.0, 2 x 702.2, 2 x 351.1, 2 x 1,556.1, 2 x 87.8)
+     - 16,566.5 um²
+   * - core area at 53%
+     - 45,889 um², built as 45,936 um² (52.95%)
+   * - die
+     - 379.890 x 126.630, exactly 3 to 1
+   * - core
+     - (2.160, 2.160) to (377.730, 124.470), 453 rows of 6,955 sites
+
+The die height h follows from (3h - 2m)(h - 2m) = core area with the margin m, and is then
+rounded to whole rows. The margin of 2.16 um on every side is a whole number of rows (8) and of
+M4 tracks (45), so a macro flush with the south core edge has its pins on M4 tracks, and cells
+keep their rails clear of the neighbouring blocks.
+
+Macros
+------
+
+Every macro has its pins on M4 along one edge, so only R0 and MY are used, which keep that edge
+vertical. A macro is either flush with a core edge or at least 14 um from it, and two macros
+either abut or stand at least 14 um apart, so that no row beside a macro is too short for a tap.
+Macros hanging from the north edge are placed at the highest y on the 48 nm M4 track grid, which
+leaves them 6 nm below the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Instance
+     - Master
+     - x, y
+     - Orientation
+   * - slot 0, low half
+     - ``u_feature_slots.u_slot0_low``
+     - fakeram7_256x256
+     - 18.360, 40.464
+     - MY
+   * - slot 1, low half
+     - ``u_feature_slots.u_slot1_low``
+     - fakeram7_256x256
+     - 92.110, 40.464
+     - R0
+   * - slot 1, high half
+     - ``u_feature_slots.u_slot1_high``
+     - fakeram7_256x256
+     - 270.730, 40.464
+     - MY
+   * - slot 0, high half
+     - ``u_feature_slots.u_slot0_high``
+     - fakeram7_256x256
+     - 344.480, 40.464
+     - R0
+   * - output buffer, low features
+     - ``u_parent_output.u_feature_low``
+     - fakeram7_64x256
+     - 140.480, 2.160
+     - R0
+   * - output buffer, high features
+     - ``u_parent_output.u_feature_high``
+     - fakeram7_64x256
+     - 222.360, 2.160
+     - MY
+   * - map store 0
+     - ``u_map_output.g_store[0].u_store``
+     - fakeram7_256x32
+     - 173.730, 2.160
+     - MY
+   * - map store 1
+     - ``u_map_output.g_store[1].u_store``
+     - fakeram7_256x32
+     - 214.000, 2.160
+     - R0
+   * - output buffer, records
+     - ``u_parent_output.u_record_low``
+     - fakeram7_64x28
+     - 173.730, 44.160
+     - MY
+   * - output buffer, records
+     - ``u_parent_output.u_record_high``
+     - fakeram7_64x28
+     - 207.730, 44.160
+     - R0
+   * - key store 0
+     - ``u_sort.g_store[0].u_store``
+     - fakeram_256x64
+     - 166.205, 82.464
+     - MY
+   * - key store 1
+     - ``u_sort.g_store[1].u_store``
+     - fakeram_256x64
+     - 213.165, 82.464
+     - R0
+
+The positions are derived as follows, with the core from x\ :sub:`L` = 2.16 to
+x\ :sub:`R` = 377.73.
+
+- Low column. Slot 0 stands at x\ :sub:`L` plus the 16.2 um west strip, slot 1 one macro width
+  (33.25) and the 40.5 um channel further east. The west macro is mirrored, so both pin edges
+  face the channel.
+- High column. The mirror image: slot 0 flush with x\ :sub:`R`, slot 1 one channel and one macro
+  width to the west of it.
+- Centre. It runs from the low column's east edge (125.36) to the high column's west edge
+  (270.73), with its middle at 198.045.
+- Output buffers. They stand on the south edge, 15.12 um east and west of the two columns, with
+  their pins toward the column whose half they hold. They are 46.8 um tall and the slot macros
+  end 40.46 um above the south edge, so they cannot stand under the columns.
+- Map stores. They abut the backs of the output buffers, pins facing each other across the
+  south middle, under the ``par_`` and ``map_`` pins.
+- Record macros. They sit on top of the map stores, aligned with the stores' backs, so their pins
+  face the same middle channel, which keeps parent key, mask and last next to the map logic and
+  the south middle pins.
+- Key stores. They hang from the north edge on both sides of the centre's middle, pins facing each
+  other across a 30.24 um channel that holds the refill logic and the leaves' heads.
+
+Channels
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - From, to
+     - Width
+     - Reason
+   * - west strip
+     - 2.16, 18.36
+     - 16.20
+     - about 750 flops of ring node, crossings and counters; at least 14 um for taps
+   * - low column channel
+     - 51.61, 92.11
+     - 40.50
+     - write pipeline and reduce registers of one half, two hold bands of 4.42 and two halos
+   * - high column channel
+     - 303.98, 344.48
+     - 40.50
+     - as the low column
+   * - column to output buffer
+     - 125.36, 140.48 and 255.61, 270.73
+     - 15.12
+     - taps in the rows beside both macros, and routing from the buffer's top pins
+   * - key channel
+     - 182.925, 213.165
+     - 30.24
+     - refill logic between the two stores; two halos and two hold bands of 2.42
+   * - key store to slot macro
+     - 125.36, 166.205
+     - 40.85
+     - leaves, merge tree and sorter
+   * - map channel
+     - 182.09, 214.00
+     - 31.91
+     - map read-out and ``par_`` record logic, 19.37 between the record macros
+   * - band under the columns
+     - 2.16, 40.464
+     - 38.30
+     - output stages and the ``par_feat`` registers along the south edge
+
+Keep-outs
+---------
+
+- Rows are cut back 2 um around every macro, so no cell stands against a macro edge.
+- In front of every macro's input pins a band is held to 50% cell density during global
+  placement and repair, to leave room for five hold buffers (BUFx2, 0.073 um²) for each input at
+  every corner. Its depth is inputs x 5 x 0.073 / (pin span x 0.5): 4.42 um for a 256x256
+  slot (267 inputs over 43.7 um), 7.13 um for a 64x256 buffer, 7.54 um for a 64x28 record
+  macro, 2.42 um for a key store and 1.32 um for a map store. The bands are removed before
+  legalisation, because the legaliser takes the taps under them for faults; the cells have
+  already been spread by then.
+
+Pins
+----
+
+North and south pins are on the vertical layers M5 and M7, west pins on the horizontal layers
+M4 and M6. The pin placer orders each feature bus within its range and places the others for
+the shortest wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x range
+     - Count
+   * - ``vox_feat[255:0]``
+     - north
+     - 18.36 to 125.36, over the low column
+     - 256
+   * - ``vox_feat[511:256]``
+     - north
+     - 270.73 to 377.73, over the high column
+     - 256
+   * - ``clk``, ``rst_n``, ``vox_valid``, ``vox_ready``, ``vox_last``, ``vox_coord``
+     - north
+     - 168.045 to 228.045, the centre's middle
+     - 37
+   * - ``par_feat[255:0]``
+     - south
+     - 18.36 to 125.36, under the low column
+     - 256
+   * - ``par_feat[511:256]``
+     - south
+     - 270.73 to 377.73, under the high column
+     - 256
+   * - ``par_valid``, ``par_ready``, ``par_last``, ``par_coord``, ``par_mask``, ``map_*``
+     - south
+     - 168.045 to 228.045
+     - 78
+   * - ``ring_*``, ``scan_*``
+     - west
+     - whole edge, 3 um clear of the corners
+     - 53
+
+The clock enters between the two columns, next to the key generation that it serves first.
+
+Power grid
+----------
+
+Supply comes only from C4 bumps on a 50 um grid, the first site at (25, 25), VDD where the
+column and row indices sum to an even number. A bump feeds the block only if its 16 um landing
+lies wholly inside the die, which on this outline leaves two rows (y = 25 and 75) of seven
+columns (x = 25 to 325): VDD at (25, 25), (125, 25), (225, 25), (325, 25), (75, 75), (175, 75)
+and (275, 75), VSS at the other seven sites. The north 43 um of the die has no bump above it,
+so the drop is worst in the upper centre, where the sorter and the leaves draw most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of a VDD-VSS pair
+     - Share of signal tracks
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     - 0.54
+     - none beyond the cells'
+   * - M5
+     - vertical straps, joined to the rails and to the macros' M4 supply pins
+     - 0.216
+     - 2.688
+     - 21%
+   * - M6
+     - horizontal straps
+     - 0.544
+     - 5.376
+     - 24%
+   * - M7
+     - vertical straps
+     - 0.544
+     - 5.376
+     - 24%
+   * - M8
+     - horizontal mesh, no signals
+     - 2.000
+     - 6.200
+     - none
+   * - M9
+     - vertical mesh under the bumps, no signals
+     - 2.000
+     - 6.200
+     - none
+
+VDD and VSS straps alternate at half the pitch. On M5 to M7 the strap centres sit on routing
+tracks. M8 and M9 run at the deck's widest wire (2 um) with 1.1 um between wires, 0.1 um more
+than the deck asks for long wires. Vias between M6 and M7 and between M7 and M8 are cut at a
+0.078 um pitch and those between M8 and M9 at 0.114 um, because the default arrays break the
+deck's via spacing. The macros join the grid only through M5: every M5 strap that crosses a
+macro drops vias onto its M4 VDD and VSS stripes.
+
+The limit is 2.4% of the supply at the measured peak power, and the drop is judged at the typical
+corner, so each rail may drop 16.8 mV at 0.70 V. We size for 150 mW, the upper end of the first
+estimate, with the SRAMs' 44 mW included, and check the grid after placement with the bumps'
+feed points as sources, the macros at their own power and the cells sharing the rest by area.
+Stock-like straps (M5 0.216 at 5.376, M6 0.288 at 5.376, M7 0.544 at 10.752, M8 and M9 1.5 at 5)
+dropped 16.0 mV on VDD, nearly all the budget. Halving the M5 pitch gained 2 to 3 mV, doubling M7
+about 2.5 mV, the wider M6 about 1 mV and the widest M8 and M9 1 to 1.5 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop at 150 mW
+     - Share of the limit
+   * - VDD
+     - 11.5 mV (1.64%)
+     - 68%
+   * - VSS
+     - 9.5 mV (1.35%)
+     - 57%
+
+Static drop scales with power, so this grid holds the limit up to about 220 mW. The figures are
+estimates until sign-off measures the routed layout with the workload's power.
+
+The straps take a fifth to a quarter of the M5 to M7 tracks, which the 512-bit buses share. The
+feature pins need 256 vertical wires over each 107 um column, against about 3,000 free M5 and M7
+tracks there, and the read and write data leave the macros on M4 inside the channels. After the
+first placement the global route used 19% of M4, 5% of M5, 12% of M6 and 7% of M7, with no
+overflow. The fullest gcell, at 99%, lies at the south-east corner of the low column, where the
+read data turn toward the reducer and the output buffer.
+
+Feed points
+-----------
+
+The sign-off sources are the M9 straps of each bump's net whose centres lie under its landing,
+taken at four heights, 6 and 2 um above and below the bump's centre. There are 16 VDD and 20 VSS
+strap crossings. The floorplan writes them, with the drop analysis's source files, into the build
+folder; ``flow/power_sources.toml`` holds the copy for sign-off and must be refreshed whenever
+the outline changes.
+
+Scan
+----
+
+After the floorplan every plain flop becomes its SDFH twin in the same threshold flavour. The
+twin has only QN, like the plain flop, so the function is unchanged and each chain inverts once a
+flop. The stages of the six synchronisers (instances of ``spu_sync_bit`` and ``spu_reset_sync``,
+14 flops) stay plain and on no chain; they are found by the names of their first stages. No scan
+flop has an asynchronous reset, and a flop without a twin stops the flow.
+
+Eight chains are stitched after a first global placement.
+
+- Every chain holds 1,566 or 1,567 flops.
+- The 281 flops on ``ring_clk`` lead the chain on ``scan_in[7]`` and ``scan_out[7]``, always that
+  one, and hand over to its core flops through a DLLx1 lockup latch clocked by ``ring_clk``,
+  which is open while that clock is low.
+- Each chain takes a horizontal band of the core, runs east along the band's upper half and back
+  west along the lower half, in columns 5.4 um wide, so both ends lie near its scan ports on the
+  west edge. The other bands and port pairs are matched from the bottom up.
+- The chain ends replace the RTL's ties on ``scan_out``.
+- ``scan_en`` reaches the flops through two levels of BUFx4, at most 24 loads each, every buffer
+  at the centre of its cluster: 523 leaf and 22 trunk buffers.
+
+The layout times ``scan_en`` for hold only. It switches between shift cycles, which sign-off
+times in the shift mode at 10 ns, and at the core period its paths only drew repairs onto the
+enable tree.
+
+The chain order is written to the reports as port, position and register, for the scan shift
+simulation.
+
+Placement
+---------
+
+Global placement runs at a target density of 0.62, first by wire length alone for stitching,
+then timing-driven from that placement. Tie cells get one load each. Repair uses LVT and RVT
+only, because the stages after the clock tree spend the SLVT share that the limit allows. Signal
+routing is limited to M2 to M7, clock routing to M4 to M7, and M8 and M9 carry supplies only.
+
+The script ``checks/floorplan_check.tcl`` holds the placed block and the settings to these rules:
+the first floorplan's utilisation, the outline, the macros' orientations, gaps and halos, the
+hold bands' density, the pin sides and ranges, the chains (count, balance, coverage, clock
+domains, lockup latch, synchroniser stages) and the routing layers.

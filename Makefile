@@ -1,0 +1,239 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.NOTINTERMEDIATE:
+
+include tools/tools.mk
+
+# DESIGN
+DESIGN := spu
+REDUCE_LANES ?= 64
+RTL := $(sort $(wildcard rtl/*.sv))
+BENCH := tb/spu_tb.sv $(sort $(wildcard tb/spu_tb_*.sv)) $(sort $(wildcard tb/models/*.v))
+SIM_TESTS := workload strides sizes par_backpressure map_backpressure mixed core_reset ring_reset \
+	boot_order duplicates latency random
+CONFIG := signoff/$(DESIGN).toml
+
+# THREADS
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+SIM_THREADS := 4
+
+# FOLDERS
+BUILD_DIR := build/$(DESIGN)
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+STAMP_DIR := $(BUILD_DIR)/stamps
+SYNTH_DIR := $(BUILD_DIR)/synth
+EQ_DIR := $(BUILD_DIR)/eq
+SIM_DIR := $(BUILD_DIR)/sim
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Kit cells come first, so that their units (ps, fF) hold for the constraints. The SRAM views
+# are typical only and serve every corner.
+kit_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+LIB_SLOW := $(call kit_libs,SS) $(MACRO_LIBS)
+LIB_FAST := $(call kit_libs,FF) $(MACRO_LIBS)
+LIB_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
+
+# Flip-flops must map to DFFHQN, which has a scan twin, and scan flops and clock gates are
+# placed only where the RTL or the scan insertion puts them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* DFFLQ*
+
+# CONSTRAINTS
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SDC_FLOW := constraints/$(DESIGN)_flow.sdc
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_VIEWS := constraints/$(DESIGN)_views.sdc
+
+# LAYOUT SCRIPTS
+# A stage reads its own script, every script that it sources from flow/, and the picture script
+# that the stage reports run in a second tool.
+sourced = $(shell sed -n 's|^ *source \[file join \[file dirname \[info script\]\] \([a-z_]*\.tcl\)\].*|flow/\1|p' $(1) 2>/dev/null)
+flow_inputs = $(sort $(1) flow/picture.tcl $(foreach script,$(call sourced,$(1)),$(call flow_inputs,$(script))))
+
+export DESIGN BUILD_DIR LOG_DIR REPORT_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS
+export LIB_SLOW LIB_FAST LIB_TYPICAL DONT_USE REDUCE_LANES
+export SDC_FLOW SDC_FUNC SDC_SHIFT SDC_VIEWS
+export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+export SEED := 1
+
+.PHONY: all synth floorplan place cts route finish eq eq-synth signoff ci sim check-floorplan clean FORCE \
+	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model
+
+all: finish
+
+# STAMPS
+# A stamp holds the sums of a stage's inputs and changes only when they do, so a stage is redone
+# for a change of content, not of date.
+define stamp
+@mkdir -p $(STAMP_DIR)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call layout,STAGE,SCRIPT[,RUN NAME,VARIABLES])
+define layout
+@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+@echo "$(or $(3),$(1)): $(2)"
+@$(4) STAGE_SCRIPT=$(2) STAGE_CHECKS="$(PNR_CHECKS_$(1))" THREADS=$(PNR_THREADS) \
+	$(call PNR_RUN,$(or $(3),$(1))) > $(LOG_DIR)/$(or $(3),$(1)).log 2>&1 \
+	|| { tail -n 40 $(LOG_DIR)/$(or $(3),$(1)).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES) $(LIB_SLOW) $(DONT_USE))
+
+$(NETLIST): $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	@echo "synthesis: REDUCE_LANES=$(REDUCE_LANES)"
+	@THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FLOW) SYNTH_DIR=$(SYNTH_DIR) \
+		$(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || { tail -n 40 $(LOG_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/counts.txt
+
+synth: $(NETLIST)
+
+# FLOORPLAN
+$(STAMP_DIR)/floorplan: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(call flow_inputs,flow/floorplan.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk,$(LIB_SLOW) $(LIB_FAST) $(DONT_USE))
+
+$(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan
+	$(call layout,floorplan,flow/floorplan.tcl)
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# PLACEMENT
+$(STAMP_DIR)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(call flow_inputs,flow/placement.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk,$(SEED))
+
+$(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_place.def $(BUILD_DIR)/2_place.v &: $(STAMP_DIR)/place
+	$(call layout,place,flow/placement.tcl)
+
+place: $(BUILD_DIR)/2_place.odb
+
+# CLOCK TREE
+$(STAMP_DIR)/cts: $(BUILD_DIR)/2_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_place.odb $(call flow_inputs,flow/cts.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+
+$(BUILD_DIR)/3_cts.odb $(BUILD_DIR)/3_cts.def $(BUILD_DIR)/3_cts.v &: $(STAMP_DIR)/cts
+	$(call layout,cts,flow/cts.tcl)
+
+cts: $(BUILD_DIR)/3_cts.odb
+
+# ROUTING
+$(STAMP_DIR)/route: $(BUILD_DIR)/3_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_cts.odb $(call flow_inputs,flow/route.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+
+$(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(STAMP_DIR)/route
+	$(call layout,route,flow/route.tcl)
+
+route: $(BUILD_DIR)/4_route.odb
+
+# HAND-OFF VIEWS
+FINAL := $(addprefix $(BUILD_DIR)/5_final.,odb def v gds lef spef) $(BUILD_DIR)/$(DESIGN).sdc
+
+$(STAMP_DIR)/finish: $(BUILD_DIR)/4_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_route.odb $(call flow_inputs,flow/finish.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+
+$(FINAL) &: $(STAMP_DIR)/finish
+	$(call layout,finish,flow/finish.tcl)
+
+# Each timing view is written in a session of its own, so that no corner's clock-to-output
+# leaks into another's model.
+$(STAMP_DIR)/views: $(BUILD_DIR)/5_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_final.odb $(call flow_inputs,flow/views.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+
+$(BUILD_DIR)/$(DESIGN)_ss.lib: $(STAMP_DIR)/views
+	$(call layout,views,flow/views.tcl,views_slow,CORNER=slow)
+
+$(BUILD_DIR)/$(DESIGN)_ff.lib: $(STAMP_DIR)/views $(BUILD_DIR)/$(DESIGN)_ss.lib
+	$(call layout,views,flow/views.tcl,views_fast,CORNER=fast)
+
+finish: $(FINAL) $(BUILD_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/$(DESIGN)_ff.lib
+
+# EQUIVALENCE
+# The placed netlist carries stitched scan chains: the check holds scan_en at 0 and leaves the
+# scan outputs out of both designs. It runs in the real build folder with its inputs one level
+# down, as the checker refuses links and inputs beside its job.
+EQ_NETLIST_synth := $(NETLIST)
+EQ_NETLIST_place := $(BUILD_DIR)/2_place.v
+comma := ,
+EQ_LIBS := $(subst ' ','$(comma) ',$(foreach lib,$(LIB_SLOW),'$(lib)'))
+
+$(STAMP_DIR)/eq-%: $$(EQ_NETLIST_$$*) $(NETLIST) FORCE
+	$(call stamp,$(EQ_NETLIST_$*) $(NETLIST) $(RTL) $(EQCHECK_JOB) tools/eq_strip_ports.py tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES))
+
+$(EQ_DIR)/%/passed: $(STAMP_DIR)/eq-%
+	@rm -rf $(EQ_DIR)/$* && mkdir -p $(EQ_DIR)/$*/in
+	@echo "equivalence: $(EQ_NETLIST_$*) against the RTL"
+	@$(call SYNTH_REFERENCE,$(EQ_DIR)/$*/in/ref.v,$(EQ_DIR)/$*/in/ref.found) > $(EQ_DIR)/$*/reference.log 2>&1
+	@python3 tools/eq_strip_ports.py $(EQ_NETLIST_$*) $(EQ_DIR)/$*/in/net.v $(DESIGN) scan_out
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$*/in/stages
+	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+		$(EQCHECK_JOB) > $(EQ_DIR)/$*/job.yaml
+	@cd "$$(realpath $(EQ_DIR)/$*)" && $(EQCHECK_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+	@grep -h "Verdict" $(EQ_DIR)/$*/run.log | tail -n 1
+	@touch $@
+
+eq: $(EQ_DIR)/place/passed
+eq-synth: $(EQ_DIR)/synth/passed
+
+# SIMULATION
+sim:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for test in $(SIM_TESTS); do \
+		log=$(SIM_DIR)/$$test.log; \
+		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=$$test +period_ns=0.889 > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS test=$$test"; \
+		else echo "FAIL test=$$test ($$log)"; failed=$$((failed + 1)); fi; \
+	done; exit $$failed
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_floorplan.def
+	$(call layout,place,checks/floorplan_check.tcl,check_floorplan)
+
+# SIGN-OFF
+# The project's own checks run after the command, so that a failure of one hides none.
+signoff: finish eq
+	@status=0; signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory sim || status=1; \
+	exit $$status
+
+# CI runs each step on its own (.ci/run), so that one failure does not hide the others.
+CI_SIGNOFF := lock,design,bench
+
+ci:
+	@bash .ci/run
+
+ci-design:
+	signoff run $(CONFIG) --only $(CI_SIGNOFF) --out build/signoff-ci -j $(SIM_THREADS)
+
+ci-place: place
+
+ci-eq: eq
+
+ci-early: place
+	signoff run $(CONFIG) --early $(BUILD_DIR)/2_place.def --out build/signoff-early
+
+ci-check-floorplan: check-floorplan
+
+ci-model:
+	python3 -m pytest -q tests
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff build/signoff-ci build/signoff-early build/signoff-design

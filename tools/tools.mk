@@ -30,5 +30,5 @@ SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
 
 # EQUIVALENCE
 EQCHECK := eqcheck
-EQCHECK_JOB := tools/eqcheck_job.yaml
-EQCHECK_RUN = $(EQCHECK) --config job.yaml
+EQUIV_JOB := tools/eqcheck_job.yaml
+EQUIV_RUN = $(EQCHECK) --config job.yaml

@@ -175,7 +175,7 @@ comma := ,
 EQ_LIBS := $(subst ' ','$(comma) ',$(foreach lib,$(LIB_SLOW),'$(lib)'))
 
 $(STAMP_DIR)/eq-%: $$(EQ_NETLIST_$$*) $(NETLIST) FORCE
-	$(call stamp,$(EQ_NETLIST_$*) $(NETLIST) $(RTL) $(EQCHECK_JOB) tools/eq_strip_ports.py tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES))
+	$(call stamp,$(EQ_NETLIST_$*) $(NETLIST) $(RTL) $(EQUIV_JOB) tools/eq_strip_ports.py tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES))
 
 $(EQ_DIR)/%/passed: $(STAMP_DIR)/eq-%
 	@rm -rf $(EQ_DIR)/$* && mkdir -p $(EQ_DIR)/$*/in
@@ -184,8 +184,8 @@ $(EQ_DIR)/%/passed: $(STAMP_DIR)/eq-%
 	@python3 tools/eq_strip_ports.py $(EQ_NETLIST_$*) $(EQ_DIR)/$*/in/net.v $(DESIGN) scan_out
 	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$*/in/stages
 	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
-		$(EQCHECK_JOB) > $(EQ_DIR)/$*/job.yaml
-	@cd "$$(realpath $(EQ_DIR)/$*)" && $(EQCHECK_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+		$(EQUIV_JOB) > $(EQ_DIR)/$*/job.yaml
+	@cd "$$(realpath $(EQ_DIR)/$*)" && $(EQUIV_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h "Verdict" $(EQ_DIR)/$*/run.log | tail -n 1
 	@touch $@
 

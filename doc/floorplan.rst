@@ -1,5 +1,5 @@
-Floorplan
-=========
+Floorplan notes
+===============
 
 The block is laid out along its data flow, from west to east: a narrow strip for the ring node,
 the clock-domain crossings, the counters and the scan ports; the low feature column for channels

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who took no part in it. Each
+row below is a fault that they showed with a concrete case, the fix now in the
+specification, and the test or run that covers it. Rows P1 to P4 come from a second
+reading of the plan and the requirements. Severity is serious where the fault loses or
+corrupts data or misses a stated target, and moderate otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With a registered ``par_ready``, the output register must keep parent p or load
+       p+1 before the ready flop has the value, so p is lost or every parent holds the
+       port two cycles.
+     - serious
+     - ``par_ready`` and ``map_ready`` drive the load enables of the output stages
+       directly; the rest of the pipeline is paced from registered occupancy. The skid
+       buffer behind a registered ready stays on the voxel input only.
+     - bench ``test=par_backpressure``, ``test=random``; ``test=workload`` throughput
+   * - R2
+     - With one record a leaf and head reads after the last beat, leaves run dry and the
+       slot is held about 549 cycles against 544 (period about 275).
+     - serious
+     - Each run's first two records go into its leaf's next-tile registers as the run is
+       written out; no head reads. The cycle model confirms the period before the tree
+       RTL.
+     - cycle model; bench ``test=workload`` (``tile_cycles`` against the goal)
+   * - R3
+     - A one-child tile followed by another leaves runs 1 to 15 without end marks, so the
+       next tile's records leave with the first. A 257-beat tile wraps the child index.
+     - serious
+     - The sorter passes the run count and a leaf with no run shows its end mark at once.
+       A tile is closed at beat 256, counted as an error, and later beats form a new tile.
+     - bench ``test=sizes``
+   * - R4
+     - Strides written once, then a core reset alone: nothing sends them again and
+       ``vox_ready`` stays low. A core reset during a counter read clears the snapshot
+       while the ring samples it.
+     - serious
+     - The ring offers its stride register continuously; after a core reset the core
+       discards the transfer on offer and waits for the next. The snapshot register has no
+       reset and loads only when the handshake is idle.
+     - bench ``test=core_reset``, ``test=ring_reset``
+   * - R5
+     - From an all-ones start with ``par_ready`` low, a gated output group never sees the
+       synchronous reset, and ``par_valid`` stays high through reset.
+     - moderate
+     - The clock-gate wrapper takes the group's load enable ORed with the reset; valid
+       and occupancy bits are not gated.
+     - sign-off gate-level runs from all ones; four-state reset simulation
+   * - R6
+     - A bare ``set_max_delay`` keeps hold checks between the asynchronous clocks at FF
+       and counts both trees' latency, so hold repair pads against the bound.
+     - moderate
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on each
+       crossing, each with its reason.
+     - sign-off ``constrained``, ``exceptions``, ``crossings``
+   * - R7
+     - The 64x256 output-buffer macro (46.8 um tall) does not fit under an 84 um slot
+       macro in a 124 um core.
+     - serious
+     - Both 64x256 macros sit flush with the south edge at the two ends of the centre,
+       next to their columns.
+     - floorplan check script; first placement's congestion map
+   * - R8
+     - Drop judged on whole-run average power reads about 20% low, since the workload
+       fills and drains.
+     - serious
+     - Power is taken between ``peak_start_ns`` and ``peak_end_ns``, the workload's
+       steady state.
+     - sign-off ``power`` and ``ir``
+   * - R9
+     - The cell ceiling of 96,000 lets synthesis hold 144,000 cells.
+     - moderate
+     - No change. The ceiling is twice the estimate because synthesis settings alone move
+       the count by half; the first synthesis is recorded against 48,000.
+     - first synthesis record in runs/
+   * - R10
+     - 32 reduce lanes save only about 550 cells at half the throughput.
+     - moderate
+     - 64 lanes unless the count is over; a count still off corrects the planned size.
+     - first synthesis record in runs/
+   * - R11
+     - Partial tiles run well below one child a cycle (0.68 for 20-child tiles).
+     - serious
+     - The specification derives the rate against tile size and the stall after a full
+       tile; the target is defined on full tiles.
+     - cycle model; bench ``test=mixed``
+   * - R12
+     - The map store is held about 526 cycles a tile, so the map stream may be held off
+       only 2P - 526 cycles a tile, not 30.
+     - moderate
+     - Corrected in the specification.
+     - bench ``test=map_backpressure``
+   * - P1
+     - The ring reset ends first and offers the reset strides while the core is still in
+       reset. The host writes stride 1, the core reset ends, the core takes the stale
+       stride 2 transfer and the first tile is pooled with it.
+     - serious
+     - After a core reset the core acknowledges and discards the transfer on offer, and
+       raises ``vox_ready`` only after the next one.
+     - bench ``test=boot_order``
+   * - P2
+     - A reset that asserts asynchronously reaches the D inputs of synchronously reset
+       registers at different times near a clock edge, so a request flop can set while
+       the stride flops disagree.
+     - serious
+     - Both edges of each reset pass through two plain flip-flops; only their output is
+       used, as a synchronous reset and in the clock-gate enables. The minimum reset
+       pulse is four cycles of the domain's clock.
+     - sign-off ``crossings`` (reset scheme); bench ``test=core_reset``, ``test=ring_reset``
+   * - P3
+     - A first beat that waits in the skid buffer for a slot can be keyed with strides
+       written after its port transfer.
+     - serious
+     - Strides are captured at the port transfer of a tile's first beat and travel with
+       the beat through the skid buffer.
+     - bench ``test=strides``
+   * - P4
+     - The plan did not say what happens to the rest of a tile that a core reset
+       interrupts, so a gather unit that was not reset delivers a partial tile.
+     - moderate
+     - The first beat accepted after a core reset is child 0 of a new tile, and the
+       gather unit must restart at a tile boundary (integration notes).
+     - bench ``test=core_reset``

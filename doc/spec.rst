@@ -1,0 +1,408 @@
+Tarim-SPU specification
+=======================
+
+Tarim-SPU is the sparse 3-D max-pooling and stride unit of the lidar NPU. It takes tiles of up to
+256 active child voxels in hash order, groups the children of each parent by sorting their parent
+keys, takes the per-channel maximum of their INT8 features and emits one record per parent. In
+child order it also emits one child-to-parent record per child for the upsampling layers. The NPU
+places four units, one per sparse-convolution cluster, and every figure below is per unit.
+
+We build the unit as one flat hardened block in ASAP7, clocked at 1.125 GHz, with about 48,000
+standard cells and 12 SRAM macros. A register ring on its own clock sets the strides and reads the
+counters. What is seen at each port and register, bit by bit, is specified in *Tarim-SPU
+interface*, and the chip-level hookup in *Tarim-SPU integration notes*.
+
+Function
+--------
+
+**Tiles.** A tile is the run of beats on the voxel stream up to and including the beat with
+``vox_last`` set. Each beat carries one child: a 32-bit coordinate, 64 signed INT8 channels and the
+tile-end flag. The child index is the beat's position in its tile, from 0 to 255. Tiles are aligned
+to the stride, so no parent has children in two tiles. A tile that reaches 256 beats without
+``vox_last`` is closed at its 256th beat as if the flag were set and counted as an error, and the
+beats after it form a new tile.
+
+**Strides, parent key and child offset.** Each axis has a stride of 1 or 2, set in the ring's STRIDE
+register (stride 2 on every axis after reset). Where an axis has stride 2, the parent key holds that
+coordinate shifted right by one bit (px = x >> sx, and likewise for y and z), in the same field as
+the input, so the field's top bit is 0. The bits shifted out form the 3-bit child offset {z, y, x}.
+An axis with stride 1 keeps its coordinate and gives an offset bit of 0. A tile is keyed with the
+strides that the core holds at the port transfer of its first beat, and they hold for the whole
+tile.
+
+**Sort order, parents and numbering.** Key records {parent key, child index, child offset} are
+ordered by {parent key, child index}, ascending and unsigned. The order is total, so the merge has
+no ties, a parent's children leave the tree next to each other, and siblings leave in arrival order.
+Parents leave in ascending key order and are numbered 0, 1, 2 and so on within their tile. The
+tile's last parent carries ``par_last``.
+
+**Masks and maximum.** Bit k of a parent's mask is set when the parent has a child with offset k.
+Channel c of the parent's features is the signed maximum of channel c over its children. Duplicate
+coordinates are not a special case. They are separate children of one parent with the same offset,
+both enter the maximum, and each gets its own map record.
+
+**Map records.** Each child gets one 32-bit record {tile sequence, child offset, child index, parent
+number}, and the records of a tile leave in child order after the tile's gather has finished. Every
+bit carries information. The bit layout is given in *Tarim-SPU interface*, section "Map record".
+
+Pipeline
+--------
+
+Tile parity (bit 0 of the tile sequence) selects the feature slot, the key store and the map store
+of a tile, so in steady state tile n is ingested while tile n-1 is merged and gathered and tile
+n-2's map is read out. There is one interlock. A tile's first beat leaves the skid buffer only when
+the tile two before it has released the slot, one cycle after its last feature read. That release
+also frees the key store, the leaves' next-tile registers and the sorter banks of that parity. The
+gather reads a tile only while its map store is free, which it is from the end of the read-out of
+the tile two before until the end of the tile's own gather.
+
+- **Ingest.** A two-entry skid buffer sits behind a registered ``vox_ready``. Every beat enters it
+  with the core's current strides, and only the copy of a tile's first beat is used. The key
+  generator forms the parent key and offset, and the features are written to the tile's slot at the
+  child index.
+- **Run sorter.** An insertion sorter of 16 entries orders each run of 16 consecutive children (run
+  r holds indices 16r to 16r + 15). Three banks of 16 records rotate between collecting, writing out
+  and holding the tile's last run. Runs other than the last are written to the tile's key store at
+  address {run, position}, one record a cycle, and their first two records are also caught in their
+  leaf's next-tile registers. The last run stays in its bank and feeds leaf 15 directly. The tile
+  closes when every run is in place.
+- **Leaves.** Leaves 0 to 14 each hold a three-entry queue and two next-tile registers, and are
+  refilled from the tile's key store with one read per store a cycle. A popped record is replaced
+  two cycles after the pop. Reads are granted first to leaves that are empty or were just popped,
+  then to leaves still owed records, then to the rest, round robin within each tier, and a leaf
+  whose node above is full waits behind the others. A leaf with no run in the tile shows its
+  end-of-run mark at once.
+- **Merge tree.** Fifteen two-input nodes in four levels merge the 16 runs. Each node compares its
+  two heads and pops the smaller into a two-entry output queue in the same cycle, taking its room
+  from a registered count. A node that sees a mark on one input passes the other alone, and when
+  both show marks it forwards one mark and both inputs move on to the next tile. So the tree never
+  drains between tiles.
+- **Gather.** The gather holds each record together with its successor, so it knows whether a child
+  ends its parent when it issues the child's feature read. It numbers the parents, writes each
+  child's map record into the tile's map store at the child index, and issues a read only when the
+  parent output has room. It issues at most one child every 64 / ``REDUCE_LANES`` cycles.
+- **Reducer columns.** Two columns, for channels 0 to 31 and 32 to 63, each sit between the two
+  macros that hold their half of both slots. A column registers its 256 bits of read data and folds
+  them into a running signed maximum in the next cycle.
+- **Parent output.** A finished parent goes straight to the ``par_`` output stage when the output
+  buffer is empty and the stage has room. Otherwise it is written to the 64-entry output buffer.
+  The buffer is single-ported, so it is read only in cycles without a write, and the gather is held
+  while it drains. The stage holds two parents, and ``par_ready`` drives its load enables directly.
+- **Map output.** After a tile's last feature read, the map output reads the tile's map store at
+  child indices 0 to n-1, one a cycle, into a three-entry output stage paced by ``map_ready``. The
+  store is free after its last read.
+- **Ring node and crossings.** The ring node forwards 16-bit flits, holds the STRIDE register and
+  returns counter values. Strides cross to the core, and counter snapshots to the ring, through
+  four-phase request and acknowledge handshakes with two-flop synchronisers.
+
+Memories
+--------
+
+The block holds 12 macros. Each is a single-port kit macro behind one wrapper per size, and its read
+data are valid in the cycle after the read.
+
+========================  ================  =====  ===================================================
+Use                       Macro             Count  Organisation and accesses
+========================  ================  =====  ===================================================
+feature slots             fakeram7_256x256  4      slot s is a low half (channels 0 to 31) and a high
+                                                   half, addressed by child index. One slot is written
+                                                   by ingest while the other is read by the gather.
+key stores                fakeram_256x64    2      one per tile parity, address {run, position},
+                                                   record {key, index, offset} in bits [42:0].
+                                                   Written during ingest, read by the leaves' refills
+                                                   during the merge, never both in one cycle.
+map stores                fakeram7_256x32   2      one per tile parity, addressed by child index.
+                                                   Written in parent order during the gather, read in
+                                                   child order after it.
+output buffer, features   fakeram7_64x256   2      low and high channel halves of 64 parents, written
+                                                   or read, never both.
+output buffer, records    fakeram7_64x28    2      {last, mask, key} (41 bits) across the pair, as
+                                                   above.
+========================  ================  =====  ===================================================
+
+The kit's SRAM views are typical only. Their timing arcs carry a 10% derate at every corner, and
+every figure that rests on them is an estimate.
+
+Tile schedule
+-------------
+
+The throughput target is one full tile per 272 cycles (256 beats and 16 cycles of overhead). The
+binding resource is the feature slot, which a tile holds from its first beat to its last feature
+read. Because the two slots alternate, a tile can start only when the tile two before it has left
+its slot, so the period is half the slot's holding time.
+
+A lone full tile, counted from its first record into the sorter, runs as follows in the cycle
+model.
+
+============================================  =====
+Event                                         Cycle
+============================================  =====
+first record into the sorter                  0
+last record, tile closes                      255
+first record leaves the root                  260
+first feature read                            262
+last feature read                             517
+slot free                                     518
+last map store read                           773
+============================================  =====
+
+The slot is held for 256 cycles of ingest, 4 cycles from the close to the first pop, 2 cycles of
+look-ahead in the gather and 256 reads, which is 518 cycles. Back to back, leaves that wait for a
+refill lose a few reads more. The cycle model (``python3 model/spu_cycle_model.py all``) gives the
+following for full tiles with both outputs ready.
+
+=======================================  ===============
+Case                                     Result (cycles)
+=======================================  ===============
+period, 300 random tiles, mean           259.9
+longest interval between tile starts     268
+reads lost to refills, mean and worst    1.2 and 8
+slot held, mean and worst                519.8 and 526
+period, siblings adjacent in input       260.5
+period, keys already sorted              269.2
+period, keys in reverse order            261.4
+period with 32 reduce lanes              512.0
+=======================================  ===============
+
+The model's leaves are two deep with empty-first arbitration. The RTL's leaves have three entries,
+for which the model gives the same period, and their three-tier arbitration puts empty leaves first
+in the same way. The target is met with 12 cycles to spare on the mean and 4 on the
+longest interval. The merge tree spends 256 pops and about one cycle for each tile's mark, and the
+next tile's leaves are already loaded, so the tree does not set the period. The bench's workload
+run measures ``tile_cycles`` on the RTL.
+
+**Partial tiles.** The two slots are fixed, and each tile holds its slot for its ingest, the run
+write-out, the tree depth and its reads, so tiles smaller than 256 run below one child a cycle. The
+model gives the following for 40 tiles of one size back to back.
+
+========  ===============  ==================
+Children  Cycles per tile  Children per cycle
+========  ===============  ==================
+1         3.9              0.253
+2         4.9              0.404
+4         6.9              0.576
+8         10.9             0.731
+16        18.9             0.845
+17        26.7             0.636
+20        28.2             0.710
+24        29.9             0.801
+32        34.9             0.916
+33        42.8             0.772
+48        50.9             0.942
+49        59.6             0.822
+64        67.0             0.955
+65        75.5             0.861
+96        99.5             0.965
+128       131.2            0.975
+129       140.2            0.920
+192       195.7            0.981
+240       243.7            0.985
+241       253.8            0.950
+255       259.4            0.983
+256       259.6            0.986
+========  ===============  ==================
+
+A tile of k children takes about k + 3 cycles when k is at most 16 or a multiple of 16. Just above
+a multiple of 16 (k = 16r + 1) a tile takes up to about 12 cycles more, and the excess shrinks as
+its last run fills, so the rate against size is a sawtooth with its teeth at 16r + 1. In such a
+tile the last full run is still being written to the key store when the tile closes, and the store
+serves that write ahead of the leaves' refill reads, so the merge starts with leaves waiting.
+
+**A small tile among full ones.** A small tile after a full one takes the slot that the full tile
+two before has just released, and the next full tile must wait for the other slot, which the
+previous full tile holds until its last read. With one small tile after every three full ones, the
+model finds that a tile of 1 to 240 children adds 253 to 258 cycles to the run, about one full
+period, whatever its size. The input then sees ``vox_ready`` low for about 260 - k cycles before the
+next full tile (243 cycles for 20 children), and for only one or two cycles before the small tile.
+
+**Map stream.** A tile holds its map store from its first map write to its last map read, 513.2
+cycles on average and 520 at most in the model. Counted from the hold alone, the two stores would
+allow 2P - 513 cycles of map hold-off a tile, which is 6.6 cycles at P = 259.9 and -0.2 for the
+worst tile. The model shows that the map stream does not stall the unit in that way. The map port
+needs n cycles a tile, so holding ``map_ready`` low for an average of H cycles a tile sets the period
+to about n + H once that exceeds the unhindered period. The table gives the period and the cycles
+added to an 80-tile run when ``map_ready`` is held low for N cycles on every k-th tile.
+
+===  ===========  ===========  ===========  ============
+k    N = 4        N = 8        N = 16       N = 32
+===  ===========  ===========  ===========  ============
+1    260.0 / 22   263.9 / 338  271.8 / 978  287.6 / 2258
+2    259.8 / 0    260.2 / 30   263.9 / 338  271.8 / 978
+4    259.8 / 0    260.0 / 10   261.7 / 150  265.7 / 470
+8    259.8 / 0    259.9 / 4    260.7 / 70   262.8 / 226
+===  ===========  ===========  ===========  ============
+
+So full tiles keep the unhindered period with up to about 4 cycles of map hold-off a tile on
+average, and the 272-cycle target with up to 16. An isolated hold-off of 8 cycles costs less than
+one cycle. Beyond the allowance, each cycle of hold-off becomes a cycle of input stall, and nothing
+is lost.
+
+**Parent stream.** The gather stops issuing once the output buffer and the output stage hold more
+than 60 parents, because up to six parents are still in flight behind that decision (64 + 2 - 6 =
+60). So with one parent a child the unit rides out 60 cycles of ``par_ready`` low before the gather
+holds.
+
+Parent latency
+--------------
+
+A parent must leave the south edge at most six cycles after its last child's feature read when
+nothing is back-pressured, and we plan four. We count from the edge at which the slot macro takes
+the read address. The RTL with 64 lanes gives the following.
+
+=====  ===========================================================================
+Edge   Event
+=====  ===========================================================================
+-1     the gather loads its read-address register (the read is decided before it)
+0      the slot macro takes the read address
+1      the reducer column registers the read data
+2      the running maximum, mask, key and parent valid are final
+3      the parent is bypassed into the ``par_`` output register
+4      the neighbour takes the parent
+=====  ===========================================================================
+
+The parent is on the port after edge 3 and is taken at edge 4, four cycles after the read, as
+planned. With 32 lanes the upper 16 channels of each column fold one cycle later, and the parent
+leaves after five. The two spare cycles are not to be filled with wire stages, because the columns
+sit directly above the south edge.
+
+Clocks and resets
+-----------------
+
+========  ========  =============================================================
+Clock     Period    Use
+========  ========  =============================================================
+clk       889 ps    datapath, core side of both handshakes
+ring_clk  4.0 ns    ring node and its side of both handshakes, asynchronous to clk
+shift     10 ns     both clocks in scan shift, with ``scan_en`` high
+========  ========  =============================================================
+
+No clock is divided or generated in the block. Each reset port is sampled in its own domain by two
+plain flip-flops that take both of its edges, and one more register gives the synchronous reset of
+every other register in the domain. Port valid and ready registers also clear on the second
+flip-flop's output, one cycle before the reset acts, so no port accepts a transfer while the logic
+behind it is in reset. A transfer can still happen at the edge that clears them, and a beat taken
+there is dropped with its tile. Clock gates take the reset in their enables, and valid and
+occupancy bits are never gated. Synchroniser flops and the data registers of the two handshakes
+have no reset.
+
+**Core reset alone.** The pipeline empties and every tile in flight is dropped, together with any
+output not yet transferred. The counters and the tile sequence clear. ``vox_ready``, ``par_valid``
+and ``map_valid`` are low during the reset, and ``par_`` and ``map_`` data read 0. The ring goes on
+serving packets. After the reset the core discards the stride transfer on offer, takes the next one,
+and only then raises ``vox_ready``. The first beat accepted is child 0 of a new tile.
+
+**Ring reset alone.** The ring registers return to their reset values, so the strides return to 2
+on every axis. The node drops every incoming flit from one cycle before the reset acts until it
+ends, and ``ring_out_valid`` stays low. Counter reads return 0 until the next snapshot arrives. The
+datapath runs on with the strides it has. The ring sends the reset strides when its reset ends, and
+they apply from the next tile whose first beat transfers after the core has them.
+
+**Minimum reset pulse.** Each reset must be held for at least four cycles of its own clock, so that
+the synchroniser passes it with certainty and the synchronised reset acts at several edges.
+
+The review cases on resets are settled as follows (*Design review*, cases P1 to P4).
+
+- Boot order. Either reset may end first. After a core reset the core discards the stride transfer
+  on offer, because it may have been loaded before the host's last write, and takes the next one. A
+  STRIDE write completed before the core reset ends therefore applies to the first tile. A write
+  made later applies within the stride propagation bound (*Tarim-SPU interface*, section
+  "Crossings").
+- Reset synchronisation. Both edges of each reset pass through the two-flop synchroniser, and only
+  its output is used, so no register sees a reset change near its own clock edge.
+- Stride sampling. The strides are captured at the port transfer of a tile's first beat and travel
+  with it through the skid buffer, so a write made while that beat waits for a slot does not touch
+  the tile.
+- Interrupted tiles. A core reset drops the rest of the tile in flight. The gather unit upstream
+  must restart at a tile boundary, and the first beat after the reset is child 0 of a new tile.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 3:1 rectangle, long side east-west, set by the channel between the gather unit to
+the north and the convolution array to the south. Voxel inputs are on the north edge, with each half
+of ``vox_feat`` over the column that stores it and ``clk``, ``rst_n`` and the narrow ``vox_`` ports in
+the middle. The ``par_`` and ``map_`` streams leave on the south edge, each half of ``par_feat`` under
+the column that computes it. The ring and scan ports are on the west edge. From west to east the
+block holds a strip for the ring node, crossings and counters, the low feature column, the centre
+(key generation, sorter, tree, gather control, parent numbering, map) and the high feature column.
+The clock enters on the north edge between the two columns.
+
+The core area is set so that the first floorplan's utilisation is 53%. With our estimate of about
+8,000 um² of standard cells and 16,570 um² of macros, that is 24,570 / 0.53 = 46,360 um², and at 3:1
+a core of about 373 x 124 um. The first synthesis corrects the cell figure, and the outline is
+frozen at RTL freeze. The exact outline, macro positions, channels, pins and grid are derived in
+*Floorplan notes*.
+
+Power grid
+----------
+
+Supply enters only from C4 bumps at 50 um pitch, alternating VDD and VSS, at sites the package
+team has fixed. The grid from M9 down to the M1 rails is ours. The requirement allows a static
+drop of 3% per rail at 1.25 times peak-workload power. Static drop is linear in the load current,
+so we hold the drop at the measured peak power to 3% / 1.25 = 2.4%. The block is one level, so this
+budget is not shared.
+
+The peak workload is back-to-back full tiles in which every child has its own parent and the
+features are random, with both outputs ready. Power is averaged over its steady state only, from
+the first beat of the second tile to the last beat of the second-last tile (the bench prints both
+times as ``peak_start_ns`` and ``peak_end_ns``), because an average over fill and drain reads about 20% low. Every macro is counted at its
+given power (6 mW per 256x256, 2.5 mW per smaller macro, 44 mW in all). The drop is measured at
+the cells and at the macro supply pins on the final routed database.
+
+Port budgets
+------------
+
+Each budget is the part of the period taken outside the block, referred to the mean clock arrival
+at the port registers. A stream's budget applies in both directions, so ``vox_ready`` is held to 356
+ps like the voxel inputs, and ``par_ready`` and ``map_ready`` to 445 ps like the outputs they pace.
+The time left inside is the period less the budget and the 27 ps setup uncertainty.
+
+===========================================  ========  ========  ==========================================
+Ports                                        Clock     Budget    Left inside the block
+===========================================  ========  ========  ==========================================
+``vox_*``, both directions                   clk       356 ps    889 - 356 - 27 = 506 ps
+``par_*``, ``map_*``, both directions        clk       445 ps    889 - 445 - 27 = 417 ps
+``ring_*``, both directions                  ring_clk  1.6 ns    4000 - 1600 - 27 = 2373 ps
+``rst_n``, ``scan_*``                        clk       444.5 ps  889 - 444.5 - 27 = 417.5 ps
+every port in scan shift                     both      5.0 ns    10000 - 5000 - 27 = 4973 ps
+===========================================  ========  ========  ==========================================
+
+The 417 ps behind ``par_ready`` and ``map_ready`` is what their paths to the output stages' load
+enables may take. ``scan_in`` is also timed against ``ring_clk`` at 2.0 ns, because placement decides
+which chain begins on the ring's flops.
+
+Every output comes straight from a register, and every input goes into a register through at most
+a load-enable multiplexer. The exception is ``par_ready`` and ``map_ready``, which drive the load
+enables of the two output stages directly, because a registered ready cannot pace a registered
+valid at one transfer a cycle. The rest of the pipeline is paced from registered occupancy.
+
+Timing targets
+--------------
+
+=============================  ===============================================================
+Item                           Target
+=============================  ===============================================================
+setup                          SS, 0.63 V, 100 C, with 5% OCV early and late
+hold                           SS and FF, with 5% OCV
+uncertainty                    27 ps setup, 8 ps hold
+clock crossings                max delay of one core period without clock latency, no hold check
+threshold voltage              SLVT on at most 25% of instances, LVT unrestricted
+signal routing                 M1 to M7, with M8 and M9 for supplies only
+drivers and loads              BUFx4_ASAP7_75t_L at every input, 10 fF on every output
+=============================  ===============================================================
+
+Both modes (functional and scan shift) are closed at both corners.
+
+Reduce lanes
+------------
+
+``REDUCE_LANES`` is 64, so each column reduces 32 channels a cycle and the unit takes one child a
+cycle. After trial synthesis, 32 to 64 lanes are accepted, at one child per 64 / ``REDUCE_LANES``
+cycles, and the RTL takes 32 or 64. At 32 lanes each column reduces 16 channels a cycle over two cycles a child, the memories and
+most registers are unchanged, and the setting moves the cell count by only about 550 cells. The
+throughput goal holds ``tile_cycles`` x ``REDUCE_LANES`` / 64 to 272.
+
+Status
+------
+
+The RTL is not yet frozen. The freeze and the die size will be added here when it is.

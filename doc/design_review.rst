@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who took no part in it. Each
 row below is a fault that they showed with a concrete case, the fix now in the
 specification, and the test or run that covers it. Rows P1 to P4 come from a second
-reading of the plan and the requirements. Severity is serious where the fault loses or
+reading of the plan and the requirements, and rows F1 onward from the project's own checks. Severity is serious where the fault loses or
 corrupts data or misses a stated target, and moderate otherwise.
 
 .. list-table::
@@ -131,3 +131,11 @@ corrupts data or misses a stated target, and moderate otherwise.
      - The first beat accepted after a core reset is child 0 of a new tile, and the
        gather unit must restart at a tile boundary (integration notes).
      - bench ``test=core_reset``
+   * - F1
+     - With both resets at the minimum pulse at power-up, the core runs from 6.2 ns while the
+       ring's request flop is first reset at 14 ns. The core can take a stride transfer from
+       the ring's power-up values (random strides in 6 of 143 random starts).
+     - serious
+     - Power-up rule in the specification: ``rst_n`` stays low until ``ring_rst_n`` has been
+       low for four ``ring_clk`` cycles. After power-up either reset may come alone.
+     - four-state reset check (``make check-xreset``); every bench run's power-up sequence

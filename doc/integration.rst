@@ -11,8 +11,11 @@ Clocks and resets
 
 - ``clk`` (889 ps) enters on the north edge between the two feature columns, and ``ring_clk``
   (4.0 ns) on the west edge. The two are asynchronous, and neither is divided or generated inside.
-- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time. Each is synchronised in its
-  own domain and must be held low for at least four cycles of its own clock.
+- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time after power-up. Each is
+  synchronised in its own domain and must be held low for at least four cycles of its own clock.
+- At power-up both must be asserted, and ``rst_n`` must stay low until ``ring_rst_n`` has been low
+  for at least four ``ring_clk`` cycles, so that the ring's handshake registers are reset before the
+  core can take a stride transfer.
 - Boot order is free. The first tile is keyed with the written strides when the host's STRIDE
   write completes before the unit's core reset ends. A write made later reaches the core within the
   stride propagation bound (42.7 ns), and the gather unit must not send a tile meant for the new

@@ -300,6 +300,14 @@ they apply from the next tile whose first beat transfers after the core has them
 **Minimum reset pulse.** Each reset must be held for at least four cycles of its own clock, so that
 the synchroniser passes it with certainty and the synchronised reset acts at several edges.
 
+**Power-up.** At power-up every register holds an arbitrary value, the ring's side of the stride
+handshake included. Both resets must therefore be asserted, and ``rst_n`` must stay low until
+``ring_rst_n`` has been low for at least four ``ring_clk`` cycles. Otherwise the core can leave its
+reset while the ring's request and stride registers still hold their power-up values, and take a
+stride transfer that nobody wrote. The four-state reset check found this case with both resets at
+the minimum pulse, where the core ran from 6.2 ns and the ring's request was first reset at 14 ns.
+After power-up, either reset may be asserted alone at any time.
+
 The review cases on resets are settled as follows (*Design review*, cases P1 to P4).
 
 - Boot order. Either reset may end first. After a core reset the core discards the stride transfer

@@ -11,8 +11,21 @@ SYNTH_REFERENCE = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_SLOW)) -
 # the stage ends. Under --no-guess a constraint that matches nothing and an unconstrained
 # endpoint stop the run.
 PNR := laypnr
-PNR_ALLOW :=
-PNR_RUN = $(PNR) -exit -threads $(THREADS) --no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) \
+
+# Messages that --no-guess would stop on, each read and judged harmless:
+# STA-1140 the memories' Liberty is read for both corners; STA-1122 the kit's FF RVT library has
+# no A to Y arcs on its XOR and XNOR cells; STA-1556 the timing check at the end of a stage with
+# two corners loaded; DRT-9890 the technology LEF's density rules, which the router does not read.
+PNR_ALLOW := STA-1140 STA-1122 STA-1556 DRT-9890
+
+# The hand-off views drop the layout's constraints on purpose (STA-3451), and the timing model
+# leaves out the crossing bounds (LPN-0006).
+PNR_ALLOW_views := STA-3451 LPN-0006
+
+pnr_comma := ,
+pnr_space := $(subst ,, )
+PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS) --no-guess \
+	--allow $(subst $(pnr_space),$(pnr_comma),$(strip $(PNR_ALLOW) $(PNR_ALLOW_$(1)))) \
 	--run-record $(LOG_DIR)/$(1).json tools/pnr_stage.tcl
 
 # Scan flops are swapped in at the floorplan but stitched only after global placement, so their
@@ -23,10 +36,16 @@ PNR_CHECKS_cts := placement power_grid timed clocked
 PNR_CHECKS_route := placement power_grid routed timed clocked
 PNR_CHECKS_finish := placement power_grid routed timed clocked
 PNR_CHECKS_views := timed clocked
+PNR_CHECKS_eco := placement power_grid routed timed clocked
 
 # SIMULATION
 SIM := poppy
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS)
+
+# Own checks: $(call SIM_CHECK_RUN,TOP) runs a testbench of checks/ from an unknown start. A netlist
+# runs on the kit's cell models without their timing blocks.
+SIM_CHECK_RUN = $(SIM_RUN) --top $(1) --seed 1
+SIM_NETLIST_OPTIONS := -nospecify
 
 # EQUIVALENCE
 EQCHECK := eqcheck

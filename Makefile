@@ -71,8 +71,9 @@ export SDC_FLOW SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
-.PHONY: all synth floorplan place cts route finish eq eq-synth signoff ci sim check-floorplan clean FORCE \
-	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model
+.PHONY: all synth floorplan place cts route finish eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
+	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
+	check-clocks check-vt
 
 all: finish
 
@@ -147,7 +148,7 @@ route: $(BUILD_DIR)/4_route.odb
 FINAL := $(addprefix $(BUILD_DIR)/5_final.,odb def v gds lef spef) $(BUILD_DIR)/$(DESIGN).sdc
 
 $(STAMP_DIR)/finish: $(BUILD_DIR)/4_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_route.odb $(call flow_inputs,flow/finish.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+	$(call stamp,$(BUILD_DIR)/4_route.odb $(call flow_inputs,flow/finish.tcl) flow/merge_gds.py $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
 
 $(FINAL) &: $(STAMP_DIR)/finish
 	$(call layout,finish,flow/finish.tcl)
@@ -164,6 +165,20 @@ $(BUILD_DIR)/$(DESIGN)_ff.lib: $(STAMP_DIR)/views $(BUILD_DIR)/$(DESIGN)_ss.lib
 	$(call layout,views,flow/views.tcl,views_fast,CORNER=fast)
 
 finish: $(FINAL) $(BUILD_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/$(DESIGN)_ff.lib
+
+# ECO
+# A scripted round of repair on the finished database, with sign-off's parasitics where a run has
+# left them.
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+ECO := $(addprefix $(BUILD_DIR)/6_eco.,odb def v gds)
+
+$(STAMP_DIR)/eco: $(BUILD_DIR)/5_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_final.odb $(call flow_inputs,flow/eco.tcl) flow/merge_gds.py $(wildcard $(ECO_PARASITICS)/*.spef) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+
+$(ECO) &: $(STAMP_DIR)/eco
+	$(call layout,eco,flow/eco.tcl,,ECO_PARASITICS=$(ECO_PARASITICS))
+
+eco: $(BUILD_DIR)/6_eco.odb
 
 # EQUIVALENCE
 # The placed netlist carries stitched scan chains: the check holds scan_en at 0 and leaves the
@@ -206,12 +221,57 @@ sim:
 check-floorplan: $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan)
 
+check-clocks: $(BUILD_DIR)/5_final.odb
+	$(call layout,views,checks/clock_report.tcl,check_clocks)
+
+check-vt: $(BUILD_DIR)/5_final.odb
+	$(call layout,views,checks/vt_share.tcl,check_vt)
+
+CHECK_DIR := build/checks
+SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/5_final.v) $(BUILD_DIR)/2_place.v)
+SCAN_REPORT := $(REPORT_DIR)/scan_chains.rpt
+XRESET_NETLIST := $(NETLIST)
+MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
+
+# The kit's dff.v repeats its flip-flops for another simulator.
+CELL_MODELS := $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
+
+# The kit's cell models are RVT only. The three flavours of a cell share its function, so the
+# simulator reads a copy of the netlist that names the RVT cell throughout.
+rvt_copy = mkdir -p $(CHECK_DIR) && sed -E 's/_ASAP7_75t_S?L\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# $(call own_check,NAME,TOP,FILES AND PLUSARGS,PASS LINE)
+own_check = { echo "$(1)"; $(call SIM_CHECK_RUN,$(2)) $(3) > $(CHECK_DIR)/$(1).log 2>&1 \
+	&& grep -q '^$(4)$$' $(CHECK_DIR)/$(1).log && grep -v ': warning:' $(CHECK_DIR)/$(1).log; } \
+	|| { grep -v ': warning:' $(CHECK_DIR)/$(1).log | tail -n 20; echo "FAIL $(1) ($(CHECK_DIR)/$(1).log)"; false; }
+
+check-scan: $(SCAN_NETLIST)
+	@$(call rvt_copy,$<,$(CHECK_DIR)/scan_netlist.v)
+	@$(call own_check,scan,spu_scan_check,$(SIM_NETLIST_OPTIONS) checks/scan_check.sv $(CHECK_DIR)/scan_netlist.v \
+		$(CELL_MODELS) $(MACRO_MODELS) +chains=$(SCAN_REPORT),SCAN PASS)
+
+# The RTL and the netlist both run, so that a failure of one hides nothing of the other.
+check-xreset: $(XRESET_NETLIST)
+	@$(call rvt_copy,$<,$(CHECK_DIR)/xreset_netlist.v)
+	@status=0; \
+	$(call own_check,xreset_rtl,spu_reset_check,checks/reset_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),RESET PASS) \
+		|| status=1; \
+	$(call own_check,xreset_netlist,spu_reset_check,$(SIM_NETLIST_OPTIONS) checks/reset_check.sv \
+		$(CHECK_DIR)/xreset_netlist.v $(CELL_MODELS) $(MACRO_MODELS),RESET PASS) || status=1; \
+	exit $$status
+
+check-latency:
+	@mkdir -p $(CHECK_DIR)
+	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
+
 # SIGN-OFF
 # The project's own checks run after the command, so that a failure of one hides none.
+# The whole sign-off, then the project's own checks of what it does not measure.
+OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset
+
 signoff: finish eq
 	@status=0; signoff run $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory sim || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # CI runs each step on its own (.ci/run), so that one failure does not hide the others.

@@ -174,7 +174,7 @@ foreach chain $chains pair $pairs {
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] "scan_lockup_$port"]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set net [odb::dbNet_create $block "scan_lockup_$port"]
+    set net [odb::dbNet_create $block "scan_lockup_${port}_q"]
     [$latch findITerm Q] connect $net
     $latch setLocation {*}[lmap value [location $last] { expr {round($value * $::dbu)} }]
     $latch setPlacementStatus PLACED
@@ -247,7 +247,7 @@ proc drive_clusters {sinks level} {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
     set buffer [odb::dbInst_create $block $master "scan_enable_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_${level}_${index}_net"]
     [$buffer findITerm Y] connect $net
     foreach item $group {
       [lindex $item 0] connect $net

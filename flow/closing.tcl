@@ -1,0 +1,24 @@
+# PORT BUFFERS
+set input_port_buffer BUFx2_ASAP7_75t_L
+set output_port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_skew_limit 30               ;# ps, the tree's own skew and a reserve for routing
+set clock_wire_layer M5
+
+# TIMING REPAIR
+set hold_margin 6                     ;# ps, kept for the top level, where hold reads worse than alone
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# ROUTE
+set layer_adjustment 0.25             ;# share of every signal layer held back from the global router
+set fill_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]   ;# no decap cells
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# HAND-OFF
+set gds_libraries [lmap vt {L R SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_technology $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {fakeram.*}       ;# the memories have no layout and stay black boxes

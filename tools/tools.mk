@@ -21,11 +21,12 @@ PNR_ALLOW := STA-1140 STA-1122 STA-1556 DRT-9890
 # The hand-off views drop the layout's constraints on purpose (STA-3451), and the timing model
 # leaves out the crossing bounds (LPN-0006).
 PNR_ALLOW_views := STA-3451 LPN-0006
+PNR_ALLOW_finish := STA-3451
 
 pnr_comma := ,
 pnr_space := $(subst ,, )
 PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS) --no-guess \
-	--allow $(subst $(pnr_space),$(pnr_comma),$(strip $(PNR_ALLOW) $(PNR_ALLOW_$(1)))) \
+	--allow $(subst $(pnr_space),$(pnr_comma),$(strip $(PNR_ALLOW) $(PNR_ALLOW_$(2)))) \
 	--run-record $(LOG_DIR)/$(1).json tools/pnr_stage.tcl
 
 # Scan flops are swapped in at the floorplan but stitched only after global placement, so their

@@ -91,7 +91,7 @@ define layout
 @mkdir -p $(LOG_DIR) $(REPORT_DIR)
 @echo "$(or $(3),$(1)): $(2)"
 @$(4) STAGE_SCRIPT=$(2) STAGE_CHECKS="$(PNR_CHECKS_$(1))" THREADS=$(PNR_THREADS) \
-	$(call PNR_RUN,$(or $(3),$(1))) > $(LOG_DIR)/$(or $(3),$(1)).log 2>&1 \
+	$(call PNR_RUN,$(or $(3),$(1)),$(1)) > $(LOG_DIR)/$(or $(3),$(1)).log 2>&1 \
 	|| { tail -n 40 $(LOG_DIR)/$(or $(3),$(1)).log; exit 1; }
 endef
 

@@ -48,7 +48,6 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-global_connect
 
 # A flop without a twin, such as one with an asynchronous reset, would be left off the chains.
 foreach inst [$block getInsts] {

@@ -99,6 +99,6 @@ module spu_key_refill (
   end
 
   // CHECKS
-  read_or_write: assert property (@(posedge clk) disable iff (reset) ~(store_read[0] & store_written[0]) & ~(store_read[1] & store_written[1]));
+  read_or_write: assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(store_read[0] & store_written[0]) & ~(store_read[1] & store_written[1]));
 
 endmodule

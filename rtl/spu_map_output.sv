@@ -188,27 +188,27 @@ module spu_map_output (
   assign bank_owned[1] = (reading & read_bank) | (queued & queued_bank);
 
   store_single_port: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     !(map_write & read_issue & (map_bank == read_bank))
   );
 
   write_after_gathered: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     map_write |-> !bank_owned[map_bank]
   );
 
   gathered_while_owned: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     tile_gathered |-> !bank_owned[tile_bank]
   );
 
   queue_overflow: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     tile_gathered |-> !(queued & !current_done)
   );
 
   children_in_range: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     tile_gathered |-> (tile_children != 9'd0) && (tile_children <= 9'd256)
   );
 

@@ -88,6 +88,6 @@ module spu_merge_node (
   end
 
   // CHECKS
-  pop_only_valid: assert property (@(posedge clk) disable iff (reset) out_pop |-> out_valid);
+  pop_only_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0) out_pop |-> out_valid);
 
 endmodule

@@ -137,7 +137,7 @@ module spu_output_stage #(
 
   // CHECKS
   push_needs_room: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     push |-> (occupancy < COUNT_WIDTH'(DEPTH))
   );
 

@@ -224,7 +224,7 @@ module spu_parent_output (
 
   // CHECKS
   buffer_overflow: assert property (
-    @(posedge clk) disable iff (reset_early | reset)
+    @(posedge clk) disable iff ((reset_early | reset) !== 1'b0)
     buffer_write |-> (buffer_count < 7'(BUFFER_DEPTH))
   );
 

@@ -306,10 +306,10 @@ module spu_run_sorter (
   end
 
   // CHECKS
-  record_when_ready: assert property (@(posedge clk) disable iff (reset) rec_valid |-> sort_ready);
-  record_in_order: assert property (@(posedge clk) disable iff (reset) rec_valid |-> (rec_index[3:0] == (complete ? 4'd0 : sort_count[3:0])));
-  tile_ends_by_256: assert property (@(posedge clk) disable iff (reset) (rec_valid & (rec_index == 8'hff)) |-> rec_last);
-  one_write_bank: assert property (@(posedge clk) disable iff (reset) writing != 2'b11);
-  close_before_next: assert property (@(posedge clk) disable iff (reset) move |-> ~close_pending);
+  record_when_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0) rec_valid |-> sort_ready);
+  record_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0) rec_valid |-> (rec_index[3:0] == (complete ? 4'd0 : sort_count[3:0])));
+  tile_ends_by_256: assert property (@(posedge clk) disable iff (reset !== 1'b0) (rec_valid & (rec_index == 8'hff)) |-> rec_last);
+  one_write_bank: assert property (@(posedge clk) disable iff (reset !== 1'b0) writing != 2'b11);
+  close_before_next: assert property (@(posedge clk) disable iff (reset !== 1'b0) move |-> ~close_pending);
 
 endmodule

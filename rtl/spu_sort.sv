@@ -224,7 +224,7 @@ module spu_sort #(
     end
   end
 
-  slot_free_at_start: assert property (@(posedge clk) disable iff (reset)
+  slot_free_at_start: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (rec_valid & (rec_index == 8'd0)) |-> ~tile_busy[ingest_parity]);
 
 endmodule

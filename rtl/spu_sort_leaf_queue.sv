@@ -190,10 +190,10 @@ module spu_sort_leaf_queue #(
   end
 
   // CHECKS
-  pop_only_valid: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
-  write_only_free: assert property (@(posedge clk) disable iff (reset) next_write_first |-> next_free);
-  close_only_once: assert property (@(posedge clk) disable iff (reset) tile_closed |-> ~next_valid);
-  switch_when_idle: assert property (@(posedge clk) disable iff (reset) switch_tile |-> ~refill_valid & (remaining == 4'd0));
-  refill_has_room: assert property (@(posedge clk) disable iff (reset) refill_valid |-> (count != CountWidth'(DEPTH)) | pop_record);
+  pop_only_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid);
+  write_only_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) next_write_first |-> next_free);
+  close_only_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) tile_closed |-> ~next_valid);
+  switch_when_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0) switch_tile |-> ~refill_valid & (remaining == 4'd0));
+  refill_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) refill_valid |-> (count != CountWidth'(DEPTH)) | pop_record);
 
 endmodule

@@ -73,7 +73,7 @@ export SEED := 1
 
 .PHONY: all synth floorplan place cts route finish eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt
+	check-clocks check-vt picture
 
 all: finish
 
@@ -220,6 +220,13 @@ sim:
 # CHECKS
 check-floorplan: $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan)
+
+# The README's picture of the routed block, drawn from the final DEF.
+picture: $(BUILD_DIR)/5_final.def
+	@mkdir -p doc/images
+	@STAGE_DEF=$(BUILD_DIR)/5_final.def STAGE_IMAGE=doc/images/spu_layout.png STAGE_IMAGE_WIDTH=1000 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)

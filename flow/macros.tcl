@@ -66,9 +66,9 @@ dict set macro_place buffer_low  [list $buffer_low_x $core_bottom R0]
 dict set macro_place buffer_high [list $buffer_high_x $core_bottom MY]
 dict set macro_place map0        [list $map0_x $core_bottom MY]
 dict set macro_place map1        [list $map1_x $core_bottom R0]
-# The record macros stand one M4 pitch clear of the map stores, because their supply stripes
-# would otherwise lie 0.048 um apart, where wide metal needs 0.072 um.
-set record_y [expr {$core_bottom + $map_height + 0.048}]
+# The record macros stand two M4 pitches clear of the map stores. Abutted, their supply stripes
+# lie 0.048 um apart, and one pitch apart their M4 obstructions do, where 0.072 um is needed.
+set record_y [expr {$core_bottom + $map_height + 0.096}]
 dict set macro_place record_low  [list $map0_x $record_y MY]
 dict set macro_place record_high [list [expr {$map1_x + $map_width - $record_width}] $record_y R0]
 

@@ -5,4 +5,5 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(STAGE_DEF)
 
 # The supply straps would cover everything else.
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(STAGE_IMAGE)
+set image_width [expr {[info exists ::env(STAGE_IMAGE_WIDTH)] ? $::env(STAGE_IMAGE_WIDTH) : 2400}]
+save_image -width $image_width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(STAGE_IMAGE)

@@ -8,6 +8,7 @@ module spu_tb;
   localparam real RELEASE_READY_NS = 8.0;     // two ring cycles, half the least time the strides take
   localparam int  HISTORY_DEPTH = 512;
   localparam int  WORKLOAD_TILES = 12;
+  localparam int  ALONE_CYCLES = 1000;        // a lone full tile from its first beat to its last map record
 
   localparam int COORD_DISTINCT = 0;
   localparam int COORD_BOX = 1;
@@ -630,6 +631,19 @@ module spu_tb;
     end
   end
 
+  // OUTPUT TIMING
+  // Valid and ready outputs of every cycle from a tile's first transfer, for runs that compare the
+  // same traffic under two conditions.
+  int         timing_length = 0;
+  logic [2:0] timing_seen [$];
+
+  always @(posedge clk) begin
+    if (timing_length != 0 && timing_seen.size() < timing_length) begin
+      if (timing_seen.size() != 0 || (vox_valid === 1'b1 && vox_ready === 1'b1))
+        timing_seen.push_back({vox_ready, par_valid, map_valid});
+    end
+  end
+
   // RING CHECKER
   // Each flit sampled on ring_in must leave on ring_out exactly RING_LATENCY ring cycles later,
   // changed only as the hop-count rules say.
@@ -1070,6 +1084,46 @@ module spu_tb;
         @(posedge clk);
     endtask
 
+    // Full tiles of distinct parents whose keys rise or fall with the child index, so that the merge
+    // takes the runs one after another, first to last or last to first.
+    beat_t ordered [2][256];
+
+    function automatic void order_tiles();
+      for (int i = 0; i < 256; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          int rank;
+          rank = (k == 0) ? 255 - i : i;
+          ordered[k][i].coord = pack_coord(2 * rank, 0, 0);
+          ordered[k][i].feat = random_feature(FEAT_RANDOM);
+          ordered[k][i].last = (i == 255);
+          ordered[k][i].gap = 8'd0;
+        end
+      end
+    endfunction
+
+    // The tile enters an idle unit and is drained before the task returns.
+    task automatic run_alone(input int tile, output logic [2:0] timing [$]);
+      timing_seen.delete();
+      timing_length = ALONE_CYCLES;
+      for (int i = 0; i < 256; i++)
+        beat_queue.push_back(ordered[tile][i]);
+      while (timing_seen.size() < timing_length)
+        @(posedge clk);
+      timing = timing_seen;
+      timing_length = 0;
+      wait_drained(2000);
+      wait_cycles(20);
+    endtask
+
+    function automatic int first_difference(input logic [2:0] expected [$], input logic [2:0] seen [$]);
+      if (seen.size() != expected.size())
+        return 0;
+      for (int i = 0; i < expected.size(); i++)
+        if (seen[i] !== expected[i])
+          return i;
+      return -1;
+    endfunction
+
     // Every beat taken and every expected record delivered.
     task automatic wait_drained(input int limit);
       int waited;
@@ -1342,6 +1396,12 @@ module spu_tb;
 
     task automatic test_core_reset();
       logic [31:0] value;
+      logic [2:0]  reference [4][$];
+      logic [2:0]  timing [$];
+      int          difference;
+      int          base;
+      string       keys [2] = '{"falling", "rising"};
+      string       parity [2] = '{"even", "odd"};
       watchdog_cycles = 40000;
       boot();
       write_stride(3'b101);
@@ -1402,6 +1462,48 @@ module spu_tb;
       map_ready_percent = 90;
       for (int t = 0; t < 3; t++)
         queue_tile($urandom_range(256, 1), COORD_BOX, FEAT_RANDOM, 3'b101, 0, 0);
+      wait_drained(10000);
+
+      // Lone tiles after a reset at idle, each run as an even and then an odd tile. Parity only
+      // selects the slot, key store and map store, so both runs of a tile take the same cycles.
+      par_ready_percent = 100;
+      map_ready_percent = 100;
+      order_tiles();
+      assert_core_reset();
+      wait_cycles(20);
+      release_core_reset();
+      for (int k = 0; k < 4; k++)
+        run_alone(k / 2, reference[k]);
+      for (int k = 1; k < 4; k += 2) begin
+        difference = first_difference(reference[k - 1], reference[k]);
+        if (difference >= 0)
+          fail($sformatf("lone tile with %s keys: outputs differ %0d cycles after the first beat between its even and odd run",
+                         keys[k / 2], difference));
+      end
+
+      // The shortest reset in the merge of a full tile leaves nothing behind, so the same lone tiles
+      // take the same cycles as after the reset at idle.
+      base = tile_first_cycle.size();
+      for (int t = 0; t < 2; t++)
+        queue_tile(256, COORD_DISTINCT, FEAT_RANDOM, 3'b101, 0, 0);
+      while (first_parent_cycle.size() <= base || first_parent_cycle[base] < 0)
+        @(posedge clk);
+      wait_cycles(40);
+      if (tile_beats == 0 || par_expected.size() < 200)
+        fail("bench: the short core reset should meet a tile in its merge and the next one in its ingest");
+      driver_pause = 1'b1;
+      assert_core_reset();
+      wait_cycles(3);
+      driver_flush_request = 1'b1;
+      release_core_reset();
+      driver_pause = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        run_alone(k / 2, timing);
+        difference = first_difference(reference[k], timing);
+        if (difference >= 0)
+          fail($sformatf("lone %s tile with %s keys: outputs differ %0d cycles after the first beat between a 4-cycle core reset in mid-merge and a reset at idle",
+                         parity[k % 2], keys[k / 2], difference));
+      end
       finish_test(10000);
     endtask
 

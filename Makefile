@@ -272,8 +272,8 @@ check-latency:
 	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
 
 # SIGN-OFF
-# The project's own checks run after the command, so that a failure of one hides none.
-# The whole sign-off, then the project's own checks of what it does not measure.
+# The whole sign-off, then the project's own checks of what it does not measure; each runs
+# whatever failed before it, so that one failure hides no other.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset
 
 signoff: finish eq
@@ -282,7 +282,7 @@ signoff: finish eq
 	exit $$status
 
 # CI runs each step on its own (.ci/run), so that one failure does not hide the others.
-CI_SIGNOFF := lock,design,bench
+CI_SIGNOFF := lock,design,bench,coverage,mutants
 
 ci:
 	@bash .ci/run

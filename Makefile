@@ -232,7 +232,7 @@ check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)
 
 check-vt: $(BUILD_DIR)/5_final.odb
-	$(call layout,views,checks/vt_share.tcl,check_vt)
+	$(call layout,check,checks/vt_share.tcl,check_vt)
 
 CHECK_DIR := build/checks
 SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/5_final.v) $(BUILD_DIR)/2_place.v)

@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something; the record of each is beside this table. Setup is at
+SS and hold at FF, with 5% OCV and the specification's uncertainty. Cells count standard-cell
+instances without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area
+   * - 01 first synthesis
+     - before ea401cf
+     - synthesis
+     - +1.9 ps (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45,601
+     - 6,530 um2
+   * - 02 first placement
+     - before ea401cf
+     - placement
+     - +56.1 ps
+     - 0
+     - n/a
+     - none
+     - n/a
+     - 45,601
+     - 8,108 um2
+   * - 03 first route
+     - before ea401cf
+     - routing, slack sign-off
+     - -1299 ps (scan inputs)
+     - -9,008 ps
+     - -11.7 ps
+     - none
+     - 2
+     - 58,701
+     - 8,879 um2
+   * - 04 rebuild under no-guess
+     - 957c387
+     - finish
+     - +27.1 ps
+     - 0
+     - +6.9 ps
+     - none
+     - 4
+     - 61,829
+     - 9,120 um2
+   * - 05 whole sign-off
+     - 893b2e3
+     - sign-off, PASS
+     - +54.1 ps
+     - 0
+     - +2.6 ps
+     - none
+     - 0
+     - 62,015
+     - 9,160 um2

@@ -8,10 +8,11 @@ the map; and the high feature column for channels 32 to 63. Voxels enter on the 
 parents and map records leave on the south edge, and each half of the feature buses stays over
 the column that stores and reduces it. The scripts find every macro by its master and its RTL
 instance path and derive every position below from the core outline, so the figures follow the
-netlist until the outline is frozen at RTL freeze.
+netlist. The outline was frozen with the RTL, and the floorplan script now takes the frozen die
+from its settings and reports the utilisation that results.
 
 All coordinates are in micrometres from the die's lower-left corner. The figures are those of the
-first full synthesis (12,546 flops, 7,754.5 um² of standard cells after the scan swap).
+synthesis of the frozen RTL (12,546 flops, 8,032.8 um² of standard cells after the scan swap).
 
 Outline
 -------
@@ -26,15 +27,15 @@ the floorplan.
    * - Item
      - Value
    * - standard cells, scan-swapped
-     - 7,754.5 um²
+     - 8,032.8 um²
    * - macros (4 x 2,793.0, 2 x 702.2, 2 x 351.1, 2 x 1,556.1, 2 x 87.8)
      - 16,566.5 um²
    * - core area at 53%
-     - 45,889 um², built as 45,936 um² (52.95%)
+     - 46,414 um², built as 46,338 um² (53.09%)
    * - die
-     - 379.890 x 126.630, exactly 3 to 1
+     - 381.510 x 127.170, exactly 3 to 1, frozen with the RTL
    * - core
-     - (2.160, 2.160) to (377.730, 124.470), 453 rows of 6,955 sites
+     - (2.160, 2.160) to (379.350, 125.010), 455 rows of 6,985 sites
 
 The die height h follows from (3h - 2m)(h - 2m) = core area with the margin m, and is then
 rounded to whole rows. The margin of 2.16 um on every side is a whole number of rows (8) and of
@@ -61,22 +62,22 @@ leaves them 6 nm below the core edge.
    * - slot 0, low half
      - ``u_feature_slots.u_slot0_low``
      - fakeram7_256x256
-     - 18.360, 40.464
+     - 18.360, 40.992
      - MY
    * - slot 1, low half
      - ``u_feature_slots.u_slot1_low``
      - fakeram7_256x256
-     - 92.110, 40.464
+     - 92.110, 40.992
      - R0
    * - slot 1, high half
      - ``u_feature_slots.u_slot1_high``
      - fakeram7_256x256
-     - 270.730, 40.464
+     - 272.350, 40.992
      - MY
    * - slot 0, high half
      - ``u_feature_slots.u_slot0_high``
      - fakeram7_256x256
-     - 344.480, 40.464
+     - 346.100, 40.992
      - R0
    * - output buffer, low features
      - ``u_parent_output.u_feature_low``
@@ -86,7 +87,7 @@ leaves them 6 nm below the core edge.
    * - output buffer, high features
      - ``u_parent_output.u_feature_high``
      - fakeram7_64x256
-     - 222.360, 2.160
+     - 223.980, 2.160
      - MY
    * - map store 0
      - ``u_map_output.g_store[0].u_store``
@@ -96,31 +97,31 @@ leaves them 6 nm below the core edge.
    * - map store 1
      - ``u_map_output.g_store[1].u_store``
      - fakeram7_256x32
-     - 214.000, 2.160
+     - 215.620, 2.160
      - R0
    * - output buffer, records
      - ``u_parent_output.u_record_low``
      - fakeram7_64x28
-     - 173.730, 44.160
+     - 173.730, 44.256
      - MY
    * - output buffer, records
      - ``u_parent_output.u_record_high``
      - fakeram7_64x28
-     - 207.730, 44.160
+     - 209.350, 44.256
      - R0
    * - key store 0
      - ``u_sort.g_store[0].u_store``
      - fakeram_256x64
-     - 166.205, 82.464
+     - 167.015, 82.992
      - MY
    * - key store 1
      - ``u_sort.g_store[1].u_store``
      - fakeram_256x64
-     - 213.165, 82.464
+     - 213.975, 82.992
      - R0
 
 The positions are derived as follows, with the core from x\ :sub:`L` = 2.16 to
-x\ :sub:`R` = 377.73.
+x\ :sub:`R` = 379.35.
 
 - Low column. Slot 0 stands at x\ :sub:`L` plus the 16.2 um west strip, slot 1 one macro width
   (33.25) and the 40.5 um channel further east. The west macro is mirrored, so both pin edges
@@ -128,13 +129,14 @@ x\ :sub:`R` = 377.73.
 - High column. The mirror image: slot 0 flush with x\ :sub:`R`, slot 1 one channel and one macro
   width to the west of it.
 - Centre. It runs from the low column's east edge (125.36) to the high column's west edge
-  (270.73), with its middle at 198.045.
+  (272.35), with its middle at 198.855.
 - Output buffers. They stand on the south edge, 15.12 um east and west of the two columns, with
   their pins toward the column whose half they hold. They are 46.8 um tall and the slot macros
-  end 40.46 um above the south edge, so they cannot stand under the columns.
+  end 40.99 um above the die's south edge, so they cannot stand under the columns.
 - Map stores. They abut the backs of the output buffers, pins facing each other across the
   south middle, under the ``par_`` and ``map_`` pins.
-- Record macros. They sit on top of the map stores, aligned with the stores' backs, so their pins
+- Record macros. They sit on top of the map stores, two M4 pitches (0.096 um) clear of them so that
+  the two macros' M4 shapes keep their spacing, and aligned with the stores' backs, so their pins
   face the same middle channel, which keeps parent key, mask and last next to the map logic and
   the south middle pins.
 - Key stores. They hang from the north edge on both sides of the centre's middle, pins facing each
@@ -159,28 +161,28 @@ Channels
      - 40.50
      - write pipeline and reduce registers of one half, two hold bands of 4.42 and two halos
    * - high column channel
-     - 303.98, 344.48
+     - 305.60, 346.10
      - 40.50
      - as the low column
    * - column to output buffer
-     - 125.36, 140.48 and 255.61, 270.73
+     - 125.36, 140.48 and 257.23, 272.35
      - 15.12
      - taps in the rows beside both macros, and routing from the buffer's top pins
    * - key channel
-     - 182.925, 213.165
+     - 183.735, 213.975
      - 30.24
      - refill logic between the two stores; two halos and two hold bands of 2.42
    * - key store to slot macro
-     - 125.36, 166.205
-     - 40.85
+     - 125.36, 167.015
+     - 41.66
      - leaves, merge tree and sorter
    * - map channel
-     - 182.09, 214.00
-     - 31.91
-     - map read-out and ``par_`` record logic, 19.37 between the record macros
+     - 182.09, 215.62
+     - 33.53
+     - map read-out and ``par_`` record logic, 20.99 between the record macros
    * - band under the columns
-     - 2.16, 40.464
-     - 38.30
+     - 2.16, 40.992
+     - 38.83
      - output stages and the ``par_feat`` registers along the south edge
 
 Keep-outs

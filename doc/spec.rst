@@ -337,8 +337,8 @@ The clock enters on the north edge between the two columns.
 
 The core area is set so that the first floorplan's utilisation is 53%. With our estimate of about
 8,000 um² of standard cells and 16,570 um² of macros, that is 24,570 / 0.53 = 46,360 um², and at 3:1
-a core of about 373 x 124 um. The first synthesis corrects the cell figure, and the outline is
-frozen at RTL freeze. The exact outline, macro positions, channels, pins and grid are derived in
+a core of about 373 x 124 um. The first synthesis corrected the cell figure, and the outline
+frozen with the RTL is given under Status below. The exact outline, macro positions, channels, pins and grid are derived in
 *Floorplan notes*.
 
 Power grid
@@ -413,4 +413,10 @@ throughput goal holds ``tile_cycles`` x ``REDUCE_LANES`` / 64 to 272.
 Status
 ------
 
-The RTL is not yet frozen. The freeze and the die size will be added here when it is.
+The RTL is frozen as of commit 8582061, its last change. Later RTL changes need a reason from a
+report, a review or a failing test, and are made so that the frozen design still rebuilds.
+
+The die is frozen at 381.510 x 127.170 um, with the core at (2.160, 2.160) to (379.350, 125.010),
+377.190 x 122.850 um. It follows from the synthesis of the frozen RTL: 8,032.8 um² of standard
+cells after the scan swap and 16,566.5 um² of macros over 46,338 um² of core is 53.09%, at 3:1
+with the long side east-west.

@@ -30,6 +30,13 @@ set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a + 1) ** 2 - 4 
 set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
 set die_height [expr {$rows * $row_height + 2 * $m}]
 set die_width [expr {$aspect_ratio * $die_height}]
+
+# The outline was frozen with the RTL, so a later netlist keeps it and the utilisation moves instead.
+if {[llength $frozen_die]} {
+  puts [format "outline for 53%%: die %.3f x %.3f um; frozen die used" $die_width $die_height]
+  lassign $frozen_die die_width die_height
+  set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
+}
 set sites [expr {int(($die_width - 2 * $m) / $site_width + 1e-6)}]
 set core_left $m
 set core_bottom $m

@@ -14,6 +14,7 @@ set clock_layers M4-M7
 set target_utilisation 0.53
 set aspect_ratio 3.0                  ;# width over height, long side east-west
 set core_margin 2.16                  ;# die edge to core, 45 M4 tracks and 8 rows
+set frozen_die {381.510 127.170}      ;# width and height in um, fixed at RTL freeze
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0                    ;# rows cut back around every macro

@@ -8,7 +8,7 @@ child-to-parent record per child. A register ring on its own clock sets the stri
 counters. The block is one flat ASAP7 layout clocked at 1.125 GHz (889 ps), with about 49,000
 synthesised cells and 12 SRAM macros. The NPU places four copies.
 
-![Routed block, 379.9 x 126.6 um](doc/images/spu_layout.png)
+![Routed block, 381.5 x 127.2 um](doc/images/spu_layout.png)
 
 The picture is drawn by `make picture` from the routed database (supplies hidden). Feature columns
 for channels 0-31 and 32-63 stand at the west and east ends, each with its two slot macros; the
@@ -18,9 +18,9 @@ output buffers and map stores on the south edge.
 ## Status
 
 The routed database of commit 893b2e3 passed the whole sign-off (`SIGNOFF PASS`, run 05), and the
-project's own checks passed on the same database. Later commits change only the testbench, CI and
-documents; they have not been through a whole sign-off run yet. The RTL is not frozen: the die
-outline below follows the first synthesis and will be fixed at RTL freeze.
+project's own checks passed on the same database. The RTL is frozen as of commit 8582061, and the
+die with it at 381.510 x 127.170 um (core 377.190 x 122.850 um, 53.09% at the first floorplan);
+the specification's Status section states both.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ estimates.
 | Parent latency after the last feature read | 6 cycles | 4 cycles | `make check-latency` |
 | Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | 1.84% (12.9 mV) at 114.3 mW | sign-off `ir`, `power` |
 | SLVT share of instances | 25% | 2.9% | `make check-vt` |
-| Starting utilisation | 53% | 53.08% at the floorplan | `make check-floorplan` |
+| Starting utilisation | 53% | 53.09% at the floorplan | `make check-floorplan` |
 | Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | sign-off `routing` |
 | DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
 | Cells (planned size) | about 48,000 | 49,298 synthesised; 62,015 placed with scan, tree and repair | sign-off `size` |
@@ -51,7 +51,6 @@ Flat timing across a hierarchy does not apply, because `spu` is one level.
 
 ## Open items
 
-- RTL freeze is not declared, so the outline (379.89 x 126.63 um) is not yet frozen.
 - One control mutant survives (`u_ingest.record_held` stuck at 1 in the pop condition of the
   ingest). It changes nothing at the ports, because the case it changes cannot arise outside
   reset; a probe found it in none of 175 runs. It stays listed rather than tested.

@@ -68,3 +68,13 @@ instances without taps and fill.
      - 0
      - 62,015
      - 9,160 um2
+   * - 06 own checks
+     - 893b2e3
+     - own checks, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -78,3 +78,13 @@ instances without taps and fill.
      - n/a
      - n/a
      - n/a
+   * - 07 sign-off after freeze
+     - 3ff5ad8
+     - sign-off, PASS; own checks pass
+     - +54.1 ps
+     - 0
+     - +2.6 ps
+     - none
+     - 0
+     - 62,015
+     - 9,160 um2

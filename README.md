@@ -17,14 +17,15 @@ output buffers and map stores on the south edge.
 
 ## Status
 
-The routed database of commit 893b2e3 passed the whole sign-off (`SIGNOFF PASS`, run 05), and the
-project's own checks passed on the same database. The RTL is frozen as of commit 8582061, and the
+Signed off: `make signoff` on commit 3ff5ad8 rebuilt the layout from the floorplan on, gave
+`SIGNOFF PASS` in the whole sign-off, and every own check passed on the same database (run 07).
+The first pass was on commit 893b2e3 (run 05), with the same figures. The RTL is frozen as of commit 8582061, and the
 die with it at 381.510 x 127.170 um (core 377.190 x 122.850 um, 53.09% at the first floorplan);
 the specification's Status section states both.
 
 ## Targets and results
 
-Figures come from the sign-off run on commit 893b2e3 (run 05 in [runs/](runs/runs.rst)) unless the
+Figures come from the sign-off run on commit 3ff5ad8 (run 07 in [runs/](runs/runs.rst)) unless the
 row says otherwise. Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 27 ps and
 8 ps uncertainty, and extracted parasitics. Paths through the SRAMs rest on their typical-only
 views with a 10% derate, and the SRAM power on the stated per-macro figures, so those figures are
@@ -45,7 +46,7 @@ estimates.
 | Cells (planned size) | about 48,000 | 49,298 synthesised; 62,015 placed with scan, tree and repair | sign-off `size` |
 | Clock skew | none stated | 23 ps | sign-off `clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants`, commit 4a9265f |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants` |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
 

@@ -72,6 +72,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [power]
+corner = "SS"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 macro_mw = { fakeram7_256x256 = 6.0, fakeram_256x64 = 2.5, fakeram7_256x32 = 2.5, fakeram7_64x256 = 2.5, fakeram7_64x28 = 2.5 }
@@ -84,3 +85,8 @@ top_supply_layer = "M9"
 figure = "tile_cycles_full_width"
 value = "bench_tile_cycles * bench_reduce_lanes / 64"
 max = 272
+
+[[goal]]
+figure = "die_area_um2"
+min = 48516
+max = 48517

@@ -5,9 +5,3 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] 
 
 # Counter snapshots and the acknowledges reach the ring the same way, held until the ring has taken them.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# The clocks are asynchronous, so no pair of edges defines a hold check. The synchronisers take any arrival.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# The same holds for the paths from the core to the ring.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

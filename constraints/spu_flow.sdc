@@ -33,3 +33,8 @@ source $here/spu_test.sdc
 # CROSSINGS
 set crossing_bound $core_period
 source $here/spu_crossings.sdc
+
+# Layout repairs hold between the two clocks as the shift mode times it, where one tester source
+# drives both clocks in phase. Functional operation drops these checks again.
+set_min_delay 0 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_min_delay 0 -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,4 +1,6 @@
 # SCAN SHIFT MODE
+# One tester source drives both clock ports in phase, so every path between the two clocks, the
+# handover of chain 7 through its lockup latch among them, is timed for setup and hold.
 set core_period 10000
 set ring_period 10000
 set here [file dirname [info script]]
@@ -11,7 +13,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # ELECTRICAL
-source $here/spu_drivers.sdc
+if {![info exists without_drivers]} {
+  source $here/spu_drivers.sdc
+}
 source $here/spu_electrical.sdc
 
 # PORT BUDGETS
@@ -31,7 +35,3 @@ source $here/spu_ring.sdc
 set test_budget 5000
 set ring_test_budget 5000
 source $here/spu_test.sdc
-
-# CROSSINGS
-set crossing_bound $core_period
-source $here/spu_crossings.sdc

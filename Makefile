@@ -71,7 +71,7 @@ export SDC_FLOW SDC_FUNC SDC_SHIFT SDC_VIEWS
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
-.PHONY: all synth floorplan place cts route finish eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
+.PHONY: all synth floorplan power-sources place cts route finish eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt picture
 
@@ -116,6 +116,11 @@ $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorp
 	$(call layout,floorplan,flow/floorplan.tcl)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# The grid stage writes the bump feed points and stops when the committed copy differs.
+power-sources:
+	@test -f $(BUILD_DIR)/power_sources.toml || { echo "no $(BUILD_DIR)/power_sources.toml: run make floorplan"; exit 1; }
+	cp $(BUILD_DIR)/power_sources.toml flow/power_sources.toml
 
 # PLACEMENT
 $(STAMP_DIR)/place: $(BUILD_DIR)/2_floorplan.odb FORCE

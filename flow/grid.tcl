@@ -86,3 +86,13 @@ foreach net {VDD VSS} {
 }
 close $toml
 
+# Sign-off reads the committed copy, so the flow stops when that differs from this grid's.
+set committed [file join [file dirname [info script]] power_sources.toml]
+set built [open $build_dir/power_sources.toml]
+set reference [open $committed]
+set same [expr {[read $built] eq [read $reference]}]
+close $built
+close $reference
+if {!$same} {
+  error "$committed differs from the bump feed points of this grid in $build_dir/power_sources.toml; copy that file in with make power-sources"
+}

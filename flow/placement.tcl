@@ -21,6 +21,9 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 global_placement -incremental -timing_driven -density $place_density -random_seed $::env(SEED)
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -81,6 +81,13 @@ set scan_column_width 5.4             ;# serpentine columns within a half band
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 
+# SPARES
+set spare_grid {20 5}                 ;# columns and rows of spare groups over the core
+set spare_clearance 3.0               ;# least gap from a group to a macro's edge, um
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {inverter INVx2_ASAP7_75t_R inverter_second INVx2_ASAP7_75t_R nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R}
+
 # PLACE
 set place_density 0.62
 set place_dont_use_vt {*_SL}          ;# SLVT is kept for the stages after the clock tree, which count it

@@ -54,7 +54,7 @@ set middle_pin_span 60.0              ;# width of the middle pin groups on the n
 set bump_pitch 50.0
 set bump_first {25.0 25.0}
 set bump_landing 16.0
-set supply_voltage 0.70               ;# typical corner, at which the drop is judged
+set supply_voltage 0.63               ;# SS corner, at which the drop is judged
 set drop_limit_pct 2.4
 set peak_power_mw 150.0               ;# first estimate, macros included
 set macro_power_mw {fakeram7_256x256 6.0 fakeram_256x64 2.5 fakeram7_256x32 2.5 fakeram7_64x256 2.5 fakeram7_64x28 2.5}

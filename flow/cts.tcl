@@ -40,6 +40,9 @@ foreach port $clock_ports {
   }
 }
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays now count from the mean clock arrival at the registers, which the constraints measure.
 set ::clock_tree_built 1

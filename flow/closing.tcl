@@ -9,6 +9,14 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_skew_limit 30               ;# ps, the tree's own skew and a reserve for routing
 set clock_wire_layer M5
 
+# USEFUL SKEW
+# About a macro's hold time at FF (50 ps with its 10% derate) and the hold uncertainty, at SS.
+set early_macro_roles {slot0_low slot1_low slot0_high slot1_high buffer_low buffer_high record_low record_high map0 map1}
+set macro_clock_advance 90            ;# ps at SS ahead of the leaves
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_tolerance 10          ;# ps later than the aim that still serves
+set clock_tap_reach 150.0             ;# um from a sink to the driver of a net that may clock it early
+
 # TIMING REPAIR
 set hold_margin 6                     ;# ps, kept for the top level, where hold reads worse than alone
 set hold_buffer BUFx2_ASAP7_75t_L

@@ -40,6 +40,9 @@ foreach port $clock_ports {
   }
 }
 
+# USEFUL SKEW
+source [file join [file dirname [info script]] early_clocks.tcl]
+
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]
 

@@ -1,0 +1,87 @@
+
+proc clock_arrival {pin} {
+  get_property [get_pins [string map {\\ {}} $pin]] arrival_max_rise
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc distance {inst box} {
+  set own [$inst getBBox]
+  expr {(abs([$own xMin] - [$box xMin]) + abs([$own yMin] - [$box yMin])) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# The nets above a sink's net, lowest first, up to a clock gate or the root buffer. Only nets driven
+# within reach of the sink serve, because a long wire on an upper net slows every register below it.
+proc nets_above {net box} {
+  set nets {}
+  while {[set driver [driver_of $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set upper [driver_of $net]
+    if {$upper eq "" || [llength [$net getBTerms]]} break
+    if {[distance $upper $box] <= $::clock_tap_reach} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+estimate_parasitics -placement
+
+# MACROS
+# A macro that registers write is clocked ahead of them by about its hold time, from a higher net of
+# the register tree through a buffer of its own, so that data to its inputs need no hold buffers and
+# its read data leave earlier. The key stores stay at the leaves, because their address paths have the
+# least setup slack in the block.
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set early_macros {}
+foreach {role master pattern} $macro_roles {
+  if {$role ni $early_macro_roles} continue
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend early_macros $role $inst [clock_arrival [$inst getName]/clk]
+    }
+  }
+}
+
+foreach {role macro leaf_arrival} $early_macros {
+  set clock_pin [$macro findITerm clk]
+  set target [expr {$leaf_arrival - $macro_clock_advance}]
+  set pin_box [$clock_pin getBBox]
+  set candidates [nets_above [$clock_pin getNet] $pin_box]
+  if {![llength $candidates]} {
+    puts "macro clock $role: no net above its leaf within reach, left at the leaf"
+    continue
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_$role]
+  set output [odb::dbNet_create $block macro_clock_$role]
+  $output setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $output
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+
+  # Each step up the tree is tried with the buffer's real wire, until the macro is early enough.
+  foreach net $candidates {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival [$macro getName]/clk]
+    if {$arrival <= $target + $macro_clock_tolerance} break
+  }
+  puts [format "macro clock %s: %.1f ps at slow against %.1f at its leaf, from %s" $role $arrival $leaf_arrival [$net getName]]
+}
+
+global_connect
+detailed_placement

@@ -23,6 +23,12 @@ PNR_ALLOW := STA-1140 STA-1122 STA-1556 DRT-9890
 PNR_ALLOW_views := STA-3451 LPN-0006
 PNR_ALLOW_finish := STA-3451
 
+# The integration top drives only a few of the block's inputs from its registers and leaves the
+# rest open (STA-9702), the routed netlist holds fill and tap cells, which have no timing view
+# (ORD-2011), and the top is not laid out, so the nets that cross the block's edge are annotated
+# only inside it (STA-3192, STA-3366); the check itself holds the annotation to that.
+PNR_ALLOW_integration := STA-9702 ORD-2011 STA-3192 STA-3366
+
 pnr_comma := ,
 pnr_space := $(subst ,, )
 PNR_RUN = $(PNR) -exit -threads $(PNR_THREADS) --no-guess \

@@ -57,7 +57,6 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SDC_FLOW := constraints/$(DESIGN)_flow.sdc
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
-SDC_VIEWS := constraints/$(DESIGN)_views.sdc
 
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
@@ -67,15 +66,15 @@ flow_inputs = $(sort $(1) flow/picture.tcl $(foreach script,$(call sourced,$(1))
 
 export DESIGN BUILD_DIR LOG_DIR REPORT_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS
 export LIB_SLOW LIB_FAST LIB_TYPICAL DONT_USE REDUCE_LANES
-export SDC_FLOW SDC_FUNC SDC_SHIFT SDC_VIEWS
+export SDC_FLOW SDC_FUNC SDC_SHIFT
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
-.PHONY: all synth floorplan place cts route finish eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
+.PHONY: all synth floorplan place cts route finish views eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt picture
 
-all: finish
+all: views
 
 # STAMPS
 # A stamp holds the sums of a stage's inputs and changes only when they do, so a stage is redone
@@ -153,18 +152,27 @@ $(STAMP_DIR)/finish: $(BUILD_DIR)/4_route.odb FORCE
 $(FINAL) &: $(STAMP_DIR)/finish
 	$(call layout,finish,flow/finish.tcl)
 
-# Each timing view is written in a session of its own, so that no corner's clock-to-output
-# leaks into another's model.
+# Each timing model is written in a session of its own, one corner and one mode, so that no
+# corner's clock-to-output leaks into another's model. Each mode's SDC is written with both corners
+# loaded.
+VIEW_LIBS := $(foreach mode,func shift,$(foreach view,ss ff,$(BUILD_DIR)/$(DESIGN)_$(mode)_$(view).lib))
+VIEW_SDCS := $(BUILD_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/$(DESIGN)_shift.sdc
+
 $(STAMP_DIR)/views: $(BUILD_DIR)/5_final.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_final.odb $(call flow_inputs,flow/views.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+	$(call stamp,$(BUILD_DIR)/5_final.odb $(sort $(call flow_inputs,flow/views.tcl) $(call flow_inputs,flow/views_sdc.tcl)) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
 
-$(BUILD_DIR)/$(DESIGN)_ss.lib: $(STAMP_DIR)/views
-	$(call layout,views,flow/views.tcl,views_slow,CORNER=slow)
+$(BUILD_DIR)/$(DESIGN)_%_ss.lib: $(STAMP_DIR)/views
+	$(call layout,views,flow/views.tcl,views_$*_ss,MODE=$* CORNER=slow VIEW_SDC=constraints/$(DESIGN)_views_$*.sdc)
 
-$(BUILD_DIR)/$(DESIGN)_ff.lib: $(STAMP_DIR)/views $(BUILD_DIR)/$(DESIGN)_ss.lib
-	$(call layout,views,flow/views.tcl,views_fast,CORNER=fast)
+$(BUILD_DIR)/$(DESIGN)_%_ff.lib: $(STAMP_DIR)/views
+	$(call layout,views,flow/views.tcl,views_$*_ff,MODE=$* CORNER=fast VIEW_SDC=constraints/$(DESIGN)_views_$*.sdc)
 
-finish: $(FINAL) $(BUILD_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/$(DESIGN)_ff.lib
+$(BUILD_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/views
+	$(call layout,views,flow/views_sdc.tcl,views_$*_sdc,MODE=$* MODE_SDC=constraints/$(DESIGN)_$*.sdc)
+
+finish: $(FINAL)
+
+views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS)
 
 # ECO
 # A scripted round of repair on the finished database, with sign-off's parasitics where a run has
@@ -276,7 +284,7 @@ check-latency:
 # whatever failed before it, so that one failure hides no other.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset
 
-signoff: finish eq
+signoff: views eq
 	@status=0; signoff run $(CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set view [dict get {slow ss fast ff} $corner]
 
@@ -14,10 +15,10 @@ foreach lib $::env([dict get {slow LIB_SLOW fast LIB_FAST} $corner]) {
 }
 read_db $build_dir/5_final.odb
 
-# CONSTRAINTS
+# CONSTRAINTS OF ONE MODE
 # The views' constraints leave out the port drivers, which the model would count into every arc.
 set ::clock_tree_built 1
-with_output_to_variable sdc_messages { read_sdc $::env(SDC_VIEWS) }
+with_output_to_variable sdc_messages { read_sdc $::env(VIEW_SDC) }
 puts $sdc_messages
 if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
   error "the views' SDC names an object that does not exist: $unmatched"
@@ -26,4 +27,4 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/5_final_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$view $build_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_${mode}_$view $build_dir/${design}_${mode}_$view.lib

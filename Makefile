@@ -70,7 +70,7 @@ export SDC_FLOW SDC_FUNC SDC_SHIFT
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
-.PHONY: all synth floorplan place cts route finish views eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
+.PHONY: all synth floorplan place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt picture
 
@@ -173,6 +173,17 @@ $(BUILD_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/views
 finish: $(FINAL)
 
 views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS)
+
+# COMMITTED TIMING MODELS
+# The timing models are kept in views/ for the integrator. The writer's stamp on the first line
+# gives way to one that names this target.
+views-commit: $(VIEW_LIBS)
+	@mkdir -p views
+	@for lib in $(VIEW_LIBS); do \
+		{ echo "/* Written by make views-commit from $$lib, the model that make views builds. Do not edit. */"; \
+		sed '1{/^\/\*.*\*\/$$/d}' $$lib; } > views/$$(basename $$lib); \
+		echo "views/$$(basename $$lib)"; \
+	done
 
 # ECO
 # A scripted round of repair on the finished database, with sign-off's parasitics where a run has

@@ -79,3 +79,8 @@ scheme = "qualified"
 from = ["u_counter_crossing.snapshot*"]
 reason = "the counter snapshot is held in the core while the request is high and copied into the ring only once the synchronised request shows it"
 
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/spu_*.lib"
+built = "build/spu/spu_*_*.lib"

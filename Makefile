@@ -72,7 +72,7 @@ export SEED := 1
 
 .PHONY: all synth floorplan place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt picture
+	check-clocks check-vt check-lef picture
 
 all: views
 
@@ -289,6 +289,14 @@ check-xreset: $(XRESET_NETLIST)
 check-latency:
 	@mkdir -p $(CHECK_DIR)
 	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
+
+# LEF ABSTRACT
+# Pins on their sides and layers, supply pins on every top strap, and every routed layer blocked.
+# CHECK_LEF can name another abstract.
+CHECK_LEF ?= $(BUILD_DIR)/5_final.lef
+
+check-lef: $(CHECK_LEF) $(BUILD_DIR)/5_final.def
+	@python3 checks/lef_check.py $(CHECK_LEF) $(BUILD_DIR)/5_final.def doc/interface.rst flow/settings.tcl
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs

@@ -72,7 +72,7 @@ export SEED := 1
 
 .PHONY: all synth floorplan place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt check-lef picture
+	check-clocks check-vt check-lef check-views picture
 
 all: views
 
@@ -297,6 +297,24 @@ CHECK_LEF ?= $(BUILD_DIR)/5_final.lef
 
 check-lef: $(CHECK_LEF) $(BUILD_DIR)/5_final.def
 	@python3 checks/lef_check.py $(CHECK_LEF) $(BUILD_DIR)/5_final.def doc/interface.rst flow/settings.tcl
+
+# VIEWS READ BACK
+# A top of registers around the block is timed once with the abstract and a timing model and once
+# with the routed netlist and its parasitics, in each mode at each corner, and the two are compared
+# port by port. CHECK_LIB_DIR can name other models.
+CHECK_LIB_DIR ?= $(BUILD_DIR)
+VIEWS_BOUND_PS := 5
+VIEWS_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,model flat,$(mode)_$(corner)_$(view))))
+view_run = $(word $(1),$(subst _, ,$*))
+
+$(CHECK_DIR)/views/%.txt: $(VIEW_LIBS) $(CHECK_LEF) $(BUILD_DIR)/5_final.v checks/views_check.tcl tests/cases/spu_wrapper.v FORCE
+	@mkdir -p $(CHECK_DIR)/views
+	$(call layout,integration,checks/views_check.tcl,check_views_$*,MODE=$(call view_run,1) CORNER=$(call view_run,2) \
+		CHECK_VIEW=$(call view_run,3) CHECK_FIGURES=$@ CHECK_LEF=$(CHECK_LEF) CHECK_WRAPPER=tests/cases/spu_wrapper.v \
+		CHECK_LIB=$(CHECK_LIB_DIR)/$(DESIGN)_$(call view_run,1)_$(if $(filter slow,$(call view_run,2)),ss,ff).lib)
+
+check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)
+	@python3 checks/views_compare.py --bound $(VIEWS_BOUND_PS) $(CHECK_DIR)/views
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs

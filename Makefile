@@ -172,12 +172,18 @@ $(BUILD_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/views
 
 finish: $(FINAL)
 
-views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS)
+# The pin table of the integration notes, from the abstract.
+$(BUILD_DIR)/$(DESIGN)_pins.rst: $(BUILD_DIR)/5_final.lef flow/pin_table.py
+	@python3 flow/pin_table.py $< $@
 
-# COMMITTED TIMING MODELS
-# The timing models are kept in views/ for the integrator. The writer's stamp on the first line
-# gives way to one that names this target.
-views-commit: $(VIEW_LIBS)
+views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
+
+# COMMITTED VIEWS
+# The timing models are kept in views/ for the integrator, and the pin table in the integration
+# notes. A model's first line, the writer's stamp, gives way to one that names this target.
+views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
+	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst doc/pin_table.rst
+	@echo doc/pin_table.rst
 	@mkdir -p views
 	@for lib in $(VIEW_LIBS); do \
 		{ echo "/* Written by make views-commit from $$lib, the model that make views builds. Do not edit. */"; \

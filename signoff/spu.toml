@@ -84,3 +84,7 @@ reason = "the counter snapshot is held in the core while the request is high and
 [[rebuilt]]
 committed = "views/spu_*.lib"
 built = "build/spu/spu_*_*.lib"
+
+[[rebuilt]]
+committed = "doc/pin_table.rst"
+built = "build/spu/spu_pins.rst"

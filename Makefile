@@ -325,7 +325,7 @@ check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other.
-OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset
+OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views
 
 signoff: views eq
 	@status=0; signoff run $(CONFIG) || status=1; \

@@ -6,6 +6,58 @@ between its cluster's gather unit to the north and its convolution array to the 
 four are joined on the west edge by the register ring. Ports, registers and bounds are specified
 in *Tarim-SPU interface*.
 
+Hand-off views
+--------------
+
+``make views`` builds every view into ``build/spu`` from the routed database. The timing models are
+written one mode and one corner to a session, from the extracted parasitics and without port
+drivers, so that no corner's delays and no driver on ``clk`` enter another model's arcs.
+
+=======  ============================================  =====================================================
+View     File                                          Content
+=======  ============================================  =====================================================
+GDS      ``5_final.gds``                               layout with the cells' and macros' layouts merged
+LEF      ``5_final.lef``                               abstract for the chip's floorplan
+Liberty  ``spu_func_ss.lib``, ``spu_func_ff.lib``      timing model, functional mode, SS 0.63 V 100 C and FF
+Liberty  ``spu_shift_ss.lib``, ``spu_shift_ff.lib``    timing model, scan shift, SS and FF
+netlist  ``5_final.v``                                 routed netlist with the stitched chains
+SPEF     ``5_final_slow.spef``, ``5_final_fast.spef``  extracted parasitics of each RC corner
+SDC      ``spu_func.sdc``, ``spu_shift.sdc``           constraints of each mode for the routed netlist
+=======  ============================================  =====================================================
+
+``make views-commit`` copies the four timing models into ``views/`` and the pin table below into these
+notes, and the sign-off holds both equal to what ``make views`` builds. The copies must be
+refreshed whenever the database is rebuilt.
+
+- The abstract blocks every layer from M1 to M9 over the whole die, so the chip routes over none of
+  them. Signal pins sit on the die edge under the obstruction, and the supply pins are the block's
+  61 VDD and 61 VSS straps on M9, where the bumps land. The M8 mesh is inside the obstruction.
+- The models' setup and hold arcs include the block's 5% OCV derates. Their clock-to-output arcs do
+  not, and take the chip's own cell derate like any other cell.
+- Each SDC is the mode as the sign-off reads it, with drivers, loads and derates. Port delays are
+  referred to the clock pin of the register nearest the mean clock arrival at both corners, so the
+  SDCs apply to the routed netlist and its parasitics only, and not to the models.
+
+``make check-lef`` holds the abstract to the pin sides of *Tarim-SPU interface*, the pin layers of
+the flow's settings, a supply pin on every M9 strap of the routed DEF and an obstruction over M1 to
+M7. ``make check-views`` times a small top (``tests/cases/spu_wrapper.v``), in which registers drive
+and take 33 ports of all five groups, once with the abstract and the models and once with the
+routed netlist and its SPEF, in both modes at both corners, and fails where a slack differs by more
+than 5 ps. On the database of run 08 the largest difference was 3.1 ps. The models gave up to 1.9 ps more
+setup slack and up to 2.2 ps more hold slack than flat timing, so we recommend 3 ps of margin on
+both at the chip, or flat timing. None of the compared paths passes an
+SRAM. Paths through the SRAMs rest on their typical-only views, derated by 10% at both corners,
+and every figure that rests on them is an estimate.
+
+Pins
+----
+
+Positions are pin centres in um from the block's lower-left corner, x on the north and south edges
+and y on the west edge. North and south pins are on M5 and M7, west pins on M4 and M6. The table is
+generated from the abstract by ``flow/pin_table.py``.
+
+.. include:: pin_table.rst
+
 Clocks and resets
 -----------------
 
@@ -26,20 +78,16 @@ Clocks and resets
   already left are not followed by ``par_last`` or ``map_last``, so the convolution array must drop
   them on the same reset.
 
-Register ring
--------------
-
-The ring runs from the host's ring master into unit 0's ``ring_in``, from each unit's ``ring_out``
-to the next unit's ``ring_in``, and from unit 3's ``ring_out`` back to the master. Unit k answers
-to hop count k, so the units need no identity pins. A packet returns four ring cycles after it
-left, plus the wiring between units. The master must send nothing while any unit's ring is in
-reset, and may start four ring cycles after the last ring reset is released.
-
 Port budgets
 ------------
 
-The neighbours must meet the following share of the period, referred to the mean clock arrival at
-the block's port registers. Both sides take the minimum external delay as 0 for hold.
+Each budget is the neighbour's share of the period at the port, taken from the specification's
+port delays. It is referred to the mean clock arrival at the block's port registers, not to the
+``clk`` pin, so the block's own tree costs the neighbour nothing. On the database of run 08 that
+arrival lies 244.2 ps (SS) and 147.1 ps (FF) after the ``clk`` pin, and 79.4 ps and 48.0 ps after
+the ``ring_clk`` pin, by ``make check-clocks``. The chip's tree must therefore reach the block's clock
+pins that much earlier than the neighbours' registers. The timing models carry these latencies in
+their arcs. Both sides take the minimum external delay as 0 for hold.
 
 =================================  ========  ==========================================
 Ports                              Budget    Neighbour
@@ -51,35 +99,52 @@ Ports                              Budget    Neighbour
 every port in scan shift           5.0 ns    tester
 =================================  ========  ==========================================
 
+The time that each budget leaves inside the block is derived in *Tarim-SPU specification*, section
+"Port budgets".
+
 Scan
 ----
 
-The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. In scan shift ``scan_en`` is 1,
-both clocks run at 10 ns (100 MHz) and may come from one tester clock, and both resets are held
-inactive. ``scan_en`` is also the test enable of every clock gate, and it must be 0 in functional
-operation. Chain 7 starts with the ``ring_clk`` flops and hands over to ``clk`` flops through a
-lockup latch. Synchroniser flops are on no chain. Chain lengths and order are in *Floorplan notes*,
-section "Scan", and the stitched netlist carries the order.
+The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, with 12,532 flops in all (the
+chain report of run 08).
 
-Hand-off views
---------------
+=====  ======  ============================================================
+Chain  Flops   Content
+=====  ======  ============================================================
+0      1,567   core flops
+1, 2   1,566   core flops
+3      1,567   core flops
+4, 5   1,566   core flops
+6      1,567   core flops
+7      1,567   281 ``ring_clk`` flops, the lockup latch, then 1,286 ``clk`` flops
+=====  ======  ============================================================
 
-The Makefile's finish target builds every view into the build folder.
+Every scan flop has only an inverted output, so a bit leaves a chain of odd length (0, 3, 6 and
+7) inverted and one of even length as it entered. Synchroniser flops are on no chain, and the
+stitched netlist carries the order.
 
-==============  ===================  ==========================================
-View            File                 Content
-==============  ===================  ==========================================
-GDS             ``5_final.gds``      layout with the macros merged
-LEF             ``5_final.lef``      abstract for the chip's floorplan
-Liberty SS      ``spu_ss.lib``       timing model, SS 0.63 V 100 C
-Liberty FF      ``spu_ff.lib``       timing model, FF
-netlist         ``5_final.v``        routed netlist with stitched chains
-SPEF            ``5_final.spef``     extracted parasitics
-SDC             ``spu.sdc``          functional-mode constraints
-==============  ===================  ==========================================
+The shift procedure is as follows:
 
-The kit's SRAM views are typical only. The SRAM arcs in both Liberty models carry a 10% derate, and
-every figure that rests on those views (macro timing, the power and IR figures) is an estimate.
+- Hold ``rst_n`` and ``ring_rst_n`` high (inactive) throughout.
+- Set ``scan_en`` to 1. It is also the test enable of every clock gate, and it must be 0 in
+  functional operation.
+- Drive ``clk`` and ``ring_clk`` from one tester clock, in phase, at 10 ns (100 MHz), and shift
+  1,567 cycles to load or unload every chain.
+
+The ``ring_clk`` tree reaches its flops about 165 ps before the ``clk`` tree reaches its own at SS.
+Chain 7 therefore hands over through a DLLx1 lockup latch (``scan_lockup_7``) on ``ring_clk``, which
+is open while that clock is low. It holds the last ring bit while ``ring_clk`` is high, so the first
+``clk`` flop still takes the previous bit, and the chain shifts one bit a cycle like the others.
+The shift mode times this handover for setup and hold.
+
+Register ring
+-------------
+
+The ring runs from the host's ring master into unit 0's ``ring_in``, from each unit's ``ring_out``
+to the next unit's ``ring_in``, and from unit 3's ``ring_out`` back to the master. Unit k answers
+to hop count k, so the units need no identity pins. A packet returns four ring cycles after it
+left, plus the wiring between units. The master must send nothing while any unit's ring is in
+reset, and may start four ring cycles after the last ring reset is released.
 
 Power hookup
 ------------

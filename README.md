@@ -64,10 +64,16 @@ Flat timing across a hierarchy does not apply, because `spu` is one level.
 ## Building and testing
 
 `make` builds every result from the committed files in `build/spu/`: synthesis, floorplan,
-placement with scan, clock trees, routing and the hand-off views (GDS, LEF, Liberty at SS and FF,
-netlist, SPEF, SDC). A stage is redone only when the content of its inputs changes.
-`make signoff` runs the whole sign-off and then the project's own checks. `make sim` runs the
-testbench in four-state simulation.
+placement with scan, clock trees, routing and the hand-off views. A stage is redone only when the
+content of its inputs changes. `make signoff` runs the whole sign-off and then the project's own
+checks. `make sim` runs the testbench in four-state simulation.
+
+| Target | What it does |
+| --- | --- |
+| `make views` | the hand-off views: GDS, LEF, netlist, SPEF at both corners, timing models of both modes at SS and FF, and one SDC a mode ([integration notes](doc/integration.rst)) |
+| `make views-commit` | copies the timing models into `views/` and the pin table into the integration notes |
+| `make check-lef` | holds the LEF abstract to the pin sides, pin layers, supply straps and obstructions |
+| `make check-views` | times a register top with the abstract and models against the routed netlist, port by port |
 
 The test command, run by CI, is
 
@@ -102,6 +108,7 @@ reference model's tests.
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts |
 | `checks/` | the project's own checks |
+| `views/` | the block's timing models, as `make views-commit` copies them |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |

@@ -88,3 +88,13 @@ instances without taps and fill.
      - 0
      - 62,015
      - 9,160 um2
+   * - 08 hand-off views
+     - 264d66f
+     - views and their checks, pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

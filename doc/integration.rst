@@ -41,13 +41,13 @@ refreshed whenever the database is rebuilt.
 ``make check-lef`` holds the abstract to the pin sides of *Tarim-SPU interface*, the pin layers of
 the flow's settings, a supply pin on every M9 strap of the routed DEF and an obstruction over M1 to
 M7. ``make check-views`` times a small top (``tests/cases/spu_wrapper.v``), in which registers drive
-and take 33 ports of all five groups, once with the abstract and the models and once with the
-routed netlist and its SPEF, in both modes at both corners, and fails where a slack differs by more
-than 5 ps. On the database of run 08 the largest difference was 3.1 ps. The models gave up to 1.9 ps more
+and take 33 ports of all five groups, once with the abstract and the models and once with the routed
+netlist and its SPEF, in both modes at both corners, and fails where a slack differs by more than 5
+ps. On the database of run 08 the largest difference was 3.1 ps. The models gave up to 1.9 ps more
 setup slack and up to 2.2 ps more hold slack than flat timing, so we recommend 3 ps of margin on
-both at the chip, or flat timing. None of the compared paths passes an
-SRAM. Paths through the SRAMs rest on their typical-only views, derated by 10% at both corners,
-and every figure that rests on them is an estimate.
+both at the chip, or flat timing. None of the compared paths passes an SRAM. Paths through the SRAMs
+rest on their typical-only views, derated by 10% at both corners, and every figure that rests on
+them is an estimate.
 
 Pins
 ----
@@ -106,7 +106,7 @@ Scan
 ----
 
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, with 12,532 flops in all (the
-chain report of run 08).
+chain report of the database of run 08).
 
 =====  ======  ============================================================
 Chain  Flops   Content

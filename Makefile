@@ -57,7 +57,6 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SDC_FLOW := constraints/$(DESIGN)_flow.sdc
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
-SDC_VIEWS := constraints/$(DESIGN)_views.sdc
 
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
@@ -67,15 +66,15 @@ flow_inputs = $(sort $(1) flow/picture.tcl $(foreach script,$(call sourced,$(1))
 
 export DESIGN BUILD_DIR LOG_DIR REPORT_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS
 export LIB_SLOW LIB_FAST LIB_TYPICAL DONT_USE REDUCE_LANES
-export SDC_FLOW SDC_FUNC SDC_SHIFT SDC_VIEWS
+export SDC_FLOW SDC_FUNC SDC_SHIFT
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
-.PHONY: all synth floorplan power-sources place cts route finish eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
+.PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt picture
+	check-clocks check-vt check-lef check-views picture
 
-all: finish
+all: views
 
 # STAMPS
 # A stamp holds the sums of a stage's inputs and changes only when they do, so a stage is redone
@@ -158,18 +157,44 @@ $(STAMP_DIR)/finish: $(BUILD_DIR)/4_route.odb FORCE
 $(FINAL) &: $(STAMP_DIR)/finish
 	$(call layout,finish,flow/finish.tcl)
 
-# Each timing view is written in a session of its own, so that no corner's clock-to-output
-# leaks into another's model.
+# Each timing model is written in a session of its own, one corner and one mode, so that no
+# corner's clock-to-output leaks into another's model. Each mode's SDC is written with both corners
+# loaded.
+VIEW_LIBS := $(foreach mode,func shift,$(foreach view,ss ff,$(BUILD_DIR)/$(DESIGN)_$(mode)_$(view).lib))
+VIEW_SDCS := $(BUILD_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/$(DESIGN)_shift.sdc
+
 $(STAMP_DIR)/views: $(BUILD_DIR)/5_final.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_final.odb $(call flow_inputs,flow/views.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+	$(call stamp,$(BUILD_DIR)/5_final.odb $(sort $(call flow_inputs,flow/views.tcl) $(call flow_inputs,flow/views_sdc.tcl)) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
 
-$(BUILD_DIR)/$(DESIGN)_ss.lib: $(STAMP_DIR)/views
-	$(call layout,views,flow/views.tcl,views_slow,CORNER=slow)
+$(BUILD_DIR)/$(DESIGN)_%_ss.lib: $(STAMP_DIR)/views
+	$(call layout,views,flow/views.tcl,views_$*_ss,MODE=$* CORNER=slow VIEW_SDC=constraints/$(DESIGN)_views_$*.sdc)
 
-$(BUILD_DIR)/$(DESIGN)_ff.lib: $(STAMP_DIR)/views $(BUILD_DIR)/$(DESIGN)_ss.lib
-	$(call layout,views,flow/views.tcl,views_fast,CORNER=fast)
+$(BUILD_DIR)/$(DESIGN)_%_ff.lib: $(STAMP_DIR)/views
+	$(call layout,views,flow/views.tcl,views_$*_ff,MODE=$* CORNER=fast VIEW_SDC=constraints/$(DESIGN)_views_$*.sdc)
 
-finish: $(FINAL) $(BUILD_DIR)/$(DESIGN)_ss.lib $(BUILD_DIR)/$(DESIGN)_ff.lib
+$(BUILD_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/views
+	$(call layout,views,flow/views_sdc.tcl,views_$*_sdc,MODE=$* MODE_SDC=constraints/$(DESIGN)_$*.sdc)
+
+finish: $(FINAL)
+
+# The pin table of the integration notes, from the abstract.
+$(BUILD_DIR)/$(DESIGN)_pins.rst: $(BUILD_DIR)/5_final.lef flow/pin_table.py
+	@python3 flow/pin_table.py $< $@
+
+views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
+
+# COMMITTED VIEWS
+# The timing models are kept in views/ for the integrator, and the pin table in the integration
+# notes. A model's first line, the writer's stamp, gives way to one that names this target.
+views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
+	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst doc/pin_table.rst
+	@echo doc/pin_table.rst
+	@mkdir -p views
+	@for lib in $(VIEW_LIBS); do \
+		{ echo "/* Written by make views-commit from $$lib, the model that make views builds. Do not edit. */"; \
+		sed '1{/^\/\*.*\*\/$$/d}' $$lib; } > views/$$(basename $$lib); \
+		echo "views/$$(basename $$lib)"; \
+	done
 
 # ECO
 # A scripted round of repair on the finished database, with sign-off's parasitics where a run has
@@ -276,12 +301,38 @@ check-latency:
 	@mkdir -p $(CHECK_DIR)
 	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
 
+# LEF ABSTRACT
+# Pins on their sides and layers, supply pins on every top strap, and every routed layer blocked.
+# CHECK_LEF can name another abstract.
+CHECK_LEF ?= $(BUILD_DIR)/5_final.lef
+
+check-lef: $(CHECK_LEF) $(BUILD_DIR)/5_final.def
+	@python3 checks/lef_check.py $(CHECK_LEF) $(BUILD_DIR)/5_final.def doc/interface.rst flow/settings.tcl
+
+# VIEWS READ BACK
+# A top of registers around the block is timed once with the abstract and a timing model and once
+# with the routed netlist and its parasitics, in each mode at each corner, and the two are compared
+# port by port. CHECK_LIB_DIR can name other models.
+CHECK_LIB_DIR ?= $(BUILD_DIR)
+VIEWS_BOUND_PS := 5
+VIEWS_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,model flat,$(mode)_$(corner)_$(view))))
+view_run = $(word $(1),$(subst _, ,$*))
+
+$(CHECK_DIR)/views/%.txt: $(VIEW_LIBS) $(CHECK_LEF) $(BUILD_DIR)/5_final.v checks/views_check.tcl tests/cases/spu_wrapper.v FORCE
+	@mkdir -p $(CHECK_DIR)/views
+	$(call layout,integration,checks/views_check.tcl,check_views_$*,MODE=$(call view_run,1) CORNER=$(call view_run,2) \
+		CHECK_VIEW=$(call view_run,3) CHECK_FIGURES=$@ CHECK_LEF=$(CHECK_LEF) CHECK_WRAPPER=tests/cases/spu_wrapper.v \
+		CHECK_LIB=$(CHECK_LIB_DIR)/$(DESIGN)_$(call view_run,1)_$(if $(filter slow,$(call view_run,2)),ss,ff).lib)
+
+check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)
+	@python3 checks/views_compare.py --bound $(VIEWS_BOUND_PS) $(CHECK_DIR)/views
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other.
-OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset
+OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views
 
-signoff: finish eq
+signoff: views eq
 	@status=0; signoff run $(CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

@@ -1079,6 +1079,73 @@ module spu_tb;
       end
     endtask
 
+    // Full tiles whose merge takes one leaf's records in blocks. Children are ranked by merge order,
+    // and the ranks are dealt to the runs in blocks of block_length, with the blocks in leaf order
+    // (rising or falling) or shuffled. A parent takes siblings consecutive ranks, so its children
+    // leave the tree next to each other.
+    localparam int BLOCKS_RISING = 0;
+    localparam int BLOCKS_FALLING = 1;
+    localparam int BLOCKS_SHUFFLED = 2;
+
+    task automatic queue_blocky_tile(input int block_length, input int block_order, input int siblings);
+      int    block_leaf [$];
+      int    position [16][16];
+      int    filled [16];
+      int    child_rank [256];
+      int    base_x;
+      int    base_y;
+      int    base_z;
+      beat_t beat;
+
+      for (int leaf = 0; leaf < 16; leaf++) begin
+        for (int b = 0; b < 16 / block_length; b++)
+          block_leaf.push_back((block_order == BLOCKS_FALLING) ? 15 - leaf : leaf);
+        filled[leaf] = 0;
+      end
+      if (block_order == BLOCKS_SHUFFLED)
+        block_leaf.shuffle();
+
+      // hash order inside each run
+      for (int leaf = 0; leaf < 16; leaf++) begin
+        for (int p = 0; p < 16; p++)
+          position[leaf][p] = 16 * leaf + p;
+        for (int p = 15; p > 0; p--) begin
+          int other;
+          int held;
+          other = $urandom_range(p, 0);
+          held = position[leaf][p];
+          position[leaf][p] = position[leaf][other];
+          position[leaf][other] = held;
+        end
+      end
+
+      for (int b = 0; b < block_leaf.size(); b++) begin
+        for (int k = 0; k < block_length; k++) begin
+          int leaf;
+          leaf = block_leaf[b];
+          child_rank[position[leaf][filled[leaf]]] = b * block_length + k;
+          filled[leaf]++;
+        end
+      end
+
+      // Parent keys rise with the rank in a box of 8 x 8 x 4 parents at stride 2.
+      base_x = $urandom_range(1023 - 8, 0);
+      base_y = $urandom_range(1023 - 8, 0);
+      base_z = $urandom_range(511 - 4, 0);
+      for (int i = 0; i < 256; i++) begin
+        int parent;
+        int offset;
+        parent = child_rank[i] / siblings;
+        offset = (siblings == 1) ? $urandom_range(7, 0) : child_rank[i] % siblings;
+        beat.coord = pack_coord(2 * (base_x + parent % 8) + offset % 2, 2 * (base_y + parent / 8 % 8) + offset / 2 % 2,
+                                2 * (base_z + parent / 64) + offset / 4);
+        beat.feat = random_feature(FEAT_RANDOM);
+        beat.last = (i == 255);
+        beat.gap = 8'd0;
+        beat_queue.push_back(beat);
+      end
+    endtask
+
     task automatic wait_cycles(input int cycles);
       repeat (cycles)
         @(posedge clk);
@@ -1170,7 +1237,7 @@ module spu_tb;
       int  base;
       real cycles_per_tile;
       int  lanes;
-      watchdog_cycles = 30000;
+      watchdog_cycles = 60000;
       boot();
       base = tile_first_cycle.size();
       for (int t = 0; t < WORKLOAD_TILES; t++)
@@ -1186,7 +1253,40 @@ module spu_tb;
       $display("FIGURE peak_end_ns %0.3f", tile_last_time[base + WORKLOAD_TILES - 2]);
       if (cycles_per_tile * lanes / 64.0 > 272.0)
         fail($sformatf("throughput: %0.2f cycles a full tile at %0d lanes, above 272 at full width", cycles_per_tile, lanes));
+      run_blocky(lanes);
       finish_test(5000);
+    endtask
+
+    // Tiles arrive in hash order, so the rate must also hold for key orders in which the merge takes
+    // one leaf's records in long blocks. Each kind runs back to back, and the slowest gives the figure.
+    task automatic run_blocky(input int lanes);
+      int    base [$];
+      real   cycles_per_tile;
+      real   worst;
+      int    tiles = 6;
+      int    block_length [6] = '{16, 16, 16, 8, 4, 16};
+      int    block_order [6] = '{BLOCKS_RISING, BLOCKS_FALLING, BLOCKS_SHUFFLED, BLOCKS_SHUFFLED, BLOCKS_SHUFFLED,
+                                 BLOCKS_RISING};
+      int    siblings [6] = '{1, 1, 1, 1, 1, 2};
+      string order_name [3] = '{"rising", "falling", "shuffled"};
+      for (int k = 0; k < 6; k++) begin
+        base.push_back(tile_first_cycle.size() + k * tiles);
+        for (int t = 0; t < tiles; t++)
+          queue_blocky_tile(block_length[k], block_order[k], siblings[k]);
+      end
+      wait_drained(20000);
+      worst = 0.0;
+      for (int k = 0; k < 6; k++) begin
+        cycles_per_tile = tile_rate(base[k], tiles);
+        $display("blocks of %0d, %s leaf order, %0d-child parents: %0.2f cycles a tile",
+                 block_length[k], order_name[block_order[k]], siblings[k], cycles_per_tile);
+        if (cycles_per_tile > worst)
+          worst = cycles_per_tile;
+      end
+      $display("FIGURE blocky_tile_cycles %0.2f", worst);
+      if (worst * lanes / 64.0 > 272.0)
+        fail($sformatf("throughput: %0.2f cycles a full tile in blocky key order at %0d lanes, above 272 at full width",
+                       worst, lanes));
     endtask
 
     task automatic test_strides();

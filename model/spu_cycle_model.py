@@ -19,14 +19,16 @@ BANKS = 3
 # compares above every record of its own tile and below every record of the next.
 TILE_SHIFT = 41
 MARK = 1 << 40
-POLICIES = ("round_robin", "empty_first", "smallest_key", "oldest")
+POLICIES = ("tiers", "path")
 
 
 @dataclass(frozen=True)
 class Config:
-    leaf_depth: int = 2
-    refill_latency: int = 2  # cycles from a leaf pop to its refilled record being poppable
-    arbitration: str = "empty_first"
+    leaf_depth: int = 3
+    staged: int = 3  # records a leaf holds in its next-tile registers
+    arbitration: str = "tiers"
+    store_reads: int = 1  # key store reads a cycle
+    node_entries: int = 2  # output queue of a merge node
     reduce_lanes: int = 64
     map_holdoff: int = 0  # map_ready low for this many cycles when a tile's map reaches the port
     map_holdoff_every: int = 1  # on every tile, or on every second, third and so on
@@ -79,12 +81,21 @@ class OrderError(AssertionError):
     pass
 
 
+def on_path(took_left, head):
+    """True when every node above a tree head took its last record from the head's side."""
+    while head > 1:
+        node = head // 2
+        if took_left[node] != (head == 2 * node):
+            return False
+        head = node
+    return True
+
+
 def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
     """Run a list of tiles (each a list of 32-bit parent keys in child order) back to back."""
     depth = config.leaf_depth
-    latency = config.refill_latency
     policy = config.arbitration
-    if depth < 2 or latency < 2 or policy not in POLICIES:
+    if depth < 3 or depth < config.staged or policy not in POLICIES:
         raise ValueError(f"unsupported configuration {config}")
     if config.reduce_lanes not in (32, 64):
         raise ValueError("reduce lanes are 32 or 64")
@@ -97,10 +108,8 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
         cycle_limit = (1200 + config.map_holdoff) * count + 2000
 
     times = [TileTimes(size=len(keys)) for keys in tiles]
-    full_runs = [0] * count  # runs written to the key store so far
-    closed = [False] * count
-    close_cycle = [None] * count
-    runs = [[None] * LEAVES for _ in range(count)]
+    closed_at = [None] * count  # cycle in which the leaves may take the tile
+    runs = [[[] for _ in range(LEAVES)] for _ in range(count)]
     run_written = [[None] * LEAVES for _ in range(count)]  # first cycle of the run's write-out
     expected = [None] * count
     reads = [0] * count
@@ -111,29 +120,26 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
     collect = []
     banks_free = BANKS
     bank_returns = []
-    write_from = [-1, -1]
     write_until = [-2, -2]
     input_stalls = 0
     bank_stalls = 0
     stall_before = [0] * count
 
     # LEAF STATE
-    fifo = [deque() for _ in range(LEAVES - 1)]  # (ready cycle, item), reads in flight included
-    head_tile = [0] * (LEAVES - 1)
-    popped = [0] * (LEAVES - 1)
-    fetch_tile = [0] * (LEAVES - 1)
-    fetch_position = [0] * (LEAVES - 1)
-    staging_tile = [None] * (LEAVES - 1)
-    staging_ready = [0] * (LEAVES - 1)
-    staging_taken = [2] * (LEAVES - 1)
-    freed = [deque() for _ in range(LEAVES - 1)]
+    # Leaves 0 to 14 read the key store of their tile, leaf 15 the sorter bank, which grants every read.
+    # A read granted in cycle c is in the queue at the end of c + 1, so it can be popped in c + 2.
+    active = [False] * LEAVES
+    leaf_tile = [-1] * LEAVES
+    queue = [deque() for _ in range(LEAVES)]
+    arriving = [None] * LEAVES
+    remaining = [0] * LEAVES
+    popped = [False] * LEAVES
+    owed = [0] * LEAVES
     pointer = [0, 0]
-    last_popped = [0] * (LEAVES - 1)
-    last_head_tile = 0
-    last_pointer = 0
 
     # TREE, GATHER AND MAP STATE
     nodes = [deque() for _ in range(LEAVES)]  # node k has inputs 2k and 2k+1; 16.. are leaves
+    took_left = [False] * LEAVES
     heads = [None] * (2 * LEAVES)
     gather = []
     next_issue = 0
@@ -143,13 +149,6 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
     holdoff_until = 0
     held = [False] * count
     map_done = 0
-
-    def run_length(tile, leaf):
-        if tile >= count:
-            return None
-        if leaf < full_runs[tile]:
-            return RUN
-        return 0 if closed[tile] else None
 
     cycle = 0
     while map_done < count:
@@ -163,31 +162,25 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
                 bank_returns = [when for when in bank_returns if when > cycle]
 
         # LEAF HEADS
-        for leaf in range(LEAVES - 1):
-            queue = fifo[leaf]
-            tile = head_tile[leaf]
-            if queue and queue[0][1] >> TILE_SHIFT == tile:
-                heads[LEAVES + leaf] = queue[0][1] if queue[0][0] <= cycle else None
-            else:
-                length = run_length(tile, leaf)
-                finished = length is not None and popped[leaf] == length
-                heads[LEAVES + leaf] = (tile << TILE_SHIFT) | MARK if finished else None
-        tile = last_head_tile
-        if tile < count and closed[tile] and close_cycle[tile] < cycle:
-            last_run = runs[tile][LEAVES - 1]
-            finished = last_pointer == len(last_run)
-            heads[2 * LEAVES - 1] = (tile << TILE_SHIFT) | MARK if finished else last_run[last_pointer]
-        else:
-            heads[2 * LEAVES - 1] = None
+        for leaf in range(LEAVES):
+            head = None
+            if active[leaf]:
+                if queue[leaf]:
+                    head = queue[leaf][0]
+                elif remaining[leaf] == 0 and arriving[leaf] is None:
+                    head = (leaf_tile[leaf] << TILE_SHIFT) | MARK
+            heads[LEAVES + leaf] = head
         for node in range(1, LEAVES):
             heads[node] = nodes[node][0] if nodes[node] else None
+        full = [len(nodes[node]) >= config.node_entries for node in range(LEAVES)]
+        path = [on_path(took_left, LEAVES + leaf) for leaf in range(LEAVES)]
 
         # MERGE NODES
         # Bottom-up, so that every node sees its own start-of-cycle occupancy.
         leaf_pops = []
         for node in range(LEAVES - 1, 0, -1):
             output = nodes[node]
-            if len(output) >= 2:
+            if len(output) >= config.node_entries:
                 continue
             left = heads[2 * node]
             right = heads[2 * node + 1]
@@ -204,91 +197,81 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
             else:
                 output.append(right)
                 taken = (2 * node + 1,)
+            took_left[node] = taken[0] == 2 * node
             for source in taken:
                 if source >= LEAVES:
                     leaf_pops.append(source - LEAVES)
                 else:
                     nodes[source].popleft()
 
-        # LEAF FETCH AND REFILL REQUESTS
+        # REFILL REQUESTS AND GRANTS
         requests = ([], [])
         for leaf in range(LEAVES - 1):
-            queue = fifo[leaf]
-            space = depth - len(queue)
-            if space <= 0:
-                continue
-            while True:
-                tile = fetch_tile[leaf]
-                length = run_length(tile, leaf)
-                if length is None or fetch_position[leaf] < length or tile > head_tile[leaf]:
-                    break
-                fetch_tile[leaf] = tile + 1
-                fetch_position[leaf] = 0
-            if length is None or fetch_position[leaf] >= length:
-                continue
-            position = fetch_position[leaf]
-            if position < 2:
-                if staging_tile[leaf] != tile:
-                    continue
-                while position < 2 and space > 0 and staging_ready[leaf] + position <= cycle:
-                    queue.append((cycle + 1, runs[tile][leaf][position]))
-                    staging_taken[leaf] = position + 1
-                    if freed[leaf]:
-                        freed[leaf].popleft()
-                    position += 1
-                    space -= 1
-                fetch_position[leaf] = position
-            else:
-                store = tile & 1
-                if not write_from[store] <= cycle <= write_until[store]:
-                    requests[store].append(leaf)
-
+            fill = len(queue[leaf]) + (arriving[leaf] is not None)
+            tile = leaf_tile[leaf]
+            if remaining[leaf] and fill < depth:
+                requests[tile & 1].append(leaf)
         grants = []
-        for store in (0, 1):
-            candidates = requests[store]
+        for store in (0, 1) * config.store_reads:
+            candidates = [leaf for leaf in requests[store] if leaf not in grants]
             if not candidates:
                 continue
-            if len(candidates) == 1:
-                chosen = candidates[0]
-            elif policy == "round_robin":
-                chosen = min(candidates, key=lambda leaf: (leaf - pointer[store]) % (LEAVES - 1))
-            elif policy == "empty_first":
-                chosen = min(candidates,
-                             key=lambda leaf: (len(fifo[leaf]), (leaf - pointer[store]) % (LEAVES - 1)))
-            elif policy == "smallest_key":
-                chosen = min(candidates, key=lambda leaf: (len(fifo[leaf]), last_popped[leaf], leaf))
-            else:
-                chosen = min(candidates, key=lambda leaf: (freed[leaf][0] if freed[leaf] else cycle, leaf))
-            pointer[store] = (chosen + 1) % (LEAVES - 1)
-            tile = fetch_tile[chosen]
-            position = fetch_position[chosen]
-            if run_written[tile][chosen] + position >= cycle:
-                raise OrderError(f"leaf {chosen} reads tile {tile} position {position} before it is written")
-            fifo[chosen].append((cycle + latency - 1, runs[tile][chosen][position]))
-            fetch_position[chosen] = position + 1
+            tiers = []
+            if policy == "path":
+                tiers.append([leaf for leaf in candidates if path[leaf]])
+            flowing = [leaf for leaf in candidates if not full[LEAVES // 2 + leaf // 2]]
+            tiers.append([leaf for leaf in flowing
+                          if popped[leaf] or not queue[leaf] and arriving[leaf] is None])
+            tiers.append([leaf for leaf in flowing if owed[leaf]])
+            tiers.append(candidates)
+            chosen_tier = next(tier for tier in tiers if tier)
+            chosen = min(chosen_tier, key=lambda leaf: (leaf - pointer[store]) % (LEAVES - 1))
+            pointer[store] = chosen + 1
             grants.append(chosen)
-            if freed[chosen]:
-                freed[chosen].popleft()
 
-        # LEAF POPS
-        for leaf in leaf_pops:
-            if leaf == LEAVES - 1:
-                tile = last_head_tile
-                if last_pointer < len(runs[tile][LEAVES - 1]):
-                    last_pointer += 1
-                else:
-                    last_head_tile = tile + 1
-                    last_pointer = 0
+        # LEAF UPDATE
+        bank_leaf = LEAVES - 1
+        reading = list(grants)
+        if remaining[bank_leaf] and len(queue[bank_leaf]) + (arriving[bank_leaf] is not None) < depth:
+            reading.append(bank_leaf)
+        for leaf in range(LEAVES):
+            pop = leaf in leaf_pops
+            pop_mark = pop and not queue[leaf]
+            pop_record = pop and not pop_mark
+            granted = leaf in reading
+            if granted and leaf < bank_leaf and owed[leaf]:
+                owed[leaf] -= 1
+            if pop_record:
+                queue[leaf].popleft()
+                owed[leaf] += 1
+            if arriving[leaf] is not None:
+                queue[leaf].append(arriving[leaf])
+                arriving[leaf] = None
+            if granted:
+                tile = leaf_tile[leaf]
+                run = runs[tile][leaf]
+                position = len(run) - remaining[leaf]
+                if leaf < bank_leaf and run_written[tile][leaf] + position >= cycle:
+                    raise OrderError(f"leaf {leaf} reads tile {tile} position {position} before it is written")
+                arriving[leaf] = run[position]
+                remaining[leaf] -= 1
+                if leaf == bank_leaf and remaining[leaf] == 0:
                     bank_returns.append(cycle + 1)
-                continue
-            queue = fifo[leaf]
-            if queue and queue[0][1] >> TILE_SHIFT == head_tile[leaf]:
-                last_popped[leaf] = queue.popleft()[1]
-                popped[leaf] += 1
-                freed[leaf].append(cycle)
-            else:
-                head_tile[leaf] += 1
-                popped[leaf] = 0
+            popped[leaf] = pop_record
+
+            # A leaf takes the next tile when its mark leaves and that tile has closed.
+            upcoming = leaf_tile[leaf] + 1
+            ready = upcoming < count and closed_at[upcoming] is not None and closed_at[upcoming] <= cycle
+            if (pop_mark or not active[leaf]) and ready:
+                run = runs[upcoming][leaf]
+                staged = 2 if leaf == bank_leaf else config.staged
+                leaf_tile[leaf] = upcoming
+                active[leaf] = True
+                queue[leaf] = deque(run[:staged])
+                remaining[leaf] = max(len(run) - staged, 0)
+                owed[leaf] = 0
+            elif pop_mark:
+                active[leaf] = False
 
         # GATHER
         consumed = 0
@@ -323,7 +306,7 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
             gather.append(root)
 
         if trace is not None:
-            occupancy = [len(queue) for queue in fifo]
+            occupancy = [len(entries) + (arrival is not None) for entries, arrival in zip(queue, arriving)]
             trace.append((cycle, root if root_popped else None, sorted(leaf_pops), grants, occupancy))
 
         # MAP READ-OUT
@@ -356,8 +339,10 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
             child = ingest_child
             ready = True
             if child == 0 and tile >= 2:
+                # The slot is released one cycle after the last read is issued, and the first beat
+                # reaches the sorter one cycle later.
                 previous = times[tile - 2].last_read
-                ready = previous is not None and previous < cycle
+                ready = previous is not None and previous + 3 <= cycle
             if ready and child % RUN == 0 and banks_free == 0:
                 ready = False
                 bank_stalls += 1
@@ -373,28 +358,26 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
                 if child % RUN == RUN - 1 or last:
                     run = child // RUN
                     ordered = sorted(collect)
+                    store = tile & 1
                     if last:
                         runs[tile][LEAVES - 1] = ordered
-                        closed[tile] = True
-                        close_cycle[tile] = cycle
                         record.close = cycle
+                        # The tile closes two cycles after its last record, once its last run has
+                        # moved, and never while a run of it is still on its way to the key store.
+                        closed_at[tile] = max(cycle + 2, write_until[store] - 1)
+                        if len(ordered) <= 2:
+                            bank_returns.append(cycle + 1)
                         expected[tile] = sorted(
                             (tile << TILE_SHIFT) | (key << 8) | index for index, key in enumerate(tiles[tile]))
                     else:
-                        store = tile & 1
                         if write_until[store] >= cycle + 1:
                             raise OrderError(f"key store {store} written by two runs at cycle {cycle}")
-                        write_from[store] = cycle + 1
+                        if leaf_tile[run] < tile - 1:
+                            raise OrderError(f"leaf {run} next-tile registers overwritten at cycle {cycle}")
                         write_until[store] = cycle + RUN
                         bank_returns.append(cycle + RUN + 1)
                         runs[tile][run] = ordered
                         run_written[tile][run] = cycle + 1
-                        full_runs[tile] = run + 1
-                        if staging_tile[run] is not None and staging_taken[run] < 2:
-                            raise OrderError(f"leaf {run} next-tile registers overwritten at cycle {cycle}")
-                        staging_tile[run] = tile
-                        staging_ready[run] = cycle + 2
-                        staging_taken[run] = 0
                 if last:
                     ingest_tile += 1
                     ingest_child = 0
@@ -414,12 +397,24 @@ def simulate(tiles, config=Config(), cycle_limit=None, trace=None):
 # WORKLOADS
 
 PATTERNS = ("random", "siblings", "sorted", "reverse")
+# Full tiles in which the merge takes one leaf's records in blocks, as in the bench's workload run:
+# (block length, leaf order of the blocks, children a parent)
+BLOCKY = {
+    "blocks16_rising": (16, "rising", 1),
+    "blocks16_falling": (16, "falling", 1),
+    "blocks16_shuffled": (16, "shuffled", 1),
+    "blocks8_shuffled": (8, "shuffled", 1),
+    "blocks4_shuffled": (4, "shuffled", 1),
+    "blocks16_rising_pairs": (16, "rising", 2),
+}
 RECOMMENDED = Config()
 TARGET = 272
 
 
 def tile_keys(rng, pattern, children=256):
     """Parent keys of one tile in child order, at stride 2 on every axis."""
+    if pattern in BLOCKY:
+        return blocky_keys(rng, *BLOCKY[pattern])
     if pattern == "siblings":
         parents = -(-children // 8)
         chosen = rng.sample(range(4 * 4 * 4), parents) if parents <= 64 else rng.sample(range(512), parents)
@@ -442,9 +437,25 @@ def tile_keys(rng, pattern, children=256):
     return keys
 
 
+def blocky_keys(rng, block, order, siblings):
+    """Ranks in merge order dealt to the runs in blocks of one leaf, in hash order inside each run."""
+    blocks = [leaf for leaf in range(LEAVES) for _ in range(RUN // block)]
+    if order == "falling":
+        blocks.reverse()
+    elif order == "shuffled":
+        rng.shuffle(blocks)
+    positions = [rng.sample(range(RUN * leaf, RUN * leaf + RUN), RUN) for leaf in range(LEAVES)]
+    rank = [0] * (RUN * LEAVES)
+    for number, leaf in enumerate(blocks):
+        for step in range(block):
+            rank[positions[leaf].pop()] = number * block + step
+    return [parent_key(pack_coord(2 * (value // siblings % 8), 2 * (value // siblings // 8 % 8),
+                                  2 * (value // siblings // 64)), (2, 2, 2))[0] for value in rank]
+
+
 def workload(pattern, count, seed, children=256):
-    if pattern not in PATTERNS:
-        raise ValueError(f"pattern is one of {PATTERNS}")
+    if pattern not in PATTERNS and pattern not in BLOCKY:
+        raise ValueError(f"pattern is one of {PATTERNS + tuple(BLOCKY)}")
     rng = random.Random(f"{pattern}-{seed}-{children}")
     if not isinstance(children, (list, tuple)):
         children = [children] * count
@@ -492,41 +503,39 @@ def print_table(header, rows):
 
 
 def report_period(arguments):
-    policies = POLICIES if arguments.policy == "all" else (arguments.policy,)
-    configs = [Config(leaf_depth=depth, refill_latency=latency, arbitration=policy)
-               for policy in policies for depth in (2, 3, 4) for latency in (2, 3)]
-    cases = []
-    for config in configs:
-        cases.append(("random", arguments.tiles, arguments.seed, config, 256))
-        for pattern in ("siblings", "sorted", "reverse"):
-            cases.append((pattern, arguments.short_tiles, arguments.seed, config, 256))
+    patterns = ["random", "siblings"] + list(BLOCKY)
+    configs = [
+        ("frozen RTL, two staged records", Config(staged=2)),
+        ("four-entry leaves", Config(staged=2, leaf_depth=4)),
+        ("three-entry node queues", Config(staged=2, node_entries=3)),
+        ("two key store reads a cycle", Config(staged=2, store_reads=2)),
+        ("drained path read first", Config(staged=2, arbitration="path")),
+        ("three staged records", RECOMMENDED),
+    ]
+    cases = [(pattern, arguments.short_tiles, arguments.seed, config, 256)
+             for _, config in configs for pattern in patterns]
     results = run_cases(cases, arguments.jobs)
 
     rows = []
-    for index, config in enumerate(configs):
-        random_case, siblings, ordered, reverse = results[4 * index:4 * index + 4]
-        rows.append([config.arbitration, config.leaf_depth, config.refill_latency,
-                     f"{random_case['period']:.1f}", random_case["worst"],
-                     f"{random_case['loss']:.1f}", random_case["loss_max"], f"{random_case['hold']:.1f}",
-                     random_case["hold_max"],
-                     f"{siblings['period']:.1f}", f"{ordered['period']:.1f}", f"{reverse['period']:.1f}"])
-    print(f"Full tiles back to back, both outputs ready; random: {arguments.tiles} tiles, "
-          f"others: {arguments.short_tiles} tiles; period counted from tile 2.")
-    print_table(["arbitration", "depth", "latency", "mean", "worst", "loss", "loss max", "slot", "slot max",
-                 "siblings", "sorted", "reverse"], rows)
+    for index, (name, _) in enumerate(configs):
+        figures = results[len(patterns) * index:len(patterns) * (index + 1)]
+        rows.append([name] + [f"{figure['period']:.1f}" for figure in figures])
+    print(f"Full tiles back to back ({arguments.short_tiles} of each pattern), both outputs ready; "
+          f"mean period counted from tile 2.")
+    print_table(["leaves"] + patterns, rows)
 
-    lanes = run_case(("random", arguments.short_tiles, arguments.seed,
-                      Config(RECOMMENDED.leaf_depth, RECOMMENDED.refill_latency, RECOMMENDED.arbitration,
-                             reduce_lanes=32), 256))
-    print(f"32 reduce lanes, recommended leaves: mean {lanes['period']:.1f} cycles, "
-          f"{lanes['period'] * 32 / 64:.1f} at full width")
+    recommended = run_case(("random", arguments.tiles, arguments.seed, RECOMMENDED, 256))
+    print(f"{arguments.tiles} random tiles: mean {recommended['period']:.1f}, longest interval "
+          f"{recommended['worst']}, reads lost {recommended['loss']:.1f} mean and {recommended['loss_max']} worst, "
+          f"slot held {recommended['hold']:.1f} mean and {recommended['hold_max']} worst")
+    lanes = run_case(("random", arguments.short_tiles, arguments.seed, Config(reduce_lanes=32), 256))
+    print(f"32 reduce lanes: mean {lanes['period']:.1f} cycles, {lanes['period'] * 32 / 64:.1f} at full width")
 
-    recommended = results[4 * configs.index(RECOMMENDED)] if RECOMMENDED in configs else run_case(
-        ("random", arguments.tiles, arguments.seed, RECOMMENDED, 256))
-    verdict = "met" if recommended["period"] <= TARGET else "missed"
-    print(f"Recommended {RECOMMENDED.arbitration}, depth {RECOMMENDED.leaf_depth}, latency "
-          f"{RECOMMENDED.refill_latency}: mean {recommended['period']:.1f} cycles, target {TARGET} {verdict}")
-    return recommended["period"] <= TARGET
+    worst = max(recommended["period"], *(results[len(patterns) * (len(configs) - 1) + index]["period"]
+                                         for index in range(len(patterns))))
+    verdict = "met" if worst <= TARGET else "missed"
+    print(f"Slowest pattern with three staged records: {worst:.1f} cycles, target {TARGET} {verdict}")
+    return worst <= TARGET
 
 
 def report_partial(arguments):
@@ -570,10 +579,8 @@ def report_map(arguments):
     cases = [(holdoff, every) for every in spacings for holdoff in holdoffs[1:]]
     short = tiles[:arguments.short_tiles * 2]
     reference = simulate(short, RECOMMENDED)
-    results = run_cases_configs(short, [Config(RECOMMENDED.leaf_depth, RECOMMENDED.refill_latency,
-                                               RECOMMENDED.arbitration, map_holdoff=holdoff,
-                                               map_holdoff_every=every) for holdoff, every in cases],
-                                arguments.jobs)
+    results = run_cases_configs(short, [Config(map_holdoff=holdoff, map_holdoff_every=every)
+                                        for holdoff, every in cases], arguments.jobs)
     rows = []
     for every in spacings:
         row = [every]
@@ -603,7 +610,6 @@ def main():
     parser.add_argument("report", choices=("period", "partial", "stall", "map", "all"))
     parser.add_argument("--tiles", type=int, default=300, help="tiles in the random full-tile runs")
     parser.add_argument("--short-tiles", type=int, default=40, help="tiles in the other runs")
-    parser.add_argument("--policy", default=RECOMMENDED.arbitration, choices=POLICIES + ("all",))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=min(2, os.cpu_count() or 1))
     parser.add_argument("--all", action="store_true", help="every tile size from 1 to 256")

@@ -180,18 +180,34 @@ def test_sorted_full_tiles_meet_target():
 
 def test_lone_tile_timing():
     full = cycle_model.simulate([list(range(256))], cycle_model.RECOMMENDED).tiles[0]
-    assert (full.start, full.close, full.first_pop, full.first_read) == (0, 255, 260, 262)
+    assert (full.start, full.close, full.first_pop, full.first_read) == (0, 255, 262, 264)
 
     single = cycle_model.simulate([[7]], cycle_model.RECOMMENDED).tiles[0]
-    assert (single.close, single.first_read, single.last_read, single.slot_hold) == (0, 7, 7, 8)
-    assert single.map_first == 8 and single.map_last == 8
+    assert (single.close, single.first_read, single.last_read, single.slot_hold) == (0, 9, 9, 10)
+    assert single.map_first == 10 and single.map_last == 10
+
+
+# Leaves that start a tile with two staged records miss the target on blocky key orders, and the
+# same tiles meet it with three.
+def test_blocky_tiles_need_three_staged_records():
+    tiles = cycle_model.workload("blocks8_shuffled", 40, seed=1)
+    frozen = cycle_model.simulate(tiles, cycle_model.Config(staged=2))
+    fixed = cycle_model.simulate(tiles, cycle_model.RECOMMENDED)
+    assert frozen.period() > cycle_model.TARGET
+    assert fixed.period() <= cycle_model.TARGET - 4
+
+
+@pytest.mark.parametrize("pattern", sorted(cycle_model.BLOCKY))
+def test_blocky_tiles_meet_target(pattern):
+    tiles = cycle_model.workload(pattern, 20, seed=2)
+    assert cycle_model.simulate(tiles, cycle_model.RECOMMENDED).period() <= cycle_model.TARGET
 
 
 @pytest.mark.parametrize("config", [
     cycle_model.RECOMMENDED,
-    cycle_model.Config(leaf_depth=3, refill_latency=3, arbitration="smallest_key"),
-    cycle_model.Config(leaf_depth=2, refill_latency=2, arbitration="round_robin", reduce_lanes=32),
-], ids=lambda config: f"{config.arbitration}-{config.leaf_depth}-{config.refill_latency}-{config.reduce_lanes}")
+    cycle_model.Config(staged=2, arbitration="path"),
+    cycle_model.Config(reduce_lanes=32),
+], ids=lambda config: f"{config.arbitration}-{config.staged}-{config.reduce_lanes}")
 def test_mixed_tile_sizes_keep_order(config):
     sizes = [1, 15, 16, 17, 255, 256, 1, 1, 256, 33, 2, 256]
     tiles = cycle_model.workload("random", len(sizes), seed=3, children=sizes)
@@ -215,7 +231,7 @@ def test_merge_order_matches_tile_model():
 def test_map_back_pressure_stalls_without_loss():
     tiles = cycle_model.workload("random", 12, seed=2)
     free = cycle_model.simulate(tiles, cycle_model.RECOMMENDED)
-    held = cycle_model.simulate(tiles, cycle_model.Config(map_holdoff=30, arbitration="empty_first"))
+    held = cycle_model.simulate(tiles, cycle_model.Config(map_holdoff=30))
     assert all(tile.map_last is not None for tile in held.tiles)
     assert held.period() > free.period()
     assert held.period() > 256 + 20

@@ -31,15 +31,18 @@ module spu_merge_bank_leaf #(
   // The bank has no other reader, so every request is granted at once.
   /* verilator lint_off PINCONNECTEMPTY */
   spu_sort_leaf_queue #(
-    .DEPTH(DEPTH)
+    .DEPTH (DEPTH),
+    .STAGED(2)
   ) u_queue (
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
     .next_write_first    (last_write),
     .next_write_second   (last_write),
+    .next_write_third    (1'b0),
     .next_first_record   (last_first_record),
     .next_second_record  (last_second_record),
+    .next_third_record   (43'd0),
     .next_write_count    (first_count),
     .next_write_remaining(bank_reads),
     .tile_closed         (tile_closed),

@@ -29,26 +29,31 @@ module spu_merge_leaf #(
   logic [3:0] remaining;
 
   // NEXT-TILE RECORDS
-  // The first two records of the run are caught on their way to the key store.
+  // The first three records of the run are caught on their way to the key store, so that the leaf
+  // starts the tile full and the key store serves only the records that follow.
   assign own_run = write_valid & (write_run == 4'(LEAF));
 
   // READ ADDRESS
-  // Positions 2 to 15 are read while remaining counts 14 down to 1.
+  // Positions 3 to 15 are read while remaining counts 13 down to 1.
   assign read_position = 4'd0 - remaining;
 
   /* verilator lint_off PINCONNECTEMPTY */
   spu_sort_leaf_queue #(
-    .DEPTH(DEPTH)
+    .DEPTH (DEPTH),
+    .STAGED(3),
+    .RUN   (LEAF)
   ) u_queue (
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
     .next_write_first    (own_run & (write_position == 4'd0)),
     .next_write_second   (own_run & (write_position == 4'd1)),
+    .next_write_third    (own_run & (write_position == 4'd2)),
     .next_first_record   (write_record),
     .next_second_record  (write_record),
-    .next_write_count    (2'd2),
-    .next_write_remaining(4'd14),
+    .next_third_record   (write_record),
+    .next_write_count    (2'd3),
+    .next_write_remaining(4'd13),
     .tile_closed         (tile_closed),
     .next_free           (),
     .request             (request),

@@ -1,14 +1,18 @@
 // Leaf queue with next-tile registers, shared by every merge leaf.
 module spu_sort_leaf_queue #(
-  parameter int DEPTH = 3
+  parameter int DEPTH  = 3,
+  parameter int STAGED = 2,    // next-tile registers, 2 or 3
+  parameter int RUN    = -1    // run of every record, or -1 where it varies
 ) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
   input  logic        next_write_first,
   input  logic        next_write_second,
+  input  logic        next_write_third,
   input  logic [42:0] next_first_record,
   input  logic [42:0] next_second_record,
+  input  logic [42:0] next_third_record,
   input  logic [1:0]  next_write_count,      // records in the next-tile registers
   input  logic [3:0]  next_write_remaining,  // reads that follow them
   input  logic        tile_closed,
@@ -28,19 +32,43 @@ module spu_sort_leaf_queue #(
 );
 
   localparam int CountWidth = $clog2(DEPTH + 1);
+  localparam int Width = (RUN < 0) ? 43 : 39;
 
   logic                  active;
   logic                  popped;
   logic [CountWidth-1:0] owed_count;
   logic [CountWidth-1:0] count;
-  logic [42:0]           entries [DEPTH];
+  logic [Width-1:0]      entries [DEPTH];
 
   logic        next_valid;
   logic        next_written;
   logic [1:0]  next_count;
   logic [3:0]  next_remaining;
-  logic [42:0] next_first;
-  logic [42:0] next_second;
+  logic [Width-1:0] next_first;
+  logic [Width-1:0] next_second;
+  logic [Width-1:0] next_third;
+
+  logic [Width-1:0] first_in;
+  logic [Width-1:0] second_in;
+  logic [Width-1:0] third_in;
+  logic [Width-1:0] refill_in;
+
+  // STORED RECORDS
+  // A leaf of one run drops the run bits of the child index, which every record of the run shares.
+  if (RUN < 0) begin : g_whole
+    assign first_in = next_first_record;
+    assign second_in = next_second_record;
+    assign third_in = next_third_record;
+    assign refill_in = refill_record;
+    assign head_record = entries[0];
+  end
+  else begin : g_run
+    assign first_in = {next_first_record[42:11], next_first_record[6:0]};
+    assign second_in = {next_second_record[42:11], next_second_record[6:0]};
+    assign third_in = {next_third_record[42:11], next_third_record[6:0]};
+    assign refill_in = {refill_record[42:11], refill_record[6:0]};
+    assign head_record = {entries[0][38:7], 4'(RUN), entries[0][6:0]};
+  end
 
   logic                  pop_record;
   logic                  pop_mark;
@@ -117,7 +145,7 @@ module spu_sort_leaf_queue #(
       head_valid <= active_next & ((count_next != '0) | ((remaining_next == 4'd0) & ~grant));
       head_mark <= active_next & (count_next == '0) & (remaining_next == 4'd0) & ~grant;
       next_valid <= ~switch_tile & (next_valid | tile_closed);
-      next_written <= ~switch_tile & (next_written | next_write_first | next_write_second);
+      next_written <= ~switch_tile & (next_written | next_write_first | next_write_second | next_write_third);
     end
   end
 
@@ -134,7 +162,7 @@ module spu_sort_leaf_queue #(
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        write_after_pop;
     logic        write_in_place;
-    logic [42:0] shifted;
+    logic [Width-1:0] shifted;
 
     assign write_after_pop = refill_valid & (count == CountWidth'(entry + 1));
     assign write_in_place = refill_valid & (count == CountWidth'(entry));
@@ -154,20 +182,21 @@ module spu_sort_leaf_queue #(
         else if (entry == 1) begin
           entries[entry] <= next_second;
         end
+        else if ((entry == 2) && (STAGED > 2)) begin
+          entries[entry] <= next_third;
+        end
       end
       else if (pop_record) begin
-        entries[entry] <= write_after_pop ? refill_record : shifted;
+        entries[entry] <= write_after_pop ? refill_in : shifted;
       end
       else if (write_in_place) begin
-        entries[entry] <= refill_record;
+        entries[entry] <= refill_in;
       end
     end
   end
 
-  assign head_record = entries[0];
-
   // NEXT-TILE REGISTERS
-  assign next_load = next_write_first | next_write_second;
+  assign next_load = next_write_first | next_write_second | next_write_third;
 
   spu_clock_gate u_next_gate (
     .clk        (clk),
@@ -182,11 +211,22 @@ module spu_sort_leaf_queue #(
       next_remaining <= next_write_remaining;
     end
     if (next_write_first) begin
-      next_first <= next_first_record;
+      next_first <= first_in;
     end
     if (next_write_second) begin
-      next_second <= next_second_record;
+      next_second <= second_in;
     end
+  end
+
+  if (STAGED > 2) begin : g_third
+    always_ff @(posedge next_clock) begin
+      if (next_write_third) begin
+        next_third <= third_in;
+      end
+    end
+  end
+  else begin : g_two
+    assign next_third = '0;
   end
 
   // CHECKS
@@ -194,6 +234,8 @@ module spu_sort_leaf_queue #(
   write_only_free: assert property (@(posedge clk) disable iff (reset !== 1'b0) next_write_first |-> next_free);
   close_only_once: assert property (@(posedge clk) disable iff (reset !== 1'b0) tile_closed |-> ~next_valid);
   switch_when_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0) switch_tile |-> ~refill_valid & (remaining == 4'd0));
+  refill_of_run: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    refill_valid & (RUN >= 0) |-> (refill_record[10:7] == 4'(RUN)));
   refill_has_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) refill_valid |-> (count != CountWidth'(DEPTH)) | pop_record);
 
 endmodule

@@ -139,3 +139,13 @@ corrupts data or misses a stated target, and moderate otherwise.
      - Power-up rule in the specification: ``rst_n`` stays low until ``ring_rst_n`` has been
        low for four ``ring_clk`` cycles. After power-up either reset may come alone.
      - four-state reset check (``make check-xreset``); every bench run's power-up sequence
+   * - F2
+     - Full tiles whose key order makes the merge drain one leaf in long blocks (shuffled
+       blocks of 8 or 16 records) take 273.25 cycles a tile. At each tile start every leaf
+       holds two staged records and wants a third while the drained leaf needs a read every
+       cycle, and the key store gives one read a cycle.
+     - serious
+     - Leaves 0 to 14 stage the first three records of their run and start the tile full,
+       holding records without the run bits of the child index. The slowest blocky kind
+       takes 266.50 cycles a tile.
+     - bench ``test=workload`` (``blocky_tile_cycles``); cycle model's blocky patterns

@@ -63,12 +63,13 @@ the tile two before until the end of the tile's own gather.
 - **Run sorter.** An insertion sorter of 16 entries orders each run of 16 consecutive children (run
   r holds indices 16r to 16r + 15). Three banks of 16 records rotate between collecting, writing out
   and holding the tile's last run. Runs other than the last are written to the tile's key store at
-  address {run, position}, one record a cycle, and their first two records are also caught in their
-  leaf's next-tile registers. The last run stays in its bank and feeds leaf 15 directly. The tile
-  closes when every run is in place.
-- **Leaves.** Leaves 0 to 14 each hold a three-entry queue and two next-tile registers, and are
-  refilled from the tile's key store with one read per store a cycle. A popped record is replaced
-  two cycles after the pop. Reads are granted first to leaves that are empty or were just popped,
+  address {run, position}, one record a cycle, and their first three records are also caught in
+  their leaf's next-tile registers. The last run stays in its bank and feeds leaf 15, which stages
+  its first two records. The tile closes when every run is in place.
+- **Leaves.** Leaves 0 to 14 each hold a three-entry queue and three next-tile registers, so each
+  starts a tile full, and are refilled from the tile's key store with one read per store a cycle.
+  They hold records without the run bits of the child index, which every record of a run shares. A
+  popped record is replaced two cycles after the pop. Reads are granted first to leaves that are empty or were just popped,
   then to leaves still owed records, then to the rest, round robin within each tier, and a leaf
   whose node above is full waits behind the others. A leaf with no run in the tile shows its
   end-of-run mark at once.
@@ -132,44 +133,78 @@ read. Because the two slots alternate, a tile can start only when the tile two b
 its slot, so the period is half the slot's holding time.
 
 A lone full tile, counted from its first record into the sorter, runs as follows in the cycle
-model.
+model, whose timing follows the RTL.
 
-============================================  =====
-Event                                         Cycle
-============================================  =====
-first record into the sorter                  0
-last record, tile closes                      255
-first record leaves the root                  260
-first feature read                            262
-last feature read                             517
-slot free                                     518
-last map store read                           773
-============================================  =====
+==============================================  =====
+Event                                           Cycle
+==============================================  =====
+first record into the sorter                    0
+last record into the sorter                     255
+tile closes, leaves take their staged records   257
+first record leaves the root                    262
+first feature read                              264
+last feature read                               519
+slot free                                       520
+next tile's first record into the sorter        522
+last map store read                             775
+==============================================  =====
 
-The slot is held for 256 cycles of ingest, 4 cycles from the close to the first pop, 2 cycles of
-look-ahead in the gather and 256 reads, which is 518 cycles. Back to back, leaves that wait for a
-refill lose a few reads more. The cycle model (``python3 model/spu_cycle_model.py all``) gives the
-following for full tiles with both outputs ready.
+The slot is held for 256 cycles of ingest, 6 cycles from the last record to the first pop (2 to
+close the tile, 4 through the tree), 2 cycles of look-ahead in the gather and 256 reads, which is
+520 cycles, and the next tile but one enters 2 cycles after the slot is freed. So the period is
+261 cycles when no read is lost. Back to back, leaves that wait for a refill lose a few reads
+more. The cycle model (``python3 model/spu_cycle_model.py all``) gives the following for 300 full
+random tiles with both outputs ready.
 
 =======================================  ===============
 Case                                     Result (cycles)
 =======================================  ===============
-period, 300 random tiles, mean           259.9
-longest interval between tile starts     268
-reads lost to refills, mean and worst    1.2 and 8
-slot held, mean and worst                519.8 and 526
-period, siblings adjacent in input       260.5
-period, keys already sorted              269.2
-period, keys in reverse order            261.4
+period, mean                             261.1
+longest interval between tile starts     267
+reads lost to refills, mean and worst    0.1 and 3
+slot held, mean and worst                520.2 and 523
 period with 32 reduce lanes              512.0
 =======================================  ===============
 
-The model's leaves are two deep with empty-first arbitration. The RTL's leaves have three entries,
-for which the model gives the same period, and their three-tier arbitration puts empty leaves first
-in the same way. The target is met with 12 cycles to spare on the mean and 4 on the
-longest interval. The merge tree spends 256 pops and about one cycle for each tile's mark, and the
-next tile's leaves are already loaded, so the tree does not set the period. The bench's workload
-run measures ``tile_cycles`` on the RTL.
+The target is met with 11 cycles to spare on the mean and 5 on the longest interval. The merge
+tree spends 256 pops and about one cycle for each tile's mark, and the next tile's leaves are
+already loaded, so the tree does not set the period. The bench's workload run measures
+``tile_cycles`` on the RTL over random tiles and ``blocky_tile_cycles`` over the blocky tiles
+below.
+
+**Blocky key orders.** Tiles arrive in hash order, so the key order is arbitrary, and the rate
+must also hold where the merge takes one leaf's records in long blocks. The workload run adds six
+kinds of full tile, six of each back to back: blocks of 16 records in rising, falling and shuffled
+leaf order, shuffled blocks of 8 and of 4, and rising blocks of 16 with two children a parent. With
+two staged records a leaf, as frozen, the slowest kind took 273.25 cycles a tile (bench
+``test=workload``, seed 1, in both simulators).
+
+The cause is the key store's one read a cycle at the start of a tile. Every leaf then holds only
+its staged records and wants one more, and the tree's node queues fill from the leaves, while the
+leaf being drained needs a read every cycle to keep the root busy. A leaf's refill loop is three
+cycles and its queue three entries, so a leaf whose first block comes early finds itself short and
+the root loses a cycle. The cycle model gives the following periods for 40 tiles of each kind.
+
+================================  ======  =========  =========  ========  ========
+Leaves                            random  shuffled   shuffled   shuffled  rising
+                                          blocks 16  blocks 8   blocks 4  blocks 16
+================================  ======  =========  =========  ========  ========
+two staged records (frozen)       261.9   272.0      272.6      270.3     265.4
+four-entry leaves                 261.9   273.8      274.5      271.5     265.4
+three-entry node queues           263.4   274.1      272.6      269.2     272.6
+two key store reads a cycle       261.0   264.8      264.3      263.1     262.9
+drained path read first           263.7   263.7      268.2      269.4     263.0
+three staged records              261.0   264.5      266.3      265.6     263.4
+================================  ======  =========  =========  ========  ========
+
+Deeper queues only move records forward and add reads. Serving the leaf on the path that the root
+drains first helps long blocks but costs random tiles 2 cycles and leaves blocks of 4 near the
+target. A third staged record removes fifteen reads from the start of every tile and gains about
+what a second read port would, so the leaves stage three. Each leaf holds its records without the
+four run bits of the child index, which keeps the cost to 362 cells. The model agrees with the
+bench within about 1.5 cycles a tile. The bench gives 266.50 cycles a tile for the slowest blocky
+kind and 261.20 for random tiles in the simulator that ``make sim`` runs, and 268.25 and 261.1 in
+sign-off's bench (``test=workload``, seed 1; the two simulators draw different tiles).
 
 **Partial tiles.** The two slots are fixed, and each tile holds its slot for its ingest, the run
 write-out, the tree depth and its reads, so tiles smaller than 256 run below one child a cycle. The
@@ -178,46 +213,47 @@ model gives the following for 40 tiles of one size back to back.
 ========  ===============  ==================
 Children  Cycles per tile  Children per cycle
 ========  ===============  ==================
-1         3.9              0.253
-2         4.9              0.404
-4         6.9              0.576
-8         10.9             0.731
-16        18.9             0.845
-17        26.7             0.636
-20        28.2             0.710
-24        29.9             0.801
-32        34.9             0.916
-33        42.8             0.772
-48        50.9             0.942
-49        59.6             0.822
-64        67.0             0.955
-65        75.5             0.861
-96        99.5             0.965
-128       131.2            0.975
-129       140.2            0.920
-192       195.7            0.981
-240       243.7            0.985
-241       253.8            0.950
-255       259.4            0.983
-256       259.6            0.986
+1         5.9              0.170
+2         6.9              0.290
+4         8.9              0.450
+8         12.9             0.621
+16        20.9             0.766
+17        27.7             0.613
+20        29.3             0.683
+24        31.3             0.766
+32        36.9             0.867
+33        43.7             0.755
+48        52.9             0.908
+49        60.0             0.816
+64        68.9             0.929
+65        76.0             0.856
+96        101.1            0.949
+128       133.2            0.961
+129       140.4            0.919
+192       197.0            0.975
+240       245.0            0.980
+241       252.1            0.956
+248       255.6            0.970
+255       260.1            0.980
+256       261.0            0.981
 ========  ===============  ==================
 
-A tile of k children takes about k + 3 cycles when k is at most 16 or a multiple of 16. Just above
-a multiple of 16 (k = 16r + 1) a tile takes up to about 12 cycles more, and the excess shrinks as
-its last run fills, so the rate against size is a sawtooth with its teeth at 16r + 1. In such a
-tile the last full run is still being written to the key store when the tile closes, and the store
-serves that write ahead of the leaves' refill reads, so the merge starts with leaves waiting.
+A tile of k children takes about k + 5 cycles when k is at most 16 or a multiple of 16. Just above
+a multiple of 16 (k = 16r + 1) a tile takes about 6 cycles more, and the excess shrinks as its last
+run fills, so the rate against size is a sawtooth with its teeth at 16r + 1. In such a tile the
+last full run is still being written to the key store after the last record, and the tile closes
+only when that write ends, up to 12 cycles later.
 
 **A small tile among full ones.** A small tile after a full one takes the slot that the full tile
 two before has just released, and the next full tile must wait for the other slot, which the
 previous full tile holds until its last read. With one small tile after every three full ones, the
-model finds that a tile of 1 to 240 children adds 253 to 258 cycles to the run, about one full
-period, whatever its size. The input then sees ``vox_ready`` low for about 260 - k cycles before the
-next full tile (243 cycles for 20 children), and for only one or two cycles before the small tile.
+model finds that a tile of 1 to 240 children adds 255 to 257 cycles to the run, about one full
+period, whatever its size. The input then sees ``vox_ready`` low for about 265 - k cycles before the
+next full tile (245 cycles for 20 children), and for only one or two cycles before the small tile.
 
-**Map stream.** A tile holds its map store from its first map write to its last map read, 513.2
-cycles on average and 520 at most in the model. Counted from the hold alone, the two stores would
-allow 2P - 513 cycles of map hold-off a tile, which is 6.6 cycles at P = 259.9 and -0.2 for the
+**Map stream.** A tile holds its map store from its first map write to its last map read, 512.1
+cycles on average and 515 at most in the model. Counted from the hold alone, the two stores would
+allow 2P - 512 cycles of map hold-off a tile, which is 10.0 cycles at P = 261.1 and 7.1 for the
 worst tile. The model shows that the map stream does not stall the unit in that way. The map port
 needs n cycles a tile, so holding ``map_ready`` low for an average of H cycles a tile sets the period
 to about n + H once that exceeds the unhindered period. The table gives the period and the cycles
@@ -226,15 +262,14 @@ added to an 80-tile run when ``map_ready`` is held low for N cycles on every k-t
 ===  ===========  ===========  ===========  ============
 k    N = 4        N = 8        N = 16       N = 32
 ===  ===========  ===========  ===========  ============
-1    260.0 / 22   263.9 / 338  271.8 / 978  287.6 / 2258
-2    259.8 / 0    260.2 / 30   263.9 / 338  271.8 / 978
-4    259.8 / 0    260.0 / 10   261.7 / 150  265.7 / 470
-8    259.8 / 0    259.9 / 4    260.7 / 70   262.8 / 226
+1    261.0 / 6    263.9 / 243  271.8 / 883  287.6 / 2163
+2    261.0 / 2    261.0 / 6    263.9 / 244  271.8 / 883
+4    261.0 / 0    261.0 / 0    262.5 / 116  266.4 / 435
+8    261.0 / 0    261.0 / 0    261.8 / 59   263.9 / 219
 ===  ===========  ===========  ===========  ============
 
 So full tiles keep the unhindered period with up to about 4 cycles of map hold-off a tile on
-average, and the 272-cycle target with up to 16. An isolated hold-off of 8 cycles costs less than
-one cycle. Beyond the allowance, each cycle of hold-off becomes a cycle of input stall, and nothing
+average, and the 272-cycle target with up to 16. An isolated hold-off of 8 cycles costs nothing. Beyond the allowance, each cycle of hold-off becomes a cycle of input stall, and nothing
 is lost.
 
 **Parent stream.** The gather stops issuing once the output buffer and the output stage hold more
@@ -413,8 +448,11 @@ throughput goal holds ``tile_cycles`` x ``REDUCE_LANES`` / 64 to 272.
 Status
 ------
 
-The RTL is frozen as of commit 8582061, its last change. Later RTL changes need a reason from a
-report, a review or a failing test, and are made so that the frozen design still rebuilds.
+The RTL is frozen as of commit 8582061. Later RTL changes need a reason from a report, a review
+or a failing test, and are made so that the frozen design still rebuilds. The leaves' third
+next-tile register was added after the freeze, because the bench's workload run failed on blocky
+tiles (*Design review*, case F2). It adds 362 cells to the synthesis (49,660), and the first
+floorplan's utilisation within the frozen outline is 53.39% (``make check-floorplan``).
 
 The die is frozen at 381.510 x 127.170 um, with the core at (2.160, 2.160) to (379.350, 125.010),
 377.190 x 122.850 um. It follows from the synthesis of the frozen RTL: 8,032.8 um² of standard

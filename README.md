@@ -21,7 +21,10 @@ Signed off: `make signoff` on commit 3ff5ad8 rebuilt the layout from the floorpl
 `SIGNOFF PASS` in the whole sign-off, and every own check passed on the same database (run 07).
 The first pass was on commit 893b2e3 (run 05), with the same figures. The RTL is frozen as of commit 8582061, and the
 die with it at 381.510 x 127.170 um (core 377.190 x 122.850 um, 53.09% at the first floorplan);
-the specification's Status section states both.
+the specification's Status section states both. Since then the merge leaves stage a third record,
+an RTL change made for a failing bench run. The rows for throughput, starting utilisation,
+synthesised cells and mutants give that change's figures, and `make signoff` has not been re-run
+on it.
 
 ## Targets and results
 
@@ -36,17 +39,17 @@ estimates.
 | Core clock, `func` | 889 ps | setup slack +54.1 ps (SS), hold +2.6 ps (FF) | sign-off `slack` |
 | Ring clock, `func` | 4.0 ns | met within the figures above | sign-off `slack` |
 | Scan shift, `shift` | 10 ns | setup +4.35 ns, hold +2.6 ps | sign-off `slack` |
-| Throughput, peak workload | 272 cycles a tile | 262.4 cycles a tile | bench `test=workload` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order | bench `test=workload` |
 | Parent latency after the last feature read | 6 cycles | 4 cycles | `make check-latency` |
 | Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | 1.84% (12.9 mV) at 114.3 mW | sign-off `ir`, `power` |
 | SLVT share of instances | 25% | 2.9% | `make check-vt` |
-| Starting utilisation | 53% | 53.09% at the floorplan | `make check-floorplan` |
+| Starting utilisation | 53% | 53.39% at the floorplan | `make check-floorplan` |
 | Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | sign-off `routing` |
 | DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,298 synthesised; 62,015 placed with scan, tree and repair | sign-off `size` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised; 62,015 placed with scan, tree and repair before the third staged record | sign-off `size` |
 | Clock skew | none stated | 23 ps | sign-off `clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants | 85% all, 70% control | 28 of 30, 19 of 20 | sign-off `mutants` |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
 

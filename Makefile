@@ -72,7 +72,7 @@ export SEED := 1
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt check-lef check-views picture
+	check-clocks check-vt check-lef check-views picture cell-classes
 
 all: views
 
@@ -257,6 +257,10 @@ picture: $(BUILD_DIR)/5_final.def
 	@STAGE_DEF=$(BUILD_DIR)/5_final.def STAGE_IMAGE=doc/images/spu_layout.png STAGE_IMAGE_WIDTH=1000 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+
+# Cells that layout added to the synthesized netlist, by class.
+cell-classes: $(BUILD_DIR)/5_final.v
+	@python3 flow/cell_classes.py $(NETLIST) $< | tee $(REPORT_DIR)/cell_classes.rpt
 
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)

@@ -60,11 +60,11 @@ set_propagated_clock [all_clocks]
 puts [format "flow SDC read again after the tree in %.1f s" [expr {([clock milliseconds] - $sdc_start) / 1000.0}]]
 
 # TIMING REPAIR
-# Both corners are loaded, so setup is repaired at the slow one and hold at both.
+# Setup is repaired at the slow corner. Hold waits for the global routes, because buffers placed on
+# placement estimates here overshot by 10 to 25 ps and cost 30 ps of setup at sign-off.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -72,7 +72,7 @@ export SEED := 1
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt check-lef check-views picture cell-classes
+	check-clocks check-vt check-lef check-views picture cell-classes power-split
 
 all: views
 
@@ -262,6 +262,13 @@ picture: $(BUILD_DIR)/5_final.def
 cell-classes: $(BUILD_DIR)/5_final.v
 	@python3 flow/cell_classes.py $(NETLIST) $< | tee $(REPORT_DIR)/cell_classes.rpt
 
+# Sign-off's power by group: cells, the macros' Liberty power and their stated figures.
+SIGNOFF_POWER := build/signoff/$(DESIGN)/power/instances.tsv
+
+power-split:
+	@test -f $(SIGNOFF_POWER) || { echo "no $(SIGNOFF_POWER): run make signoff"; exit 1; }
+	@python3 flow/power_split.py $(SIGNOFF_POWER) signoff/$(DESIGN).limits.toml | tee $(REPORT_DIR)/power_split.rpt
+
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)
 
@@ -336,8 +343,11 @@ check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)
 # whatever failed before it, so that one failure hides no other.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: views eq
-	@status=0; signoff run $(CONFIG) || status=1; \
+	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -23,6 +23,10 @@ PNR_ALLOW := STA-1140 STA-1122 STA-1556 DRT-9890
 PNR_ALLOW_views := STA-3451 LPN-0006
 PNR_ALLOW_finish := STA-3451
 
+# The repair round on extracted wires counts antenna faults, and the kit's LEF states no antenna
+# rules (ANT-9700); route.tcl checks for rules before it repairs antennas itself.
+PNR_ALLOW_route := ANT-9700
+
 # The integration top drives only a few of the block's inputs from its registers and leaves the
 # rest open (STA-9702), the routed netlist holds fill and tap cells, which have no timing view
 # (ORD-2011), and the top is not laid out, so the nets that cross the block's edge are annotated

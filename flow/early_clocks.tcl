@@ -70,17 +70,28 @@ foreach {role macro leaf_arrival} $early_macros {
   $buffer setPlacementStatus PLACED
 
   # Each step up the tree is tried with the buffer's real wire, until the macro is early enough.
+  # Where none is, the earliest stays.
+  set input [$buffer findITerm A]
+  set best ""
   foreach net $candidates {
-    set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $net
     estimate_parasitics -placement
     set arrival [clock_arrival [$macro getName]/clk]
+    if {$best eq "" || $arrival < $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
     if {$arrival <= $target + $macro_clock_tolerance} break
   }
-  puts [format "macro clock %s: %.1f ps at slow against %.1f at its leaf, from %s" $role $arrival $leaf_arrival [$net getName]]
+  if {[$input getNet] ne $best} {
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+  }
+  puts [format "macro clock %s: %.1f ps at slow against %.1f at its leaf, from %s" $role $best_arrival $leaf_arrival [$best getName]]
 }
 
 global_connect

@@ -50,6 +50,12 @@ file delete $report_dir/4_route_drc.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/4_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# REPAIR ON EXTRACTED PARASITICS
+# Detailed routing left some hold slacks a few ps under the margin that the global routes were
+# repaired to, so a last round works on extracted wires and routes its changes. The kit has no
+# antenna rules for it to check.
+repair_routed_timing -hold_margin $hold_margin -skip_antennas -extract_args [list -ext_model_file $rc_rules]
+
 # FILL
 filler_placement $fill_cells
 global_connect

@@ -15,7 +15,7 @@ set early_macro_roles {slot0_low slot1_low slot0_high slot1_high buffer_low buff
 set macro_clock_advance 90            ;# ps at SS ahead of the leaves
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_tolerance 10          ;# ps later than the aim that still serves
-set clock_tap_reach 150.0             ;# um from a sink to the driver of a net that may clock it early
+set clock_tap_reach 250.0             ;# um from a sink to the driver of a net that may clock it early
 
 # TIMING REPAIR
 set hold_margin 6                     ;# ps, kept for the top level, where hold reads worse than alone

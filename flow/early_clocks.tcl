@@ -61,7 +61,7 @@ foreach {role macro leaf_arrival} $early_macros {
   }
 
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_$role]
-  set output [odb::dbNet_create $block macro_clock_$role]
+  set output [odb::dbNet_create $block macro_clock_${role}_out]
   $output setSigType CLOCK
   $clock_pin disconnect
   $clock_pin connect $output

@@ -14,8 +14,11 @@ proc rule {name passed detail} {
 
 # LIMITS
 # Skew is the spread of the registers' clock arrivals, each taken midway between its early and late
-# arrival. The memories must be clocked within the registers' spread, as sinks of their tree.
+# arrival. A memory on a leaf must be clocked within the registers' spread, as a sink of their
+# tree. A memory that the flow clocks early, through its own buffer, must arrive ahead of the
+# registers' mean by no more than the flow's advance and the skew limit together.
 set skew_limit_pct 5.0                ;# of the clock's period
+source flow/closing.tcl
 
 # PARASITICS
 # Each corner reads its own extraction, written beside the database.
@@ -51,6 +54,21 @@ foreach inst [$block getInsts] {
   }
 }
 set clocked {}
+
+# Memories that the flow clocks early, known by the buffer that drives their clock pin.
+set early {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match macro_clock_* [[$other getInst] getName]]} {
+        dict set early [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] [[$other getInst] getName]
+      }
+    }
+  }
+}
 
 # CLOCKS
 foreach clock [get_clocks *] {
@@ -94,8 +112,15 @@ foreach clock [get_clocks *] {
       set label [get_full_name $pin]
       if {$time eq ""} continue
       dict set clocked $label 1
-      rule ${name}_${corner}_macro [expr {$time >= $earliest && $time <= $latest}] \
-        [format "%s at %.1f ps, %+.1f ps from the mean" $label $time [expr {$time - $mean}]]
+      set plain_label [string map {\\ {}} $label]
+      if {[dict exists $early $plain_label]} {
+        set ahead [expr {$mean - $time}]
+        rule ${name}_${corner}_early_macro [expr {$ahead > 0.0 && $ahead <= $macro_clock_advance + $limit}] \
+          [format "%s at %.1f ps, %.1f ps ahead of the mean, through %s" $label $time $ahead [dict get $early $plain_label]]
+      } else {
+        rule ${name}_${corner}_macro [expr {$time >= $earliest && $time <= $latest}] \
+          [format "%s at %.1f ps, %+.1f ps from the mean" $label $time [expr {$time - $mean}]]
+      }
     }
   }
 }

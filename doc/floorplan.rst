@@ -356,6 +356,10 @@ Eight chains are stitched after a first global placement.
 - Each chain takes a horizontal band of the core, runs east along the band's upper half and back
   west along the lower half, in columns 5.4 um wide, so both ends lie near its scan ports on the
   west edge. The other bands and port pairs are matched from the bottom up.
+- After the clock tree each chain keeps its flops and its two ends, and its other core flops are
+  taken leaf by leaf of the tree: leaves above the band's middle eastward, those below westward,
+  each leaf's flops in 5.4 um columns. A shift then crosses between leaves 660 times in all
+  instead of 6,733, and only those hops need hold buffers (``flow/scan_reorder.tcl``).
 - The chain ends replace the RTL's ties on ``scan_out``.
 - ``scan_en`` reaches the flops through two levels of BUFx4, at most 24 loads each, every buffer
   at the centre of its cluster: 523 leaf and 22 trunk buffers.
@@ -365,7 +369,22 @@ times in the shift mode at 10 ns, and at the core period its paths only drew rep
 enable tree.
 
 The chain order is written to the reports as port, position and register, for the scan shift
-simulation.
+simulation. The clock tree stage writes it again after the reordering.
+
+Spare cells
+-----------
+
+After global placement, 52 spare groups stand on a grid of 20 columns and 5 rows over the core,
+where a grid point lies at least 3 um clear of every macro. Each group is two INVx2, a NAND2x1,
+a NOR2x1, a BUFx2 and a DFFHQNx1, all RVT, with a TIELOx1 of its own that ties every input low,
+and every output open: 312 cells and 52 tie cells. An ECO script finds them by name, as
+``spare_<row>_<column>_<kind>`` with the kinds ``inverter``, ``inverter_second``, ``nand``,
+``nor``, ``buffer`` and ``flop``, and the tie as ``spare_<row>_<column>_tie``. The gates and ties
+are dont_touch, so repair leaves them. The flop is not, because the tree builder stops on a
+dont_touch register, and its clock pin is tied low like its other inputs. From south to north
+the rows hold 14, 6, 12, 10 and 10 groups; the grid points over the slot macros of both feature
+columns and over the other macros are left out. The legaliser moves each group to the nearest free
+sites, so the cells of a group lie within a few rows of each other.
 
 Placement
 ---------

@@ -370,6 +370,15 @@ block holds a strip for the ring node, crossings and counters, the low feature c
 (key generation, sorter, tree, gather control, parent numbering, map) and the high feature column.
 The clock enters on the north edge between the two columns.
 
+Each clock gets its own tree from its port. Ten macros (the feature slots, the output buffer and
+the map stores) are clocked about 90 ps (SS) ahead of the register leaves, from a higher net of the
+``clk`` tree through a buffer of their own. Their inputs need 50 ps of hold, 55 ps with the 10%
+derate of their typical-only views, and their input paths had at least 217 ps of setup slack at SS
+before the change, so the early clock replaces about 2,000 hold buffers and gives the read data more
+time. The key stores stay at the leaves, because their address paths have the least setup slack in
+the block. After the tree the scan chains are reordered leaf by leaf, so that a shift passes from
+one leaf of the tree to another about 660 times in all rather than 6,300.
+
 The core area is set so that the first floorplan's utilisation is 53%. With our estimate of about
 8,000 um² of standard cells and 16,570 um² of macros, that is 24,570 / 0.53 = 46,360 um², and at 3:1
 a core of about 373 x 124 um. The first synthesis corrected the cell figure, and the outline
@@ -390,7 +399,8 @@ features are random, with both outputs ready. Power is averaged over its steady 
 the first beat of the second tile to the last beat of the second-last tile (the bench prints both
 times as ``peak_start_ns`` and ``peak_end_ns``), because an average over fill and drain reads about 20% low. Every macro is counted at its
 given power (6 mW per 256x256, 2.5 mW per smaller macro, 44 mW in all). The drop is measured at
-the cells and at the macro supply pins on the final routed database.
+the cells and at the macro supply pins on the final routed database, at SS (0.63 V), where the
+targets are stated, so 2.4% is 15.1 mV a rail.
 
 Port budgets
 ------------
@@ -428,7 +438,9 @@ Item                           Target
 setup                          SS, 0.63 V, 100 C, with 5% OCV early and late
 hold                           SS and FF, with 5% OCV
 uncertainty                    27 ps setup, 8 ps hold
-clock crossings                max delay of one core period without clock latency, no hold check
+clock crossings                max delay of one core period without clock latency, and no hold
+                               check in functional operation; in scan shift both clocks come from
+                               one tester source in phase and every path between them is timed
 threshold voltage              SLVT on at most 25% of instances, LVT unrestricted
 signal routing                 M1 to M7, with M8 and M9 for supplies only
 drivers and loads              BUFx4_ASAP7_75t_L at every input, 10 fF on every output

@@ -1289,6 +1289,82 @@ module spu_tb;
                        worst, lanes));
     endtask
 
+    // LONE BLOCKY TILES
+    // The merge of a blocky tile depends on the order in which the leaves' key store reads are
+    // served, so its output cycles show the state of both refill arbiters.
+    task automatic take_blocky_tile(input int block_length, input int block_order, output beat_t beats [256]);
+      queue_blocky_tile(block_length, block_order, 1);
+      for (int i = 255; i >= 0; i--)
+        beats[i] = beat_queue.pop_back();
+    endtask
+
+    task automatic run_beats_alone(input beat_t beats [256], output logic [2:0] timing [$]);
+      timing_seen.delete();
+      timing_length = ALONE_CYCLES;
+      for (int i = 0; i < 256; i++)
+        beat_queue.push_back(beats[i]);
+      while (timing_seen.size() < timing_length)
+        @(posedge clk);
+      timing = timing_seen;
+      timing_length = 0;
+      wait_drained(2000);
+      wait_cycles(20);
+    endtask
+
+    // Each tile runs as an even and then an odd tile, so both key stores see the same tiles in the
+    // same order and must serve them in the same cycles. A reset clears the arbiters, so the same
+    // tiles must also take the same cycles after a reset at idle and after one in mid-merge.
+    task automatic check_refill_order();
+      beat_t      tiles [4][256];
+      logic [2:0] reference [8][$];
+      logic [2:0] timing [$];
+      int         block_length [4] = '{16, 8, 4, 4};
+      int         block_order [4] = '{BLOCKS_RISING, BLOCKS_SHUFFLED, BLOCKS_SHUFFLED, BLOCKS_SHUFFLED};
+      string      parity [2] = '{"even", "odd"};
+      int         difference;
+      int         base;
+      watchdog_cycles = cycle + 30000;
+      par_ready_percent = 100;
+      map_ready_percent = 100;
+      for (int k = 0; k < 4; k++)
+        take_blocky_tile(block_length[k], block_order[k], tiles[k]);
+
+      // both parities after a reset at idle
+      assert_core_reset();
+      wait_cycles(20);
+      release_core_reset();
+      for (int r = 0; r < 8; r++)
+        run_beats_alone(tiles[r / 2], reference[r]);
+      for (int r = 1; r < 8; r += 2) begin
+        difference = first_difference(reference[r - 1], reference[r]);
+        if (difference >= 0)
+          fail($sformatf("lone blocky tile %0d: outputs differ %0d cycles after the first beat between its even and odd run",
+                         r / 2, difference));
+      end
+
+      // The rising tile drains its runs one after another. A few cycles after its first parent the
+      // first run is leaving the tree and the second still has all its key store reads to come.
+      base = tile_first_cycle.size();
+      for (int i = 0; i < 256; i++)
+        beat_queue.push_back(tiles[0][i]);
+      while (first_parent_cycle.size() <= base || first_parent_cycle[base] < 0)
+        @(posedge clk);
+      wait_cycles(4);
+      driver_pause = 1'b1;
+      assert_core_reset();
+      wait_cycles(3);
+      driver_flush_request = 1'b1;
+      release_core_reset();
+      driver_pause = 1'b0;
+      for (int r = 0; r < 8; r++) begin
+        run_beats_alone(tiles[r / 2], timing);
+        difference = first_difference(reference[r], timing);
+        if (difference >= 0)
+          fail($sformatf("lone %s blocky tile %0d: outputs differ %0d cycles after the first beat between a 4-cycle core reset in mid-merge and a reset at idle",
+                         parity[r % 2], r / 2, difference));
+      end
+    endtask
+
     task automatic test_strides();
       logic [31:0] value;
       logic [47:0] reply;
@@ -1604,6 +1680,7 @@ module spu_tb;
           fail($sformatf("lone %s tile with %s keys: outputs differ %0d cycles after the first beat between a 4-cycle core reset in mid-merge and a reset at idle",
                          parity[k % 2], keys[k / 2], difference));
       end
+      check_refill_order();
       finish_test(10000);
     endtask
 

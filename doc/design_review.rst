@@ -149,3 +149,25 @@ corrupts data or misses a stated target, and moderate otherwise.
        holding records without the run bits of the child index. The slowest blocky kind
        takes 266.50 cycles a tile.
      - bench ``test=workload`` (``blocky_tile_cycles``); cycle model's blocky patterns
+   * - F3
+     - Sign-off's mutants check: leaf 1's remaining-read count keeps its value through a
+       core reset. After a short reset in mid-merge the idle leaf goes on reading the odd
+       key store, and although the next tile switch reloads the count, the odd store's
+       arbiter keeps the round-robin position of those reads. The first odd tile after the
+       reset is then merged in other cycles. The lone tiles that followed the reset in the
+       bench drained the last run first, where the refill order made no difference.
+     - moderate
+     - No design change. Lone blocky tiles run again after a 4-cycle core reset taken
+       while the second run of a rising tile still has all its key store reads to come,
+       and must take the cycles that they took after a reset at idle.
+     - bench ``test=core_reset``; sign-off ``mutants``
+   * - F4
+     - Sign-off's mutants check: the odd key store's arbiter ignores leaf 13's request in
+       the tier of leaves still owed records, so its reads wait behind leaves under full
+       nodes and behind other owed leaves. Only the cycles change, and no test compared
+       the cycles of one tile between the two key stores.
+     - moderate
+     - No design change. Four lone blocky tiles (rising blocks of 16, shuffled blocks of
+       8 and of 4) each run as an even and then an odd tile, and both runs must give the
+       same output cycles, because parity selects only the slot and the stores.
+     - bench ``test=core_reset``; sign-off ``mutants``

@@ -49,7 +49,7 @@ estimates.
 | Cells (planned size) | about 48,000 | 49,660 synthesised; 62,015 placed with scan, tree and repair before the third staged record | sign-off `size` |
 | Clock skew | none stated | 23 ps | sign-off `clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 on commit 46a518d | sign-off `mutants` |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
 

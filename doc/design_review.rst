@@ -150,6 +150,27 @@ corrupts data or misses a stated target, and moderate otherwise.
        takes 266.50 cycles a tile.
      - bench ``test=workload`` (``blocky_tile_cycles``); cycle model's blocky patterns
    * - F3
+     - Sign-off's mutants check: leaf 1's remaining-read count keeps its value through a
+       core reset. After a short reset in mid-merge the idle leaf goes on reading the odd
+       key store, and although the next tile switch reloads the count, the odd store's
+       arbiter keeps the round-robin position of those reads. The first odd tile after the
+       reset is then merged in other cycles. The lone tiles that followed the reset in the
+       bench drained the last run first, where the refill order made no difference.
+     - moderate
+     - No design change. Lone blocky tiles run again after a 4-cycle core reset taken
+       while the second run of a rising tile still has all its key store reads to come,
+       and must take the cycles that they took after a reset at idle.
+     - bench ``test=core_reset``; sign-off ``mutants``
+   * - F4
+     - Sign-off's mutants check: the odd key store's arbiter ignores leaf 13's request in
+       the tier of leaves still owed records, so its reads wait behind leaves under full
+       nodes and behind other owed leaves. Only the cycles change, and no test compared
+       the cycles of one tile between the two key stores.
+     - moderate
+     - No design change. Four lone blocky tiles (rising blocks of 16, shuffled blocks of
+       8 and of 4) each run as an even and then an odd tile, and both runs must give the
+       same output cycles, because parity selects only the slot and the stores.
+     - bench ``test=core_reset``; sign-off ``mutants``
      - In the shift mode the crossing exceptions also removed hold between ``ring_clk`` and
        ``clk``. The ring tree has a root buffer and the core tree about 150 ps of insertion at
        FF, so the core flop behind chain 7's lockup latch was not timed for the case the latch
@@ -159,7 +180,7 @@ corrupts data or misses a stated target, and moderate otherwise.
        exception. The asynchronous hold exceptions stand in the functional mode only, and
        layout repairs hold between the clocks as the shift mode times it.
      - sign-off ``slack``, shift mode at SS and FF (run 09)
-   * - F4
+   * - F6
      - Layout added about 12,700 cells to the synthesised netlist, 7,700 of them hold buffers:
        3,000 on scan inputs between flops on different clock leaves, 2,500 in front of macro
        inputs (50 ps hold with its 10% derate), and 2,100 behind the voxel input ports.
@@ -169,7 +190,7 @@ corrupts data or misses a stated target, and moderate otherwise.
        input-port buffers stay, because the specification's input hold (minimum delay 0 at the
        mean clock arrival) with 5% OCV on the tree needs them.
      - ``make cell-classes``; sign-off ``slack`` hold at FF (run 09)
-   * - F5
+   * - F7
      - Sign-off adds the macros' Liberty power to their stated figures, so 82.7 mW of the
        114.3 mW reported sat in the macros against the specification's 44 mW, and the drop was
        judged at 0.70 V instead of the SS corner.
@@ -178,14 +199,14 @@ corrupts data or misses a stated target, and moderate otherwise.
        Liberty power is given in the integration notes, and the drop figure is named
        conservative by the Liberty share.
      - sign-off ``power`` and ``ir`` at SS (run 09)
-   * - F6
+   * - F8
      - The committed bump feed points said the die was 379.890 x 126.630 um after the outline
        had grown to 381.510 x 127.170 um, and nothing compared them with the grid.
      - moderate
      - The grid stage writes the feed points and stops when the committed copy differs
        (``make power-sources`` copies it in). Seen to stop once on the stale copy.
      - floorplan stage of every ``make`` (run 09)
-   * - F7
+   * - F9
      - A metal-only change after sign-off would have no gates to use.
      - moderate
      - 52 spare groups (two inverters, NAND2, NOR2, buffer, flop and a tie cell) stand on a grid

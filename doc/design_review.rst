@@ -171,6 +171,7 @@ corrupts data or misses a stated target, and moderate otherwise.
        8 and of 4) each run as an even and then an odd tile, and both runs must give the
        same output cycles, because parity selects only the slot and the stores.
      - bench ``test=core_reset``; sign-off ``mutants``
+   * - F5
      - In the shift mode the crossing exceptions also removed hold between ``ring_clk`` and
        ``clk``. The ring tree has a root buffer and the core tree about 150 ps of insertion at
        FF, so the core flop behind chain 7's lockup latch was not timed for the case the latch

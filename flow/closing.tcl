@@ -12,6 +12,7 @@ set clock_wire_layer M5
 # USEFUL SKEW
 # About a macro's hold time at FF (50 ps with its 10% derate) and the hold uncertainty, at SS.
 set early_macro_roles {slot0_low slot1_low slot0_high slot1_high buffer_low buffer_high record_low record_high map0 map1}
+set late_macro_roles {key0 key1}
 set macro_clock_advance 90            ;# ps at SS ahead of the leaves
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_tolerance 10          ;# ps later than the aim that still serves

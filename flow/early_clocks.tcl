@@ -94,5 +94,33 @@ foreach {role macro leaf_arrival} $early_macros {
   puts [format "macro clock %s: %.1f ps at slow against %.1f at its leaf, from %s" $role $best_arrival $leaf_arrival [$best getName]]
 }
 
+# KEY STORES
+# The key stores take their address from the leaves' refill counts over the longest paths in the
+# block, so each is clocked one buffer after its leaf, where its read data still have room.
+foreach {role master pattern} $macro_roles {
+  if {$role ni $late_macro_roles} continue
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      set macro $inst
+    }
+  }
+  set clock_pin [$macro findITerm clk]
+  set leaf [$clock_pin getNet]
+  set leaf_arrival [clock_arrival [$macro getName]/clk]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_$role]
+  set output [odb::dbNet_create $block macro_clock_${role}_out]
+  $output setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $output
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect $leaf
+  set pin_box [$clock_pin getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  puts [format "macro clock %s: %.1f ps at slow against %.1f at its leaf, from %s" $role \
+    [clock_arrival [$macro getName]/clk] $leaf_arrival [$leaf getName]]
+}
+
 global_connect
 detailed_placement

@@ -50,6 +50,18 @@ file delete $report_dir/4_route_drc.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/4_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# PORT BUDGETS ON THE ROUTED TREE
+# Sign-off refers the port budgets to the mean clock arrival of the routed tree, which lies a few ps
+# from the one after the tree, so the constraints are read again on extracted wires.
+extract_parasitics -ext_model_file $rc_rules
+with_output_to_variable sdc_messages { read_sdc $::env(SDC_FLOW) }
+puts $sdc_messages
+if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
+  error "the flow SDC names an object that does not exist: $unmatched"
+}
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
 # REPAIR ON EXTRACTED PARASITICS
 # Detailed routing left some hold slacks a few ps under the margin that the global routes were
 # repaired to, so a last round works on extracted wires and routes its changes. The kit has no

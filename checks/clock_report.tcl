@@ -14,9 +14,9 @@ proc rule {name passed detail} {
 
 # LIMITS
 # Skew is the spread of the registers' clock arrivals, each taken midway between its early and late
-# arrival. A memory on a leaf must be clocked within the registers' spread, as a sink of their
-# tree. A memory that the flow clocks early, through its own buffer, must arrive ahead of the
-# registers' mean by no more than the flow's advance and the skew limit together.
+# arrival. A memory must be clocked within the registers' spread, as a sink of their tree, unless
+# the flow clocks it early through its own buffer. Then it must arrive ahead of the registers' mean
+# by no more than the flow's advance and the skew limit together.
 set skew_limit_pct 5.0                ;# of the clock's period
 source flow/closing.tcl
 
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set clocked {}
 
-# Memories that the flow clocks early, known by the buffer that drives their clock pin.
+# Memories behind a buffer of their own, known by that buffer's name.
 set early {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -113,9 +113,9 @@ foreach clock [get_clocks *] {
       if {$time eq ""} continue
       dict set clocked $label 1
       set plain_label [string map {\\ {}} $label]
-      if {[dict exists $early $plain_label]} {
-        set ahead [expr {$mean - $time}]
-        rule ${name}_${corner}_early_macro [expr {$ahead > 0.0 && $ahead <= $macro_clock_advance + $limit}] \
+      set ahead [expr {$mean - $time}]
+      if {[dict exists $early $plain_label] && $ahead > 0.0} {
+        rule ${name}_${corner}_early_macro [expr {$ahead <= $macro_clock_advance + $limit}] \
           [format "%s at %.1f ps, %.1f ps ahead of the mean, through %s" $label $time $ahead [dict get $early $plain_label]]
       } else {
         rule ${name}_${corner}_macro [expr {$time >= $earliest && $time <= $latest}] \

@@ -116,10 +116,12 @@ $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorp
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-# The grid stage writes the bump feed points and stops when the committed copy differs.
+# The grid stage writes the bump feed points and stops when the committed copy differs. The
+# integration notes' bump table is generated from the copy.
 power-sources:
 	@test -f $(BUILD_DIR)/power_sources.toml || { echo "no $(BUILD_DIR)/power_sources.toml: run make floorplan"; exit 1; }
 	cp $(BUILD_DIR)/power_sources.toml flow/power_sources.toml
+	python3 flow/bump_table.py flow/power_sources.toml 381.510 127.170 > doc/bump_table.rst
 
 # PLACEMENT
 $(STAMP_DIR)/place: $(BUILD_DIR)/2_floorplan.odb FORCE

@@ -121,7 +121,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 power-sources:
 	@test -f $(BUILD_DIR)/power_sources.toml || { echo "no $(BUILD_DIR)/power_sources.toml: run make floorplan"; exit 1; }
 	cp $(BUILD_DIR)/power_sources.toml flow/power_sources.toml
-	python3 flow/bump_table.py flow/power_sources.toml 381.510 127.170 > doc/bump_table.rst
+	python3 flow/bump_table.py flow/power_sources.toml > doc/bump_table.rst
 
 # PLACEMENT
 $(STAMP_DIR)/place: $(BUILD_DIR)/2_floorplan.odb FORCE

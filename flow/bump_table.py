@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import re
 import sys
 import tomllib
 
@@ -9,8 +10,10 @@ LANDING = 16.0
 
 
 def main():
-    sources_path, die_width, die_height = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
-    sources = tomllib.load(open(sources_path, "rb"))["power"]["sources"]
+    sources_path = sys.argv[1]
+    text = open(sources_path).read()
+    die_width, die_height = map(float, re.search(r"# Die ([0-9.]+) x ([0-9.]+) um", text).groups())
+    sources = tomllib.loads(text)["power"]["sources"]
     feeds = {}
     for net, points in sources.items():
         for _, x, y in points:

@@ -548,7 +548,13 @@ module spu_tb;
         ready_deadline = 0.0;
       end
 
-      // data outputs read 0 from the reset's action until the first record
+      // Data outputs read 0 from the reset's action until the first record. The output register may
+      // still load a parent, with valid already low, at the edge that clears the valid, so a reset
+      // that meets an armed check disarms it until the reset acts.
+      if (core_reset_edges == 1) begin
+        par_data_zero = 1'b0;
+        map_data_zero = 1'b0;
+      end
       if (core_reset_edges == 5) begin
         par_data_zero = 1'b1;
         map_data_zero = 1'b1;

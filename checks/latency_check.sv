@@ -64,7 +64,8 @@ module spu_latency_check;
   end
 
   // EDGES
-  // Signals are sampled mid-cycle and counted at the edge that follows.
+  // Signals are sampled mid-cycle and counted at the edge that follows. A read counts at the edge
+  // at which the slot macro takes its address, and a parent at the edge at which it transfers.
   int edges = 0;
   int read_edge [2][256];
   parent_t expected [$];
@@ -102,7 +103,7 @@ module spu_latency_check;
         end
         else if (latency < 1 || latency > LIMIT) begin
           if (latency > worst || latency < 1)
-            $display("parent %h left %0d cycles after its last read", parent.key, latency);
+            $display("parent %h transferred %0d cycles after the slot took its last child's read address", parent.key, latency);
           errors++;
         end
         worst = latency > worst ? latency : worst;

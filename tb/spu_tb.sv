@@ -1622,15 +1622,16 @@ module spu_tb;
       finish_test(10000);
     endtask
 
-    // The feature read is inside the unit, so the ports bound the parent latency from both sides.
-    // A tile's map is read out only after its gather has issued its last read, and the map record
-    // then passes the map store's registered read and the map output register, so it is sampled on
-    // the port no earlier than three edges after that read. For a one-child tile the single read R
-    // therefore satisfies R <= M - 3, where M is the edge that first samples its map record, and the
-    // parent sampled first at edge P left the output register at P - 1. The latency from the read
-    // to the output register is at least P - M + 2 (parent_latency_floor_cycles, which must not
-    // exceed six). From above it is at most P - B, the whole trip from the beat's transfer edge B
-    // (parent_latency_cycles), which also holds the ingest, the sort and the merge.
+    // Parent latency runs from the edge at which the slot macro takes the last child's read address
+    // to the edge at which the parent transfers. The read is inside the unit, so the ports bound it
+    // from both sides. A tile's map is read out only after its gather has issued its last read, and
+    // the map record then passes the map store's registered read and the map output register, so it
+    // transfers no earlier than three edges after that read. For a one-child tile the single read R
+    // therefore satisfies R <= M - 3, where M is the edge at which its map record transfers, and the
+    // parent transferring at edge P has a latency of at least P - M + 3 (parent_latency_floor_cycles,
+    // which must not exceed six). From above it is at most P - B, where B is the edge at which the
+    // tile's only beat transfers (beat_to_parent_cycles), which also holds the ingest, the sort and
+    // the merge.
     task automatic test_latency();
       int worst;
       int floor_worst;
@@ -1647,13 +1648,13 @@ module spu_tb;
         wait_cycles(300);
         if (last_parent_cycle[tile] - tile_first_cycle[tile] > worst)
           worst = last_parent_cycle[tile] - tile_first_cycle[tile];
-        if (last_parent_cycle[tile] - first_map_cycle[tile] + 2 > floor_worst)
-          floor_worst = last_parent_cycle[tile] - first_map_cycle[tile] + 2;
+        if (last_parent_cycle[tile] - first_map_cycle[tile] + 3 > floor_worst)
+          floor_worst = last_parent_cycle[tile] - first_map_cycle[tile] + 3;
       end
-      $display("FIGURE parent_latency_cycles %0d", worst);
+      $display("FIGURE beat_to_parent_cycles %0d", worst);
       $display("FIGURE parent_latency_floor_cycles %0d", floor_worst);
       if (floor_worst > 6)
-        fail($sformatf("parent latency: the ports show at least %0d cycles from the last feature read to the output register, above 6", floor_worst));
+        fail($sformatf("parent latency: the ports show at least %0d cycles from the last child's feature read to the parent's transfer, above 6", floor_worst));
 
       // last beat of a full tile of distinct parents to its last parent
       base = tile_first_cycle.size();

@@ -217,6 +217,23 @@ sim:
 		else echo "FAIL test=$$test ($$log)"; failed=$$((failed + 1)); fi; \
 	done; exit $$failed
 
+# DRAIN RATE
+# Parent rate against the par_ready duty, on the peak workload and on tiles of eight children a
+# parent, each setting in a run of its own.
+.PHONY: drain
+SIM_TESTS += drain
+DRAIN_DUTIES := 50 75 90 100
+DRAIN_CHILDREN := 1 8
+
+drain:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for children in $(DRAIN_CHILDREN); do for duty in $(DRAIN_DUTIES); do \
+		log=$(SIM_DIR)/drain_duty$${duty}_children$${children}.log; \
+		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=drain +duty=$$duty +children=$$children +period_ns=0.889 \
+			> $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then grep '^FIGURE drain_' $$log; \
+		else echo "FAIL test=drain +duty=$$duty +children=$$children ($$log)"; failed=$$((failed + 1)); fi; \
+	done; done; exit $$failed
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan)

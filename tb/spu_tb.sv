@@ -650,6 +650,15 @@ module spu_tb;
     end
   end
 
+  // PARENT TRANSFERS
+  // Cycle of every parent transfer since the log was last cleared, for the drain-rate runs
+  int parent_transfer_cycles [$];
+
+  always @(posedge clk) begin
+    if (core_armed && rst_n && par_valid === 1'b1 && par_ready === 1'b1)
+      parent_transfer_cycles.push_back(cycle);
+  end
+
   // RING CHECKER
   // Each flit sampled on ring_in must leave on ring_out exactly RING_LATENCY ring cycles later,
   // changed only as the hop-count rules say.
@@ -1664,6 +1673,88 @@ module spu_tb;
       finish_test(2000);
     endtask
 
+    // DRAIN RATE
+    // A full tile of 256 / children parents, each with that many distinct child offsets, in random
+    // order. One child a parent is the peak workload.
+    task automatic queue_pooled_tile(input int children);
+      bit          used [logic [31:0]];
+      logic [31:0] coords [$];
+      int          offsets [8];
+      beat_t       beat;
+      for (int p = 0; p < 256 / children; p++) begin
+        logic [31:0] key;
+        int px;
+        int py;
+        int pz;
+        do begin
+          px = $urandom_range(1023, 0);
+          py = $urandom_range(1023, 0);
+          pz = $urandom_range(511, 0);
+          key = pack_coord(px, py, pz);
+        end while (used.exists(key));
+        used[key] = 1'b1;
+        foreach (offsets[k])
+          offsets[k] = k;
+        offsets.shuffle();
+        for (int c = 0; c < children; c++)
+          coords.push_back(pack_coord(2 * px + offsets[c] % 2, 2 * py + (offsets[c] / 2) % 2, 2 * pz + offsets[c] / 4));
+      end
+      coords.shuffle();
+      for (int i = 0; i < 256; i++) begin
+        beat.coord = coords[i];
+        beat.feat = random_feature(FEAT_RANDOM);
+        beat.last = (i == 255);
+        beat.gap = 8'd0;
+        beat_queue.push_back(beat);
+      end
+    endtask
+
+    // Parents a cycle from the first parent of the second tile to the first parent of the last,
+    // with par_ready high in each cycle with the given chance and map_ready always high.
+    task automatic measure_drain(input int duty, input int children, input int tiles);
+      int  base;
+      int  parents;
+      int  first;
+      int  last;
+      real rate;
+      par_ready_percent = duty;
+      par_ready_run = 1;
+      map_ready_percent = 100;
+      parent_transfer_cycles.delete();
+      base = tile_first_cycle.size();
+      parents = 256 / children;
+      for (int t = 0; t < tiles; t++)
+        queue_pooled_tile(children);
+      wait_drained(tiles * 1200);
+      first = parents;
+      last = parents * (tiles - 1);
+      if (parent_transfer_cycles.size() != parents * tiles) begin
+        fail($sformatf("bench: %0d parents seen in the drain run, %0d planned", parent_transfer_cycles.size(), parents * tiles));
+        return;
+      end
+      rate = real'(last - first) / real'(parent_transfer_cycles[last] - parent_transfer_cycles[first]);
+      $display("FIGURE drain_parents_per_cycle_duty%0d_children%0d %0.3f", duty, children, rate);
+      $display("FIGURE drain_tile_cycles_duty%0d_children%0d %0.1f", duty, children, tile_rate(base, tiles));
+      if (rate > real'(duty) / 100.0 + 0.02)
+        fail($sformatf("drain: %0.3f parents a cycle at %0d%% par_ready, more than the port can take", rate, duty));
+      par_ready_percent = 100;
+    endtask
+
+    task automatic test_drain();
+      int duty = 90;
+      int children = 1;
+      watchdog_cycles = 60000;
+      void'($value$plusargs("duty=%d", duty));
+      void'($value$plusargs("children=%d", children));
+      if (duty < 1 || duty > 100 || !(children inside {1, 2, 4, 8})) begin
+        fail($sformatf("bench: drain run needs +duty from 1 to 100 and +children of 1, 2, 4 or 8, not %0d and %0d", duty, children));
+        end_run();
+      end
+      boot();
+      measure_drain(duty, children, (children == 1) ? 6 : 12);
+      finish_test(5000);
+    endtask
+
     bit noise_running = 1'b0;
 
     // Ring traffic that changes no register: reads, writes to read-only and unused addresses, and
@@ -1757,6 +1848,7 @@ module spu_tb;
       "mixed": host.test_mixed();
       "core_reset": host.test_core_reset();
       "ring_reset": host.test_ring_reset();
+      "drain": host.test_drain();
       "boot_order": host.test_boot_order();
       "duplicates": host.test_duplicates();
       "latency": host.test_latency();

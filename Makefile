@@ -288,6 +288,27 @@ check-latency:
 	@mkdir -p $(CHECK_DIR)
 	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
 
+# INGEST HOLD
+# A stuck record_held in the ingest's pop condition would change the unit only in a cycle in which
+# the sorter is not ready, the record register is empty and the beat at the head may pop. The proof
+# looks for such a cycle from reset, with later resets free. Its model gives the clock-gated
+# registers the core clock and their gate's enable, and frees the macros' read data and the ring
+# side. The bounded task covers 40 cycles after reset; HOLD_TASK=unbounded runs the unbounded proof.
+.PHONY: check-ingest-hold
+HOLD_DIR := $(CHECK_DIR)/ingest_hold
+HOLD_TASK ?= bounded
+
+check-ingest-hold:
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@echo "ingest_hold: $(HOLD_TASK)"
+	@yosys -m slang -q -l $(HOLD_DIR)/model.log -p "read_verilog -sv -lib checks/ingest_hold_boxes.v; \
+		read_slang --top spu --ignore-timing --ignore-assertions $(RTL); script checks/ingest_hold.ys" > /dev/null
+	@python3 checks/gated_enables.py $(HOLD_DIR)/spu_cut.json $(HOLD_DIR)/spu_gated.json
+	@cp checks/ingest_hold.sby checks/ingest_hold_proof.sv $(HOLD_DIR)/
+	@cd $(HOLD_DIR) && sby -f ingest_hold.sby $(HOLD_TASK) > sby.log 2>&1 \
+		|| { tail -n 20 sby.log; echo "FAIL ingest_hold $(HOLD_TASK) ($(HOLD_DIR)/sby.log)"; false; }
+	@grep -h "DONE (PASS" $(HOLD_DIR)/sby.log && echo "INGEST HOLD PASS ($(HOLD_TASK))"
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other.

@@ -242,12 +242,71 @@ than 60 parents, because up to six parents are still in flight behind that decis
 60). So with one parent a child the unit rides out 60 cycles of ``par_ready`` low before the gather
 holds.
 
+**Parent rate under back-pressure.** A finished parent bypasses the output buffer only when the
+buffer is empty and the output stage has room. At one parent a cycle the stage holds one parent in
+steady state, so a single cycle with ``par_ready`` low fills it and the next parent goes into the
+buffer. That starts a pass through the buffer, during which the gather is held. On the peak
+workload, with ``par_ready`` low in cycle t only, the pass runs as follows.
+
+==============  =======================================================================================
+Cycles          Event
+==============  =======================================================================================
+t               ``par_ready`` low, the stage fills
+t+1 to t+6      six parents are written: the one that met the full stage, one issued while the hold
+                is decided, and four in the gather's read, data, fold and parent stages. The buffer is
+                not read in these cycles, and the port takes the two parents of the stage at t+1 and
+                t+2 and then stands empty.
+t+7 to t+12     six buffer reads, one a cycle
+t+9 to t+14     the port takes the six parents
+t+15 to t+19    the buffer is empty and the gather is released, and the next parent needs five cycles
+                (hold register, read address, read data, fold and parent register) to reach the stage
+t+20            transfers resume at one a cycle
+==============  =======================================================================================
+
+A pass that writes W parents delivers W + 2 of them in 2W + 8 cycles, and W is at least six at one
+parent a cycle. So the single-port buffer never delivers more than one parent in two cycles, a pass
+at the peak workload delivers 8 parents in 20 cycles (0.4 a cycle), and one cycle of ``par_ready``
+low costs 12 cycles without a transfer instead of one. With ``par_ready`` high in each cycle with
+chance d, the bypass carries on average H = d / (1 - d) parents between passes, which gives a rate
+of about (H + 8) / (H + 20). That is 0.43, 0.48 and 0.59 parents a cycle at 50%, 75% and 90%,
+against the 0.5, 0.75 and 0.9 that the port would take. At 50% a low cycle often falls inside a
+pass and lengthens it, so the rate stays below the estimate. Tiles with several children a parent
+rarely fill the stage, because their parents are finished several cycles apart.
+
+The bench's drain run measures the rate with ``par_ready`` drawn at random each cycle and
+``map_ready`` high, from the first parent of the second tile to the first parent of the last tile
+(``make drain``, four-state simulator, seed 1). The peak workload is full tiles in which every child has
+its own parent. The stride-2 workload is full tiles of 32 parents with eight children each, one at
+every offset. "Allowed by duty" is the lesser of the duty and the rate with ``par_ready`` always high.
+
+============================  ====  ===============  ==========  =========  ==============  ==================================================
+Workload                      Duty  Parents a cycle  Cycles a    Estimate   Allowed by      Run
+                                                     tile                   duty
+============================  ====  ===============  ==========  =========  ==============  ==================================================
+peak, one child a parent      50%   0.395            547.0       0.43       0.50            ``test=drain +duty=50 +children=1``, seed 1
+peak, one child a parent      75%   0.480            463.5       0.48       0.75            ``test=drain +duty=75 +children=1``, seed 1
+peak, one child a parent      90%   0.580            417.5       0.59       0.90            ``test=drain +duty=90 +children=1``, seed 1
+peak, one child a parent      100%  0.973            262.5                  0.973           ``test=drain +duty=100 +children=1``, seed 1
+stride 2, eight children      50%   0.122            262.4                  0.122           ``test=drain +duty=50 +children=8``, seed 1
+stride 2, eight children      75%   0.122            262.4                  0.122           ``test=drain +duty=75 +children=8``, seed 1
+stride 2, eight children      90%   0.122            262.4                  0.122           ``test=drain +duty=90 +children=8``, seed 1
+stride 2, eight children      100%  0.122            262.4                  0.122           ``test=drain +duty=100 +children=8``, seed 1
+============================  ====  ===============  ==========  =========  ==============  ==================================================
+
+The stride-2 workload keeps its full rate at every duty, so the consumer's hold-off costs it
+nothing. The peak workload loses more than the consumer withholds at every duty below 100%, by the
+pass cost above. The tile period grows with it, so the input stalls rather than any parent being
+lost. A buffer that can be written and read in one cycle, or a deeper output stage, would recover
+most of the rate, but the RTL is frozen.
+
 Parent latency
 --------------
 
 A parent must leave the south edge at most six cycles after its last child's feature read when
-nothing is back-pressured, and we plan four. We count from the edge at which the slot macro takes
-the read address. The RTL with 64 lanes gives the following.
+nothing is back-pressured, and we plan four. We count clock edges. The parent latency starts at the
+edge at which the slot macro takes the last child's read address (edge 0) and ends at the edge at
+which the parent transfers on the ``par_`` port with ``par_ready`` high. The RTL with 64 lanes gives
+the following.
 
 =====  ===========================================================================
 Edge   Event
@@ -257,13 +316,27 @@ Edge   Event
 1      the reducer column registers the read data
 2      the running maximum, mask, key and parent valid are final
 3      the parent is bypassed into the ``par_`` output register
-4      the neighbour takes the parent
+4      the parent transfers on the port
 =====  ===========================================================================
 
-The parent is on the port after edge 3 and is taken at edge 4, four cycles after the read, as
-planned. With 32 lanes the upper 16 channels of each column fold one cycle later, and the parent
-leaves after five. The two spare cycles are not to be filled with wire stages, because the columns
-sit directly above the south edge.
+The parent latency is therefore four cycles, as planned. ``make check-latency`` watches the slot
+macros' address pins and measures it for every parent of its run (``parent_latency_cycles``). The
+bench sees only the ports, so its latency run bounds it from below. A tile's first map record
+transfers no earlier than three edges after the tile's last read, so for a one-child tile the
+parent latency is at least the parent's transfer edge less the map record's transfer edge plus
+three (``parent_latency_floor_cycles``, 3), and the run fails if that exceeds six.
+
+The bench's latency run also gives ``beat_to_parent_cycles`` (16). It is counted for a lone
+one-child tile in an idle unit with both outputs ready, from the edge at which the tile's only
+beat transfers on the ``vox_`` port to the edge at which its parent transfers on ``par_``. It holds
+the whole trip through the unit: two edges through the skid buffer and the key record, ten more
+through the sorter, the tile close, the merge tree and the gather's look-ahead to the read, and
+then the four of the parent latency. So 16 = 12 + 4, and only the last four count against the
+six-cycle limit.
+
+With 32 lanes the upper 16 channels of each column fold one cycle later, and the parent
+transfers after five. The two spare cycles are not to be filled with wire stages, because the
+columns sit directly above the south edge.
 
 Clocks and resets
 -----------------

@@ -139,3 +139,35 @@ corrupts data or misses a stated target, and moderate otherwise.
      - Power-up rule in the specification: ``rst_n`` stays low until ``ring_rst_n`` has been
        low for four ``ring_clk`` cycles. After power-up either reset may come alone.
      - four-state reset check (``make check-xreset``); every bench run's power-up sequence
+   * - F2
+     - Sign-off's mutant check leaves one control mutant alive: ``record_held`` stuck at 1 in
+       the ingest's pop condition, so a beat is not moved into the empty record register while
+       the sorter is not ready. No bench run fails on it.
+     - moderate
+     - No design change. The mutant differs from the RTL only in a cycle in which the record
+       register is empty, the sorter is not ready and the beat at the head may pop. The sorter
+       stalls only while a tile's last run waits, the next beat is then the first of a new tile,
+       and its slot is still held by the tile two before. A proof from reset, with resets in
+       mid-traffic, finds no such cycle within 40 cycles. The unbounded proof did not close, so
+       the mutant is not listed as equivalent and stays a survivor.
+     - ``make check-ingest-hold`` (bounded); sign-off ``mutants`` (survivor)
+   * - F3
+     - At 90% ``par_ready`` duty and a parent every cycle, about 0.58 parents leave a cycle. One
+       cycle with ``par_ready`` low fills the output stage, and the next parent starts a pass
+       through the single-port buffer: six writes, six reads and five cycles for the gather to
+       restart, 12 cycles without a transfer.
+     - moderate
+     - No change in the frozen RTL, and no parent is lost. The specification derives the pass
+       (W + 2 parents in 2W + 8 cycles), the rate estimate (H + 8) / (H + 20) and gives the
+       measured rates. Tiles of eight children a parent keep their full rate at every duty.
+     - bench ``test=drain`` (``make drain``, eight settings)
+   * - F4
+     - The parent latency reads 4 cycles in the latency check and 16 in sign-off's bench
+       figure ``bench_parent_latency_cycles``, with no stated start and end for either.
+     - moderate
+     - The specification defines the parent latency (from the edge at which the slot macro takes
+       the last child's read address to the parent's transfer edge, 4) and the trip of a lone
+       one-child tile (from its beat's transfer edge to its parent's, 16 = 12 + 4). The bench
+       figure is now ``beat_to_parent_cycles``, and its port-side floor counts to the transfer
+       edge.
+     - ``make check-latency``; bench ``test=latency``

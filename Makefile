@@ -249,6 +249,23 @@ sim:
 		else echo "FAIL test=$$test ($$log)"; failed=$$((failed + 1)); fi; \
 	done; exit $$failed
 
+# DRAIN RATE
+# Parent rate against the par_ready duty, on the peak workload and on tiles of eight children a
+# parent, each setting in a run of its own.
+.PHONY: drain
+SIM_TESTS += drain
+DRAIN_DUTIES := 50 75 90 100
+DRAIN_CHILDREN := 1 8
+
+drain:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for children in $(DRAIN_CHILDREN); do for duty in $(DRAIN_DUTIES); do \
+		log=$(SIM_DIR)/drain_duty$${duty}_children$${children}.log; \
+		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=drain +duty=$$duty +children=$$children +period_ns=0.889 \
+			> $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then grep '^FIGURE drain_' $$log; \
+		else echo "FAIL test=drain +duty=$$duty +children=$$children ($$log)"; failed=$$((failed + 1)); fi; \
+	done; done; exit $$failed
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan)
@@ -339,6 +356,27 @@ $(CHECK_DIR)/views/%.txt: $(VIEW_LIBS) $(CHECK_LEF) $(BUILD_DIR)/5_final.v check
 
 check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)
 	@python3 checks/views_compare.py --bound $(VIEWS_BOUND_PS) $(CHECK_DIR)/views
+
+# INGEST HOLD
+# A stuck record_held in the ingest's pop condition would change the unit only in a cycle in which
+# the sorter is not ready, the record register is empty and the beat at the head may pop. The proof
+# looks for such a cycle from reset, with later resets free. Its model gives the clock-gated
+# registers the core clock and their gate's enable, and frees the macros' read data and the ring
+# side. The bounded task covers 40 cycles after reset; HOLD_TASK=unbounded runs the unbounded proof.
+.PHONY: check-ingest-hold
+HOLD_DIR := $(CHECK_DIR)/ingest_hold
+HOLD_TASK ?= bounded
+
+check-ingest-hold:
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@echo "ingest_hold: $(HOLD_TASK)"
+	@yosys -q -l $(HOLD_DIR)/model.log -p "read_verilog -sv -lib checks/ingest_hold_boxes.v; \
+		read_slang --top spu --ignore-timing --ignore-assertions $(RTL); script checks/ingest_hold.ys" > /dev/null
+	@python3 checks/gated_enables.py $(HOLD_DIR)/spu_cut.json $(HOLD_DIR)/spu_gated.json
+	@cp checks/ingest_hold.sby checks/ingest_hold_proof.sv $(HOLD_DIR)/
+	@cd $(HOLD_DIR) && sby -f ingest_hold.sby $(HOLD_TASK) > sby.log 2>&1 \
+		|| { tail -n 20 sby.log; echo "FAIL ingest_hold $(HOLD_TASK) ($(HOLD_DIR)/sby.log)"; false; }
+	@grep -h "DONE (PASS" $(HOLD_DIR)/sby.log && echo "INGEST HOLD PASS ($(HOLD_TASK))"
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs

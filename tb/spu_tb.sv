@@ -548,7 +548,13 @@ module spu_tb;
         ready_deadline = 0.0;
       end
 
-      // data outputs read 0 from the reset's action until the first record
+      // Data outputs read 0 from the reset's action until the first record. The output register may
+      // still load a parent, with valid already low, at the edge that clears the valid, so a reset
+      // that meets an armed check disarms it until the reset acts.
+      if (core_reset_edges == 1) begin
+        par_data_zero = 1'b0;
+        map_data_zero = 1'b0;
+      end
       if (core_reset_edges == 5) begin
         par_data_zero = 1'b1;
         map_data_zero = 1'b1;
@@ -642,6 +648,15 @@ module spu_tb;
       if (timing_seen.size() != 0 || (vox_valid === 1'b1 && vox_ready === 1'b1))
         timing_seen.push_back({vox_ready, par_valid, map_valid});
     end
+  end
+
+  // PARENT TRANSFERS
+  // Cycle of every parent transfer since the log was last cleared, for the drain-rate runs
+  int parent_transfer_cycles [$];
+
+  always @(posedge clk) begin
+    if (core_armed && rst_n && par_valid === 1'b1 && par_ready === 1'b1)
+      parent_transfer_cycles.push_back(cycle);
   end
 
   // RING CHECKER
@@ -1793,15 +1808,16 @@ module spu_tb;
       finish_test(10000);
     endtask
 
-    // The feature read is inside the unit, so the ports bound the parent latency from both sides.
-    // A tile's map is read out only after its gather has issued its last read, and the map record
-    // then passes the map store's registered read and the map output register, so it is sampled on
-    // the port no earlier than three edges after that read. For a one-child tile the single read R
-    // therefore satisfies R <= M - 3, where M is the edge that first samples its map record, and the
-    // parent sampled first at edge P left the output register at P - 1. The latency from the read
-    // to the output register is at least P - M + 2 (parent_latency_floor_cycles, which must not
-    // exceed six). From above it is at most P - B, the whole trip from the beat's transfer edge B
-    // (parent_latency_cycles), which also holds the ingest, the sort and the merge.
+    // Parent latency runs from the edge at which the slot macro takes the last child's read address
+    // to the edge at which the parent transfers. The read is inside the unit, so the ports bound it
+    // from both sides. A tile's map is read out only after its gather has issued its last read, and
+    // the map record then passes the map store's registered read and the map output register, so it
+    // transfers no earlier than three edges after that read. For a one-child tile the single read R
+    // therefore satisfies R <= M - 3, where M is the edge at which its map record transfers, and the
+    // parent transferring at edge P has a latency of at least P - M + 3 (parent_latency_floor_cycles,
+    // which must not exceed six). From above it is at most P - B, where B is the edge at which the
+    // tile's only beat transfers (beat_to_parent_cycles), which also holds the ingest, the sort and
+    // the merge.
     task automatic test_latency();
       int worst;
       int floor_worst;
@@ -1818,13 +1834,13 @@ module spu_tb;
         wait_cycles(300);
         if (last_parent_cycle[tile] - tile_first_cycle[tile] > worst)
           worst = last_parent_cycle[tile] - tile_first_cycle[tile];
-        if (last_parent_cycle[tile] - first_map_cycle[tile] + 2 > floor_worst)
-          floor_worst = last_parent_cycle[tile] - first_map_cycle[tile] + 2;
+        if (last_parent_cycle[tile] - first_map_cycle[tile] + 3 > floor_worst)
+          floor_worst = last_parent_cycle[tile] - first_map_cycle[tile] + 3;
       end
-      $display("FIGURE parent_latency_cycles %0d", worst);
+      $display("FIGURE beat_to_parent_cycles %0d", worst);
       $display("FIGURE parent_latency_floor_cycles %0d", floor_worst);
       if (floor_worst > 6)
-        fail($sformatf("parent latency: the ports show at least %0d cycles from the last feature read to the output register, above 6", floor_worst));
+        fail($sformatf("parent latency: the ports show at least %0d cycles from the last child's feature read to the parent's transfer, above 6", floor_worst));
 
       // last beat of a full tile of distinct parents to its last parent
       base = tile_first_cycle.size();
@@ -1832,6 +1848,88 @@ module spu_tb;
       wait_drained(3000);
       $display("FIGURE tile_drain_cycles %0d", last_parent_cycle[base] - tile_last_cycle[base]);
       finish_test(2000);
+    endtask
+
+    // DRAIN RATE
+    // A full tile of 256 / children parents, each with that many distinct child offsets, in random
+    // order. One child a parent is the peak workload.
+    task automatic queue_pooled_tile(input int children);
+      bit          used [logic [31:0]];
+      logic [31:0] coords [$];
+      int          offsets [8];
+      beat_t       beat;
+      for (int p = 0; p < 256 / children; p++) begin
+        logic [31:0] key;
+        int px;
+        int py;
+        int pz;
+        do begin
+          px = $urandom_range(1023, 0);
+          py = $urandom_range(1023, 0);
+          pz = $urandom_range(511, 0);
+          key = pack_coord(px, py, pz);
+        end while (used.exists(key));
+        used[key] = 1'b1;
+        foreach (offsets[k])
+          offsets[k] = k;
+        offsets.shuffle();
+        for (int c = 0; c < children; c++)
+          coords.push_back(pack_coord(2 * px + offsets[c] % 2, 2 * py + (offsets[c] / 2) % 2, 2 * pz + offsets[c] / 4));
+      end
+      coords.shuffle();
+      for (int i = 0; i < 256; i++) begin
+        beat.coord = coords[i];
+        beat.feat = random_feature(FEAT_RANDOM);
+        beat.last = (i == 255);
+        beat.gap = 8'd0;
+        beat_queue.push_back(beat);
+      end
+    endtask
+
+    // Parents a cycle from the first parent of the second tile to the first parent of the last,
+    // with par_ready high in each cycle with the given chance and map_ready always high.
+    task automatic measure_drain(input int duty, input int children, input int tiles);
+      int  base;
+      int  parents;
+      int  first;
+      int  last;
+      real rate;
+      par_ready_percent = duty;
+      par_ready_run = 1;
+      map_ready_percent = 100;
+      parent_transfer_cycles.delete();
+      base = tile_first_cycle.size();
+      parents = 256 / children;
+      for (int t = 0; t < tiles; t++)
+        queue_pooled_tile(children);
+      wait_drained(tiles * 1200);
+      first = parents;
+      last = parents * (tiles - 1);
+      if (parent_transfer_cycles.size() != parents * tiles) begin
+        fail($sformatf("bench: %0d parents seen in the drain run, %0d planned", parent_transfer_cycles.size(), parents * tiles));
+        return;
+      end
+      rate = real'(last - first) / real'(parent_transfer_cycles[last] - parent_transfer_cycles[first]);
+      $display("FIGURE drain_parents_per_cycle_duty%0d_children%0d %0.3f", duty, children, rate);
+      $display("FIGURE drain_tile_cycles_duty%0d_children%0d %0.1f", duty, children, tile_rate(base, tiles));
+      if (rate > real'(duty) / 100.0 + 0.02)
+        fail($sformatf("drain: %0.3f parents a cycle at %0d%% par_ready, more than the port can take", rate, duty));
+      par_ready_percent = 100;
+    endtask
+
+    task automatic test_drain();
+      int duty = 90;
+      int children = 1;
+      watchdog_cycles = 60000;
+      void'($value$plusargs("duty=%d", duty));
+      void'($value$plusargs("children=%d", children));
+      if (duty < 1 || duty > 100 || !(children inside {1, 2, 4, 8})) begin
+        fail($sformatf("bench: drain run needs +duty from 1 to 100 and +children of 1, 2, 4 or 8, not %0d and %0d", duty, children));
+        end_run();
+      end
+      boot();
+      measure_drain(duty, children, (children == 1) ? 6 : 12);
+      finish_test(5000);
     endtask
 
     bit noise_running = 1'b0;
@@ -1927,6 +2025,7 @@ module spu_tb;
       "mixed": host.test_mixed();
       "core_reset": host.test_core_reset();
       "ring_reset": host.test_ring_reset();
+      "drain": host.test_drain();
       "boot_order": host.test_boot_order();
       "duplicates": host.test_duplicates();
       "latency": host.test_latency();

@@ -105,22 +105,20 @@ The time that each budget leaves inside the block is derived in *Tarim-SPU speci
 Scan
 ----
 
-The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, with 12,532 flops in all (the
-chain report of the database of run 08).
+The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, with 12,817 flops in all (the
+chain report of the release database, run 10).
 
 =====  ======  ============================================================
 Chain  Flops   Content
 =====  ======  ============================================================
-0      1,567   core flops
-1, 2   1,566   core flops
-3      1,567   core flops
-4, 5   1,566   core flops
-6      1,567   core flops
-7      1,567   281 ``ring_clk`` flops, the lockup latch, then 1,286 ``clk`` flops
+0      1,602   core flops
+1      1,603   core flops
+2 - 6  1,602   core flops
+7      1,602   281 ``ring_clk`` flops, the lockup latch, then 1,321 ``clk`` flops
 =====  ======  ============================================================
 
-Every scan flop has only an inverted output, so a bit leaves a chain of odd length (0, 3, 6 and
-7) inverted and one of even length as it entered. Synchroniser flops are on no chain, and the
+Every scan flop has only an inverted output, so a bit leaves a chain of odd length (1) inverted
+and one of even length as it entered. Synchroniser flops are on no chain, and the
 stitched netlist carries the order.
 
 The shift procedure is as follows:
@@ -129,9 +127,9 @@ The shift procedure is as follows:
 - Set ``scan_en`` to 1. It is also the test enable of every clock gate, and it must be 0 in
   functional operation.
 - Drive ``clk`` and ``ring_clk`` from one tester clock, in phase, at 10 ns (100 MHz), and shift
-  1,567 cycles to load or unload every chain.
+  1,603 cycles to load or unload every chain.
 
-The ``ring_clk`` tree reaches its flops about 165 ps before the ``clk`` tree reaches its own at SS.
+The ``ring_clk`` tree is much shorter than the ``clk`` tree, so its flops are clocked well ahead.
 Chain 7 therefore hands over through a DLLx1 lockup latch (``scan_lockup_7``) on ``ring_clk``, which
 is open while that clock is low. It holds the last ring bit while ``ring_clk`` is high, so the first
 ``clk`` flop still takes the previous bit, and the chain shifts one bit a cycle like the others.
@@ -146,7 +144,7 @@ to hop count k, so the units need no identity pins. A packet returns four ring c
 left, plus the wiring between units. The master must send nothing while any unit's ring is in
 reset, and may start four ring cycles after the last ring reset is released.
 
-Power hookup
+Power and IR
 ------------
 
 Supply reaches the block only from the C4 bumps above it, at the package team's fixed sites on the
@@ -154,3 +152,75 @@ Supply reaches the block only from the C4 bumps above it, at the package team's 
 connects no grid of its own to it. The block's IR budget is the whole 3% at 1.25 times peak power,
 because no chip-level grid stands between the bumps and the block. A chip grid added in between
 would have to take its share from that budget.
+
+The figures below come from the release sign-off (run 10). The workload is the bench's peak run
+(``test=workload``, seed 1): 12 back-to-back full tiles in which every child has its own parent and
+the features are random, with both outputs ready, followed by blocky tiles that the power window
+leaves out. Sign-off averages the switching activity over the steady state, from the first beat of
+the second tile to the last beat of the second-last tile, 308.0 to 2628.3 ns (the bench prints both
+times as ``peak_start_ns`` and ``peak_end_ns``), and takes power and drop at SS (0.63 V, 100 C).
+``make power-split`` gives the split from sign-off's instance report.
+
+====================================  =========  ========  =====
+Group                                 Instances  mW        Share
+====================================  =========  ========  =====
+macros, the specification's figures   12         44.00     40.9%
+macros, their Liberty power           12         38.64     36.0%
+registers                             12,884     10.51     9.8%
+logic and repair                      40,819     8.09      7.5%
+clock tree and clock gates            578        3.58      3.3%
+hold buffers                          4,855      1.64      1.5%
+port buffers                          1,117      1.00      0.9%
+total                                            107.46
+====================================  =========  ========  =====
+
+The kit's SRAM Liberty carries internal and leakage power, and sign-off adds it to the figures that
+the specification states for the macros, 6 mW per 256x256 and 2.5 mW per smaller macro. Those
+figures already stand for each macro's whole power, so 38.6 mW, 36% of the total, is counted twice
+and the drop below is conservative by about that share. The macro figures are estimates, because
+the SRAM views are typical only and carry no power of their own that the specification accepts.
+
+====  ===========  ====================  =============================  ===================
+Rail  Worst drop   Share of 0.63 V       Where                          At 1.25 x peak
+====  ===========  ====================  =============================  ===================
+VDD   13.8 mV      2.19% (limit 2.4%)    supply pin of ``u_record_high``  2.73% (limit 3%)
+                                         macro, (216.7, 47.4)
+VSS   14.2 mV      2.25% (limit 2.4%)    same pin, (216.7, 47.0)        2.81% (limit 3%)
+====  ===========  ====================  =============================  ===================
+
+Static drop is linear in the load, so 1.25 times peak gives 1.25 times the drop. The worst point is
+the supply pin of the east output record macro, which lies between the bump rows and takes its
+supply only through the M5 straps that cross its M4 pins. Sign-off writes the current of every grid
+segment (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` in its folder); the kit's LEF states no
+current-density limits, and we make no check of our own on them.
+
+Each bump below feeds the block from the M9 straps of its net whose centres lie under its 16 um
+landing, at four heights. The table is generated by ``flow/bump_table.py`` from the feed points
+that sign-off reads (``flow/power_sources.toml``).
+
+.. include:: bump_table.rst
+
+Spare cells
+-----------
+
+The block holds 52 spare groups for metal-only changes, each of two INVx2, a NAND2x1, a NOR2x1, a
+BUFx2, a DFFHQNx1 and a TIELOx1 that ties every input low, with every output open. They are found
+by name, ``spare_<row>_<column>_<kind>`` with the kinds ``inverter``, ``inverter_second``, ``nand``,
+``nor``, ``buffer``, ``flop`` and ``tie``, on a grid of 20 columns and 5 rows clear of the macros
+(*Floorplan notes*, section "Spare cells"). A change connects a spare's inputs to the nets it needs,
+leaves the tie on the inputs it does not use, and routes the touched nets again.
+
+Known limits
+------------
+
+- Setup slack at SS is +22.3 ps in run 10, against +54.1 ps in run 07. The worst path runs from a
+  leaf's refill count through the refill arbiter to a key store's address, which the third staged
+  record of case F2 lengthened.
+- Control mutant 105 (``u_ingest.record_held`` stuck at 1 in the ingest's pop condition) survives.
+  No port-visible difference was found, a proof holds it to 40 cycles after reset, and the
+  unbounded proof did not close.
+- Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.480
+  and 0.580 parents a cycle at 50%, 75% and 90% ``par_ready`` duty (*Tarim-SPU specification*,
+  section "Tile schedule", paragraph "Parent rate under back-pressure"). Tiles of eight children a parent lose nothing.
+- The SRAM timing and power rest on typical-only views and stated figures, so the figures that
+  touch them are estimates.

@@ -31,6 +31,8 @@ EQ_DIR := $(BUILD_DIR)/eq
 SIM_DIR := $(BUILD_DIR)/sim
 
 # KIT
+# OpenROAD-flow-scripts as the machine installs it, unless the environment names another.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

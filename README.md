@@ -17,52 +17,70 @@ output buffers and map stores on the south edge.
 
 ## Status
 
-Signed off: `make signoff` on commit 3ff5ad8 rebuilt the layout from the floorplan on, gave
-`SIGNOFF PASS` in the whole sign-off, and every own check passed on the same database (run 07).
-The first pass was on commit 893b2e3 (run 05), with the same figures. The RTL is frozen as of commit 8582061, and the
-die with it at 381.510 x 127.170 um (core 377.190 x 122.850 um, 53.09% at the first floorplan);
-the specification's Status section states both. Since then the merge leaves stage a third record,
-an RTL change made for a failing bench run. The rows for throughput, starting utilisation,
-synthesised cells and mutants give that change's figures, and `make signoff` has not been re-run
-on it.
+Release 1.0, signed off. `make signoff` in a clean checkout with an empty build folder gave
+`SIGNOFF PASS` in the whole sign-off, and every own check passed on the same database (run 10 in
+[runs/](runs/runs.rst)). The layout stages ran on commit b756161, and the sign-off on commit
+6309193, which differs from it only in the testbench, documents and checks; no layout input
+changed. The release commit adds the sign-off's recorded figures (`runs/signoff.csv`) and these
+notes. The RTL is frozen as of commit 8582061 and the die with it at 381.510 x 127.170 um (core
+377.190 x 122.850 um); the leaves' third staged record came later, for a failing bench run
+(design review case F2).
 
 ## Targets and results
 
-Figures come from the sign-off run on commit 3ff5ad8 (run 07 in [runs/](runs/runs.rst)) unless the
-row says otherwise. Timing is at SS 0.63 V 100 C for setup and FF for hold, with 5% OCV, 27 ps and
-8 ps uncertainty, and extracted parasitics. Paths through the SRAMs rest on their typical-only
-views with a 10% derate, and the SRAM power on the stated per-macro figures, so those figures are
-estimates.
+Figures come from run 10 unless the row says otherwise. Timing is at SS 0.63 V 100 C for setup and
+FF for hold, with 5% OCV, 27 ps and 8 ps uncertainty, and extracted parasitics. Power and IR drop
+are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate, and the SRAM
+power on the stated per-macro figures and the views' Liberty power, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps | setup slack +54.1 ps (SS), hold +2.6 ps (FF) | sign-off `slack` |
+| Core clock, `func` | 889 ps | setup slack +22.3 ps (SS), hold +9.3 ps (FF) | sign-off `slack` |
 | Ring clock, `func` | 4.0 ns | met within the figures above | sign-off `slack` |
-| Scan shift, `shift` | 10 ns | setup +4.35 ns, hold +2.6 ps | sign-off `slack` |
+| Scan shift, `shift` | 10 ns | setup +4.30 ns, hold +9.3 ps; lockup handover hold +5.09 ns (FF) | sign-off `slack`; run 10 |
 | Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order | bench `test=workload` |
 | Parent latency after the last feature read | 6 cycles | 4 cycles | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | 1.84% (12.9 mV) at 114.3 mW | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.9% | `make check-vt` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19% (13.8 mV), VSS 2.25% (14.2 mV) at 107.5 mW; 2.81% at 1.25 x | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | VT_SHARE | `make check-vt` |
 | Starting utilisation | 53% | 53.39% at the floorplan | `make check-floorplan` |
 | Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | sign-off `routing` |
 | DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised; 62,015 placed with scan, tree and repair before the third staged record | sign-off `size` |
-| Clock skew | none stated | 23 ps | sign-off `clocks` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised; CELLS_FINAL with scan, tree, repair and 364 spares | sign-off `size` |
+| Clock skew | none stated | SKEW | sign-off `clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 on commit 46a518d | sign-off `mutants` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants` |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
 
-## Open items
+## Release 1.0
 
-- One control mutant survives (`u_ingest.record_held` stuck at 1 in the pop condition of the
-  ingest). It changes nothing at the ports, because the case it changes cannot arise outside
-  reset; a probe found it in none of 175 runs. It stays listed rather than tested.
-- Key orders in which the merge takes each leaf's records in long blocks reach 272.1 to 273.8
-  cycles a tile in some seeds, just above the target, which is defined on the random peak workload.
-- Under parent back-pressure with one parent a cycle, the output buffer's rule that holds the gather
-  while it drains passes only about 0.58 parents a cycle at 90% ready duty.
-- Hold slack at FF is +2.6 ps, little margin for an ECO.
+The release holds the RTL and testbench, constraints for both modes, the flow from synthesis to
+GDS with its ECO stage, the sign-off configuration, and the timing models of both modes at SS and
+FF in `views/`. `make views` builds the GDS, LEF abstract, netlist, SPEF and one SDC a mode from
+them; the [integration notes](doc/integration.rst) list the files, pins, budgets, scan procedure,
+power and IR with the workload that gave them, and the spare cells.
+
+Open items, each with its figure and cause:
+
+- Setup slack at SS fell from +54.1 ps (run 07) to +22.3 ps. The worst path runs from a leaf's
+  refill count through the refill arbiter to a key store's address, and the leaves' third staged
+  record (case F2) lengthened it. Clocking the key stores one buffer later (run 10) did not win it
+  back, because loading the tree's root with the early macro clocks made the whole tree later too.
+- Control mutant 105 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives.
+  No port-visible difference was found in 1,000 probed runs with resets in mid-traffic, and
+  `make check-ingest-hold` proves none within 40 cycles after reset; the unbounded proof did not
+  close, so it is not listed as equivalent.
+- Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.480
+  and 0.580 parents a cycle at 50%, 75% and 90% `par_ready` duty (`make drain`). Tiles of eight
+  children a parent lose nothing. The specification states the bound.
+- The input-port hold buffers stay (3,490 of 4,855 in run 10): the specification's minimum input delay of
+  0 at the mean clock arrival, with 5% OCV on the tree, asks for them.
+- The flow repairs hold between the two clocks as if both were in phase, which pads the lockup
+  latch's output by about a dozen buffers that the shift mode, with the latch's real phase, does not
+  need.
+- SRAM timing and power rest on typical-only views and stated figures, so those figures are
+  estimates; the IR figure counts the macros' Liberty power on top of their stated power and is
+  conservative by that share (38.6 of 107.5 mW).
 
 ## Building and testing
 

@@ -96,7 +96,7 @@ foreach {role macro leaf_arrival} $early_macros {
 
 # KEY STORES
 # The key stores take their address from the leaves' refill counts over the longest paths in the
-# block, so each is clocked one buffer after its leaf, where its read data still have room.
+# block, so each is clocked a few buffers after its leaf, where its read data still have room.
 foreach {role master pattern} $macro_roles {
   if {$role ni $late_macro_roles} continue
   foreach inst [$block getInsts] {
@@ -107,16 +107,21 @@ foreach {role master pattern} $macro_roles {
   set clock_pin [$macro findITerm clk]
   set leaf [$clock_pin getNet]
   set leaf_arrival [clock_arrival [$macro getName]/clk]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_$role]
-  set output [odb::dbNet_create $block macro_clock_${role}_out]
-  $output setSigType CLOCK
-  $clock_pin disconnect
-  $clock_pin connect $output
-  [$buffer findITerm Y] connect $output
-  [$buffer findITerm A] connect $leaf
   set pin_box [$clock_pin getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
+  set input $leaf
+  for {set stage 1} {$stage <= $late_macro_buffers} {incr stage} {
+    set name [expr {$stage == $late_macro_buffers ? "macro_clock_$role" : "macro_clock_${role}_$stage"}]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $clock_pin disconnect
+  $clock_pin connect $input
   estimate_parasitics -placement
   puts [format "macro clock %s: %.1f ps at slow against %.1f at its leaf, from %s" $role \
     [clock_arrival [$macro getName]/clk] $leaf_arrival [$leaf getName]]

@@ -15,8 +15,8 @@ proc rule {name passed detail} {
 # LIMITS
 # Skew is the spread of the registers' clock arrivals, each taken midway between its early and late
 # arrival. A memory must be clocked within the registers' spread, as a sink of their tree, unless
-# the flow clocks it early through its own buffer. Then it must arrive ahead of the registers' mean
-# by no more than the flow's advance and the skew limit together.
+# the flow clocks it early or late through its own buffers. Then it may lie ahead of the registers'
+# mean by the flow's advance, or after it by the flow's lag, and the skew limit on top of either.
 set skew_limit_pct 5.0                ;# of the clock's period
 source flow/closing.tcl
 
@@ -85,7 +85,13 @@ foreach clock [get_clocks *] {
   }
   rule ${name}_tree [expr {$bare == 0}] "$bare register or macro clock pins on the port net"
 
-  set registers [all_registers -clock $name -edge_triggered -clock_pins]
+  # The timer counts the macros among the registers; they are judged on their own below.
+  set registers {}
+  foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+    if {$pin ni $macros} {
+      lappend registers $pin
+    }
+  }
   foreach corner {slow fast} {
     set times {}
     foreach pin $registers {
@@ -117,6 +123,9 @@ foreach clock [get_clocks *] {
       if {[dict exists $early $plain_label] && $ahead > 0.0} {
         rule ${name}_${corner}_early_macro [expr {$ahead <= $macro_clock_advance + $limit}] \
           [format "%s at %.1f ps, %.1f ps ahead of the mean, through %s" $label $time $ahead [dict get $early $plain_label]]
+      } elseif {[dict exists $early $plain_label]} {
+        rule ${name}_${corner}_late_macro [expr {-$ahead <= $macro_clock_lag + $limit}] \
+          [format "%s at %.1f ps, %.1f ps after the mean, through %s" $label $time [expr {-$ahead}] [dict get $early $plain_label]]
       } else {
         rule ${name}_${corner}_macro [expr {$time >= $earliest && $time <= $latest}] \
           [format "%s at %.1f ps, %+.1f ps from the mean" $label $time [expr {$time - $mean}]]

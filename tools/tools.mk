@@ -30,8 +30,9 @@ PNR_ALLOW_route := ANT-9700
 # The integration top drives only a few of the block's inputs from its registers and leaves the
 # rest open (STA-9702), the routed netlist holds fill and tap cells, which have no timing view
 # (ORD-2011), and the top is not laid out, so the nets that cross the block's edge are annotated
-# only inside it (STA-3192, STA-3366); the check itself holds the annotation to that.
-PNR_ALLOW_integration := STA-9702 ORD-2011 STA-3192 STA-3366
+# only inside it (STA-3192, STA-3366); the check itself holds the annotation to that. The clock
+# nets are then given whole from the block's port nets, replacing those parts (STA-3387).
+PNR_ALLOW_integration := STA-9702 ORD-2011 STA-3192 STA-3366 STA-3387
 
 pnr_comma := ,
 pnr_space := $(subst ,, )

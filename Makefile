@@ -350,10 +350,18 @@ VIEWS_BOUND_PS := 5
 VIEWS_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach view,model flat,$(mode)_$(corner)_$(view))))
 view_run = $(word $(1),$(subst _, ,$*))
 
-$(CHECK_DIR)/views/%.txt: $(VIEW_LIBS) $(CHECK_LEF) $(BUILD_DIR)/5_final.v checks/views_check.tcl tests/cases/spu_wrapper.v FORCE
+# The wrapper's nets that reach the block take the block's port nets whole, which reading the
+# block's SPEF into the wrapper leaves without parasitics.
+$(CHECK_DIR)/views/ports_%.spef: $(BUILD_DIR)/5_final_%.spef checks/views_port_spef.py tests/cases/spu_wrapper.v
+	@mkdir -p $(CHECK_DIR)/views
+	@python3 checks/views_port_spef.py $< tests/cases/spu_wrapper.v $@
+
+$(CHECK_DIR)/views/%.txt: $(VIEW_LIBS) $(CHECK_LEF) $(BUILD_DIR)/5_final.v checks/views_check.tcl tests/cases/spu_wrapper.v \
+		$(CHECK_DIR)/views/ports_slow.spef $(CHECK_DIR)/views/ports_fast.spef FORCE
 	@mkdir -p $(CHECK_DIR)/views
 	$(call layout,integration,checks/views_check.tcl,check_views_$*,MODE=$(call view_run,1) CORNER=$(call view_run,2) \
 		CHECK_VIEW=$(call view_run,3) CHECK_FIGURES=$@ CHECK_LEF=$(CHECK_LEF) CHECK_WRAPPER=tests/cases/spu_wrapper.v \
+		CHECK_PORT_SPEF=$(CHECK_DIR)/views/ports_$(call view_run,2).spef \
 		CHECK_LIB=$(CHECK_LIB_DIR)/$(DESIGN)_$(call view_run,1)_$(if $(filter slow,$(call view_run,2)),ss,ff).lib)
 
 check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)

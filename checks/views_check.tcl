@@ -58,6 +58,10 @@ if {$view eq "flat"} {
   if {$crossing != $outputs} {
     error "$crossing of the block's drivers are partly annotated, where only the $outputs that drive the top's registers may be"
   }
+
+  # The nets that cross the block's edge are read last, whole, from the block's port nets with the
+  # top's ports and registers joined at the block's pins.
+  read_spef $::env(CHECK_PORT_SPEF)
 }
 
 # CLOCKS

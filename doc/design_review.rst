@@ -180,17 +180,18 @@ corrupts data or misses a stated target, and moderate otherwise.
      - The shift mode drives both clocks in phase from one tester source and keeps no crossing
        exception. The asynchronous hold exceptions stand in the functional mode only, and
        layout repairs hold between the clocks as the shift mode times it.
-     - sign-off ``slack``, shift mode at SS and FF (run 09)
+     - sign-off ``slack``, shift mode at SS and FF (run 11)
    * - F6
      - Layout added about 12,700 cells to the synthesised netlist, 7,700 of them hold buffers:
        3,000 on scan inputs between flops on different clock leaves, 2,500 in front of macro
        inputs (50 ps hold with its 10% derate), and 2,100 behind the voxel input ports.
      - moderate
      - Chains are reordered by clock leaf after the tree. Macros that registers write are
-       clocked about 90 ps (SS) ahead of the leaves. Hold waits for the global routes. The
-       input-port buffers stay, because the specification's input hold (minimum delay 0 at the
-       mean clock arrival) with 5% OCV on the tree needs them.
-     - ``make cell-classes``; sign-off ``slack`` hold at FF (run 09)
+       clocked about 90 ps (SS) ahead of the leaves, the key stores two buffers behind theirs.
+       Hold waits for the global routes. The input-port buffers stay, because the
+       specification's input hold (minimum delay 0 at the mean clock arrival) with 5% OCV on
+       the tree needs them.
+     - ``make cell-classes``; sign-off ``slack`` hold at FF (runs 09 to 11)
    * - F7
      - Sign-off adds the macros' Liberty power to their stated figures, so 82.7 mW of the
        114.3 mW reported sat in the macros against the specification's 44 mW, and the drop was
@@ -199,20 +200,20 @@ corrupts data or misses a stated target, and moderate otherwise.
      - Power and drop are judged at SS. The split of cells, stated macro power and macro
        Liberty power is given in the integration notes, and the drop figure is named
        conservative by the Liberty share.
-     - sign-off ``power`` and ``ir`` at SS (run 09)
+     - sign-off ``power`` and ``ir`` at SS (run 11)
    * - F8
      - The committed bump feed points said the die was 379.890 x 126.630 um after the outline
        had grown to 381.510 x 127.170 um, and nothing compared them with the grid.
      - moderate
      - The grid stage writes the feed points and stops when the committed copy differs
        (``make power-sources`` copies it in). Seen to stop once on the stale copy.
-     - floorplan stage of every ``make`` (run 09)
+     - floorplan stage of every ``make`` (seen to stop in run 09)
    * - F9
      - A metal-only change after sign-off would have no gates to use.
      - moderate
      - 52 spare groups (two inverters, NAND2, NOR2, buffer, flop and a tie cell) stand on a grid
        clear of the macros, found by the name ``spare_<row>_<column>_<kind>``.
-     - equivalence, LVS and sign-off with the spares in (run 09)
+     - equivalence, LVS and sign-off with the spares in (run 11)
    * - F10
      - Sign-off's mutant check leaves one control mutant alive: ``record_held`` stuck at 1 in
        the ingest's pop condition, so a beat is not moved into the empty record register while

@@ -298,10 +298,11 @@ than the deck asks for long wires. Vias between M6 and M7 and between M7 and M8 
 deck's via spacing. The macros join the grid only through M5: every M5 strap that crosses a
 macro drops vias onto its M4 VDD and VSS stripes.
 
-The limit is 2.4% of the supply at the measured peak power, and the drop is judged at the typical
-corner, so each rail may drop 16.8 mV at 0.70 V. We size for 150 mW, the upper end of the first
-estimate, with the SRAMs' 44 mW included, and check the grid after placement with the bumps'
-feed points as sources, the macros at their own power and the cells sharing the rest by area.
+The limit is 2.4% of the supply at the measured peak power. The grid was first sized with the drop
+judged at the typical corner, where each rail may drop 16.8 mV at 0.70 V. We size for 150 mW, the
+upper end of the first estimate, with the SRAMs' 44 mW included, and check the grid after placement
+with the bumps' feed points as sources, the macros at their own power and the cells sharing the
+rest by area.
 Stock-like straps (M5 0.216 at 5.376, M6 0.288 at 5.376, M7 0.544 at 10.752, M8 and M9 1.5 at 5)
 dropped 16.0 mV on VDD, nearly all the budget. Halving the M5 pitch gained 2 to 3 mV, doubling M7
 about 2.5 mV, the wider M6 about 1 mV and the widest M8 and M9 1 to 1.5 mV.
@@ -310,7 +311,7 @@ about 2.5 mV, the wider M6 about 1 mV and the widest M8 and M9 1 to 1.5 mV.
    :header-rows: 1
 
    * - Rail
-     - Worst drop at 150 mW
+     - Worst drop at 150 mW and 0.70 V
      - Share of the limit
    * - VDD
      - 11.5 mV (1.64%)
@@ -319,8 +320,16 @@ about 2.5 mV, the wider M6 about 1 mV and the widest M8 and M9 1 to 1.5 mV.
      - 9.5 mV (1.35%)
      - 57%
 
-Static drop scales with power, so this grid holds the limit up to about 220 mW. The figures are
-estimates until sign-off measures the routed layout with the workload's power.
+The specification states its targets at SS, so the drop is now judged there: 15.1 mV a rail at
+0.63 V. The macros' power is fixed in mW, so their current rises by 0.70 / 0.63 and their share of
+the drop by about (0.70 / 0.63)^2, a quarter, against the typical corner. The flow's own estimate
+after placement, at 150 mW and 0.63 V, drops 12.7 mV on VDD (2.01%). The routed block at sign-off
+(run 11) draws 107.5 mW at SS and drops 13.8 mV on VDD and 14.2 mV on VSS, 91% and 94% of the
+limit, both worst at the supply pin of the east output record macro. The headroom is therefore
+about 6%, or some 115 mW with the same split of power, and 1.25 times peak stays under 3% with
+2.81%. That figure counts the macros' Liberty power (38.6 mW) on top of their stated figures
+(44 mW), so it is conservative by that share (*Tarim-SPU integration notes*, section "Power and
+IR").
 
 The straps take a fifth to a quarter of the M5 to M7 tracks, which the 512-bit buses share. The
 feature pins need 256 vertical wires over each 107 um column, against about 3,000 free M5 and M7

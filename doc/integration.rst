@@ -43,9 +43,11 @@ the flow's settings, a supply pin on every M9 strap of the routed DEF and an obs
 M7. ``make check-views`` times a small top (``tests/cases/spu_wrapper.v``), in which registers drive
 and take 33 ports of all five groups, once with the abstract and the models and once with the routed
 netlist and its SPEF, in both modes at both corners, and fails where a slack differs by more than 5
-ps. On the database of run 08 the largest difference was 3.1 ps. The models gave up to 1.9 ps more
-setup slack and up to 2.2 ps more hold slack than flat timing, so we recommend 3 ps of margin on
-both at the chip, or flat timing. None of the compared paths passes an SRAM. Paths through the SRAMs
+ps. The wrapper takes every net that crosses the block's edge whole from the block's port net
+(``checks/views_port_spef.py``), so that the flat view keeps the wire from each pin to the first
+cell inside. On the release database (run 11) the largest difference was 1.7 ps: the models gave
+up to 1.7 ps more hold slack on ``scan_in`` and up to 0.6 ps less slack elsewhere, so we recommend
+2 ps of margin at the chip, or flat timing. None of the compared paths passes an SRAM. Paths through the SRAMs
 rest on their typical-only views, derated by 10% at both corners, and every figure that rests on
 them is an estimate.
 
@@ -83,9 +85,9 @@ Port budgets
 
 Each budget is the neighbour's share of the period at the port, taken from the specification's
 port delays. It is referred to the mean clock arrival at the block's port registers, not to the
-``clk`` pin, so the block's own tree costs the neighbour nothing. On the database of run 08 that
-arrival lies 244.2 ps (SS) and 147.1 ps (FF) after the ``clk`` pin, and 79.4 ps and 48.0 ps after
-the ``ring_clk`` pin, by ``make check-clocks``. The chip's tree must therefore reach the block's clock
+``clk`` pin, so the block's own tree costs the neighbour nothing. On the release database (run 11)
+that arrival lies 263.6 ps (SS) and 154.6 ps (FF) after the ``clk`` pin, and 68.7 ps and 41.6 ps
+after the ``ring_clk`` pin, by ``make check-clocks``. The chip's tree must therefore reach the block's clock
 pins that much earlier than the neighbours' registers. The timing models carry these latencies in
 their arcs. Both sides take the minimum external delay as 0 for hold.
 
@@ -106,7 +108,7 @@ Scan
 ----
 
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``, with 12,817 flops in all (the
-chain report of the release database, run 10).
+chain report of the release database, run 11).
 
 =====  ======  ============================================================
 Chain  Flops   Content
@@ -153,7 +155,7 @@ connects no grid of its own to it. The block's IR budget is the whole 3% at 1.25
 because no chip-level grid stands between the bumps and the block. A chip grid added in between
 would have to take its share from that budget.
 
-The figures below come from the release sign-off (run 10). The workload is the bench's peak run
+The figures below come from the release sign-off (run 11). The workload is the bench's peak run
 (``test=workload``, seed 1): 12 back-to-back full tiles in which every child has its own parent and
 the features are random, with both outputs ready, followed by blocky tiles that the power window
 leaves out. Sign-off averages the switching activity over the steady state, from the first beat of
@@ -165,18 +167,18 @@ times as ``peak_start_ns`` and ``peak_end_ns``), and takes power and drop at SS 
 Group                                 Instances  mW        Share
 ====================================  =========  ========  =====
 macros, the specification's figures   12         44.00     40.9%
-macros, their Liberty power           12         38.64     36.0%
-registers                             12,884     10.51     9.8%
-logic and repair                      40,819     8.09      7.5%
-clock tree and clock gates            578        3.58      3.3%
-hold buffers                          4,855      1.64      1.5%
+macros, their Liberty power           12         38.68     36.0%
+registers                             12,884     10.52     9.8%
+logic and repair                      40,761     8.18      7.6%
+clock tree and clock gates            580        3.59      3.3%
+hold buffers                          5,011      1.53      1.4%
 port buffers                          1,117      1.00      0.9%
-total                                            107.46
+total                                            107.48
 ====================================  =========  ========  =====
 
 The kit's SRAM Liberty carries internal and leakage power, and sign-off adds it to the figures that
 the specification states for the macros, 6 mW per 256x256 and 2.5 mW per smaller macro. Those
-figures already stand for each macro's whole power, so 38.6 mW, 36% of the total, is counted twice
+figures already stand for each macro's whole power, so 38.7 mW, 36% of the total, is counted twice
 and the drop below is conservative by about that share. The macro figures are estimates, because
 the SRAM views are typical only and carry no power of their own that the specification accepts.
 
@@ -213,14 +215,14 @@ leaves the tie on the inputs it does not use, and routes the touched nets again.
 Known limits
 ------------
 
-- Setup slack at SS is +22.3 ps in run 10, against +54.1 ps in run 07. The worst path runs from a
-  leaf's refill count through the refill arbiter to a key store's address, which the third staged
-  record of case F2 lengthened.
-- Control mutant 105 (``u_ingest.record_held`` stuck at 1 in the ingest's pop condition) survives.
+- Setup slack at SS is +46.4 ps in run 11, against +54.1 ps in run 07. The worst path runs from the
+  refill arbiter's grant to a key store's address, which the third staged record of case F2
+  lengthened.
+- Control mutant 106 (``u_ingest.record_held`` stuck at 1 in the ingest's pop condition) survives.
   No port-visible difference was found, a proof holds it to 40 cycles after reset, and the
   unbounded proof did not close.
-- Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.480
-  and 0.580 parents a cycle at 50%, 75% and 90% ``par_ready`` duty (*Tarim-SPU specification*,
+- Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.479
+  and 0.586 parents a cycle at 50%, 75% and 90% ``par_ready`` duty (*Tarim-SPU specification*,
   section "Tile schedule", paragraph "Parent rate under back-pressure"). Tiles of eight children a parent lose nothing.
 - The SRAM timing and power rest on typical-only views and stated figures, so the figures that
   touch them are estimates.

@@ -310,7 +310,7 @@ rarely fill the stage, because their parents are finished several cycles apart.
 
 The bench's drain run measures the rate with ``par_ready`` drawn at random each cycle and
 ``map_ready`` high, from the first parent of the second tile to the first parent of the last tile
-(``make drain``, four-state simulator, seed 1). The peak workload is full tiles in which every child has
+(``make drain`` on the release commit, four-state simulator, seed 1). The peak workload is full tiles in which every child has
 its own parent. The stride-2 workload is full tiles of 32 parents with eight children each, one at
 every offset. "Allowed by duty" is the lesser of the duty and the rate with ``par_ready`` always high.
 
@@ -318,14 +318,14 @@ every offset. "Allowed by duty" is the lesser of the duty and the rate with ``pa
 Workload                      Duty  Parents a cycle  Cycles a    Estimate   Allowed by      Run
                                                      tile                   duty
 ============================  ====  ===============  ==========  =========  ==============  ==================================================
-peak, one child a parent      50%   0.395            547.0       0.43       0.50            ``test=drain +duty=50 +children=1``, seed 1
-peak, one child a parent      75%   0.480            463.5       0.48       0.75            ``test=drain +duty=75 +children=1``, seed 1
-peak, one child a parent      90%   0.580            417.5       0.59       0.90            ``test=drain +duty=90 +children=1``, seed 1
-peak, one child a parent      100%  0.973            262.5                  0.973           ``test=drain +duty=100 +children=1``, seed 1
-stride 2, eight children      50%   0.122            262.4                  0.122           ``test=drain +duty=50 +children=8``, seed 1
-stride 2, eight children      75%   0.122            262.4                  0.122           ``test=drain +duty=75 +children=8``, seed 1
-stride 2, eight children      90%   0.122            262.4                  0.122           ``test=drain +duty=90 +children=8``, seed 1
-stride 2, eight children      100%  0.122            262.4                  0.122           ``test=drain +duty=100 +children=8``, seed 1
+peak, one child a parent      50%   0.395            547.2       0.43       0.50            ``test=drain +duty=50 +children=1``, seed 1
+peak, one child a parent      75%   0.479            464.0       0.48       0.75            ``test=drain +duty=75 +children=1``, seed 1
+peak, one child a parent      90%   0.586            411.5       0.59       0.90            ``test=drain +duty=90 +children=1``, seed 1
+peak, one child a parent      100%  0.980            261.0                  0.980           ``test=drain +duty=100 +children=1``, seed 1
+stride 2, eight children      50%   0.122            261.1                  0.122           ``test=drain +duty=50 +children=8``, seed 1
+stride 2, eight children      75%   0.122            261.1                  0.122           ``test=drain +duty=75 +children=8``, seed 1
+stride 2, eight children      90%   0.122            261.1                  0.122           ``test=drain +duty=90 +children=8``, seed 1
+stride 2, eight children      100%  0.122            261.1                  0.122           ``test=drain +duty=100 +children=8``, seed 1
 ============================  ====  ===============  ==========  =========  ==============  ==================================================
 
 The stride-2 workload keeps its full rate at every duty, so the consumer's hold-off costs it
@@ -448,8 +448,9 @@ the map stores) are clocked about 90 ps (SS) ahead of the register leaves, from 
 ``clk`` tree through a buffer of their own. Their inputs need 50 ps of hold, 55 ps with the 10%
 derate of their typical-only views, and their input paths had at least 217 ps of setup slack at SS
 before the change, so the early clock replaces about 2,000 hold buffers and gives the read data more
-time. The key stores stay at the leaves, because their address paths have the least setup slack in
-the block. After the tree the scan chains are reordered leaf by leaf, so that a shift passes from
+time. The key stores are clocked two buffers after their leaf instead, because their address
+paths, from the leaves' refill counts through the refill arbiter, are the longest in the block,
+while their read data had about 90 ps to spare. After the tree the scan chains are reordered leaf by leaf, so that a shift passes from
 one leaf of the tree to another about 660 times in all rather than 6,300.
 
 The core area is set so that the first floorplan's utilisation is 53%. With our estimate of about

@@ -95,7 +95,7 @@ faults:
   buffer after their leaf.
 
 The slot macros of the east column had found no early enough net within 150 um. Taps may now lie
-250 um away. These changes are in the release run (run 10).
+250 um away. These changes are in the next sign-off (run 10).
 
 What was not run
 ----------------

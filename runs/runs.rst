@@ -98,3 +98,33 @@ instances without taps and fill.
      - n/a
      - n/a
      - n/a
+   * - 09 hold at its cause
+     - af7dc33
+     - layouts 08a to 09; sign-off timing of 08g, 08h and 09, stopped before DRC
+     - +31.6 ps
+     - 0
+     - +3.2 ps
+     - none
+     - 0
+     - 59,687
+     - 9,054 um2
+   * - 10 sign-off before release
+     - 6309193
+     - sign-off, PASS; clock and view checks failed
+     - +22.3 ps
+     - 0
+     - +9.3 ps
+     - none
+     - 0
+     - 60,265
+     - 9,116 um2
+   * - 11 release sign-off
+     - 7d11418
+     - sign-off, PASS; own checks pass
+     - +46.4 ps
+     - 0
+     - +9.5 ps
+     - none
+     - 0
+     - 60,365
+     - 9,127 um2

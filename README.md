@@ -17,36 +17,35 @@ output buffers and map stores on the south edge.
 
 ## Status
 
-Release 1.0, signed off. `make signoff` in a clean checkout with an empty build folder gave
-`SIGNOFF PASS` in the whole sign-off, and every own check passed on the same database (run 10 in
-[runs/](runs/runs.rst)). The layout stages ran on commit b756161, and the sign-off on commit
-6309193, which differs from it only in the testbench, documents and checks; no layout input
-changed. The release commit adds the sign-off's recorded figures (`runs/signoff.csv`) and these
-notes. The RTL is frozen as of commit 8582061 and the die with it at 381.510 x 127.170 um (core
-377.190 x 122.850 um); the leaves' third staged record came later, for a failing bench run
-(design review case F2).
+Release 1.0, signed off. `make signoff` on commit 7d11418, in a clean checkout whose layout was built
+from synthesis into an empty build folder, gave `SIGNOFF PASS` in the whole sign-off, and every own
+check passed on the same database (run 11 in [runs/](runs/runs.rst)). Run 12 repeated the sign-off
+on the release commit, which adds the recorded figures (`runs/signoff.csv`) and these notes, and
+compared the figures with the record. The RTL is frozen as of commit 8582061 and the die with it at
+381.510 x 127.170 um (core 377.190 x 122.850 um); the leaves' third staged record came later, for a
+failing bench run (design review case F2).
 
 ## Targets and results
 
-Figures come from run 10 unless the row says otherwise. Timing is at SS 0.63 V 100 C for setup and
+Figures come from run 11 unless the row says otherwise. Timing is at SS 0.63 V 100 C for setup and
 FF for hold, with 5% OCV, 27 ps and 8 ps uncertainty, and extracted parasitics. Power and IR drop
 are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate, and the SRAM
 power on the stated per-macro figures and the views' Liberty power, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps | setup slack +22.3 ps (SS), hold +9.3 ps (FF) | sign-off `slack` |
+| Core clock, `func` | 889 ps | setup slack +46.4 ps (SS), hold +9.5 ps (FF) | sign-off `slack` |
 | Ring clock, `func` | 4.0 ns | met within the figures above | sign-off `slack` |
-| Scan shift, `shift` | 10 ns | setup +4.30 ns, hold +9.3 ps; lockup handover hold +5.09 ns (FF) | sign-off `slack`; run 10 |
+| Scan shift, `shift` | 10 ns | setup +4.30 ns, hold +9.5 ps; chain 7's handover +5,085 ps from its latch (FF) | sign-off `slack`; run 11 |
 | Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order | bench `test=workload` |
 | Parent latency after the last feature read | 6 cycles | 4 cycles | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19% (13.8 mV), VSS 2.25% (14.2 mV) at 107.5 mW; 2.81% at 1.25 x | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | VT_SHARE | `make check-vt` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19% (13.8 mV), VSS 2.25% (14.2 mV) at 107.5 mW; 2.73% and 2.81% at 1.25 x | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% | `make check-vt` |
 | Starting utilisation | 53% | 53.39% at the floorplan | `make check-floorplan` |
 | Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | sign-off `routing` |
 | DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised; CELLS_FINAL with scan, tree, repair and 364 spares | sign-off `size` |
-| Clock skew | none stated | SKEW | sign-off `clocks` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised; 60,353 placed with scan, tree, repair and 364 spares | sign-off `size` |
+| Clock skew | none stated | 30.4 ps (sign-off); registers 30.1 ps at SS, 24.7 ps at FF | sign-off `clocks`; `make check-clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants` |
 
@@ -62,25 +61,24 @@ power and IR with the workload that gave them, and the spare cells.
 
 Open items, each with its figure and cause:
 
-- Setup slack at SS fell from +54.1 ps (run 07) to +22.3 ps. The worst path runs from a leaf's
-  refill count through the refill arbiter to a key store's address, and the leaves' third staged
-  record (case F2) lengthened it. Clocking the key stores one buffer later (run 10) did not win it
-  back, because loading the tree's root with the early macro clocks made the whole tree later too.
-- Control mutant 105 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives.
-  No port-visible difference was found in 1,000 probed runs with resets in mid-traffic, and
+- Setup slack at SS is +46.4 ps against +54.1 ps in run 07. The worst path runs from the refill
+  arbiter's grant to a key store's address, and the leaves' third staged record (case F2)
+  lengthened the refill paths; the hold fixes cost no setup (+60.8 ps on the earlier RTL, run 09).
+- Control mutant 106 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives.
+  A probe found no port-visible difference in 1,000 runs with resets in mid-traffic, and
   `make check-ingest-hold` proves none within 40 cycles after reset; the unbounded proof did not
   close, so it is not listed as equivalent.
-- Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.480
-  and 0.580 parents a cycle at 50%, 75% and 90% `par_ready` duty (`make drain`). Tiles of eight
+- Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.479
+  and 0.586 parents a cycle at 50%, 75% and 90% `par_ready` duty (`make drain`). Tiles of eight
   children a parent lose nothing. The specification states the bound.
-- The input-port hold buffers stay (3,490 of 4,855 in run 10): the specification's minimum input delay of
-  0 at the mean clock arrival, with 5% OCV on the tree, asks for them.
+- The input-port hold buffers stay (3,427 of 5,011 in run 11): the specification's minimum input
+  delay of 0 at the mean clock arrival, with 5% OCV on the tree, asks for them.
 - The flow repairs hold between the two clocks as if both were in phase, which pads the lockup
-  latch's output by about a dozen buffers that the shift mode, with the latch's real phase, does not
+  latch's output with 14 buffers that the shift mode, with the latch's real phase, does not
   need.
 - SRAM timing and power rest on typical-only views and stated figures, so those figures are
   estimates; the IR figure counts the macros' Liberty power on top of their stated power and is
-  conservative by that share (38.6 of 107.5 mW).
+  conservative by that share (38.7 of 107.5 mW).
 
 ## Building and testing
 
@@ -95,6 +93,11 @@ checks. `make sim` runs the testbench in four-state simulation.
 | `make views-commit` | copies the timing models into `views/` and the pin table into the integration notes |
 | `make check-lef` | holds the LEF abstract to the pin sides, pin layers, supply straps and obstructions |
 | `make check-views` | times a register top with the abstract and models against the routed netlist, port by port |
+| `make power-sources` | copies the bump feed points that the grid stage writes into `flow/`, and regenerates the bump table |
+| `make cell-classes` | counts the cells that layout added to the synthesised netlist, hold buffers by what they pad |
+| `make power-split` | splits sign-off's power into cell groups, the macros' Liberty power and their stated figures |
+| `make drain` | the parent rate against `par_ready` duty, on the peak workload and on tiles of eight children a parent |
+| `make check-ingest-hold` | the bounded proof on the surviving ingest mutant (40 cycles after reset) |
 
 The test command, run by CI, is
 
@@ -116,7 +119,8 @@ which runs these steps and ends with a count of the steps passed and failed:
 The project needs the sign-off command `signoff` (configured in `signoff/`), the synthesis,
 layout, simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, and the ASAP7 platform of OpenROAD-flow-scripts. Python 3 with pytest runs the
+Verilator, Yosys with SymbiYosys for the bounded proof on the ingest, and the ASAP7 platform of
+OpenROAD-flow-scripts. Python 3 with pytest runs the
 reference model's tests.
 
 ## Layout of the repository

@@ -182,13 +182,13 @@ figures already stand for each macro's whole power, so 38.7 mW, 36% of the total
 and the drop below is conservative by about that share. The macro figures are estimates, because
 the SRAM views are typical only and carry no power of their own that the specification accepts.
 
-====  ===========  ====================  =============================  ===================
-Rail  Worst drop   Share of 0.63 V       Where                          At 1.25 x peak
-====  ===========  ====================  =============================  ===================
-VDD   13.8 mV      2.19% (limit 2.4%)    supply pin of ``u_record_high``  2.73% (limit 3%)
-                                         macro, (216.7, 47.4)
-VSS   14.2 mV      2.25% (limit 2.4%)    same pin, (216.7, 47.0)        2.81% (limit 3%)
-====  ===========  ====================  =============================  ===================
+====  ==========  ==================  ===================================  ================
+Rail  Worst drop  Share of 0.63 V     Where                                At 1.25 x peak
+====  ==========  ==================  ===================================  ================
+VDD   13.8 mV     2.19% (limit 2.4%)  ``u_record_high`` supply pin,         2.73% (limit 3%)
+                                      (216.7, 47.4)
+VSS   14.2 mV     2.25% (limit 2.4%)  the same pin, (216.7, 47.0)          2.81% (limit 3%)
+====  ==========  ==================  ===================================  ================
 
 Static drop is linear in the load, so 1.25 times peak gives 1.25 times the drop. The worst point is
 the supply pin of the east output record macro, which lies between the bump rows and takes its

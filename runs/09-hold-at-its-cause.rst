@@ -41,23 +41,59 @@ other                                         26
 Fixes and trials
 ----------------
 
-==========  ===========================================================  ======  ======  =============
-Layout      Change                                                       Cells   Hold    Setup, hold
-                                                                                 buffers (sign-off)
-==========  ===========================================================  ======  ======  =============
-08a         run 07's flow, new shift-mode constraints                    62,000  7,785
-08b         chains reordered by clock leaf after the tree; spare cells   60,018  5,446
-08c         macros clocked early through a buffer from the net whose     58,799  4,161
-            estimated arrival suits (most landed 10 to 50 ps early)
-08d         each tap tried on its real wire, the port net allowed        57,667  3,099
-            (the port's weak driver slowed the whole tree by 90 ps)
-08e         taps within 60 um; input-port leaves one level higher        58,776  4,361
-08f         taps within 150 um; input-port leaves two levels higher      59,367  4,717
-08g         taps within 150 um, no input-port leaves                     58,096  3,345   +27.1, +9.5
-08h         as 08g, hold repaired on global routes only                  58,469  3,686   +60.8, +9.0
-09          as 08h with the RTL of case F2, a repair round on            59,566  4,554   +31.6, +3.2
-            extracted wires after detailed routing
-==========  ===========================================================  ======  ======  =============
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Cells
+     - Hold buffers
+     - Sign-off setup (SS), hold (FF), ps
+   * - 08a
+     - run 07's flow, new shift-mode constraints
+     - 62,000
+     - 7,785
+     -
+   * - 08b
+     - chains reordered by clock leaf after the tree; spare cells
+     - 60,018
+     - 5,446
+     -
+   * - 08c
+     - macros clocked early through a buffer from the net whose estimated arrival suits (most landed 10 to 50 ps early)
+     - 58,799
+     - 4,161
+     -
+   * - 08d
+     - each tap tried on its real wire, the port net allowed (the port's weak driver slowed the whole tree by 90 ps)
+     - 57,667
+     - 3,099
+     -
+   * - 08e
+     - taps within 60 um; input-port leaves one level higher
+     - 58,776
+     - 4,361
+     -
+   * - 08f
+     - taps within 150 um; input-port leaves two levels higher
+     - 59,367
+     - 4,717
+     -
+   * - 08g
+     - taps within 150 um, no input-port leaves
+     - 58,096
+     - 3,345
+     - +27.1, +9.5
+   * - 08h
+     - as 08g, hold repaired on global routes only
+     - 58,469
+     - 3,686
+     - +60.8, +9.0
+   * - 09
+     - as 08h with the RTL of case F2, a repair round on extracted wires after detailed routing
+     - 59,566
+     - 4,554
+     - +31.6, +3.2
 
 - Reordering the chains by clock leaf after the tree cut the hops between leaves to 634 and the
   scan-input buffers from 3,031 to 204.

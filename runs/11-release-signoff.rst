@@ -54,6 +54,10 @@ IR drop at 1.25 x peak          2.25%, 2.30%         2.73%, 2.81%
   435 between registers, 294 on scan inputs, 291 in front of macro inputs and 50 at output ports.
 - Power and drop are judged at SS. Both rails are worst at the supply pin of ``u_record_high``,
   (216.7, 47.4) and (216.7, 47.0).
+- The global route left 7 gcell edges over the resources that remain after a quarter of every
+  layer is held back (3 on M2, 1 on M4, 3 on M6). Its fullest gcell is at (119.7, 22.8), the
+  south-east corner of the low column where the read data turn toward the reducer, at 96% of what
+  detailed routing can fill, and detailed routing ended with no violation.
 
 The sign-off took 30 minutes and the own checks 2 more. On the same commit, ``make drain`` gave
 0.395, 0.479 and 0.586 parents a cycle at 50%, 75% and 90% ``par_ready`` duty on the peak workload

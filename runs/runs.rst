@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something; the record of each is beside this table. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Cells count standard-cell
-instances without taps and fill.
+instances without taps and fill. Overflow is the global route's, in gcell edges over the resources
+left after a quarter of every layer is held back, with the fullest gcell against what detailed
+routing can fill.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,7 @@ instances without taps and fill.
      - +22.3 ps
      - 0
      - +9.3 ps
-     - none
+     - 8 edges, fullest gcell 96%
      - 0
      - 60,265
      - 9,116 um2
@@ -124,7 +126,17 @@ instances without taps and fill.
      - +46.4 ps
      - 0
      - +9.5 ps
-     - none
+     - 7 edges, fullest gcell 96%
+     - 0
+     - 60,365
+     - 9,127 um2
+   * - 12 release confirmation
+     - 545215b
+     - sign-off, PASS with the record; own checks pass
+     - +46.4 ps
+     - 0
+     - +9.5 ps
+     - 7 edges, fullest gcell 96%
      - 0
      - 60,365
      - 9,127 um2

@@ -17,13 +17,15 @@ output buffers and map stores on the south edge.
 
 ## Status
 
-Release 1.0, signed off. `make signoff` on commit 7d11418, in a clean checkout whose layout was built
-from synthesis into an empty build folder, gave `SIGNOFF PASS` in the whole sign-off, and every own
-check passed on the same database (run 11 in [runs/](runs/runs.rst)). Run 12 repeated the sign-off
-on the release commit, which adds the recorded figures (`runs/signoff.csv`) and these notes, and
-compared the figures with the record. The RTL is frozen as of commit 8582061 and the die with it at
-381.510 x 127.170 um (core 377.190 x 122.850 um); the leaves' third staged record came later, for a
-failing bench run (design review case F2).
+Release 1.0 (tag `v1.0`), signed off. `make signoff` on commit 7d11418, in a clean checkout whose
+layout was built from synthesis into an empty build folder, gave `SIGNOFF PASS` in the whole
+sign-off, and every own check passed on the same database (run 11 in [runs/](runs/runs.rst)). Run
+12 repeated it on commit 545215b, which adds the recorded figures (`runs/signoff.csv`) and these
+notes, with the same verdict and the record compared; the release commit adds run 12's record and
+changes nothing but documents.
+The RTL is frozen as of commit 8582061 and the die with it at 381.510 x 127.170 um (core 377.190 x
+122.850 um); the leaves' third staged record came later, for a failing bench run (design review
+case F2).
 
 ## Targets and results
 

@@ -160,11 +160,19 @@ Address  Name           Access  Reset       Content
 0x05     INPUT_STALLS   RO      0           input stall cycles
 0x06     OUTPUT_STALLS  RO      0           output stall cycles
 0x07     ERRORS         RO      0           over-long tiles
+0x08     REVISION       RO      0x00000101  [15:8] base-layer revision, [7:0] metal revision
 =======  =============  ======  ==========  ===============================================
 
 STRIDE takes bits [2:0] of the data's low flit. A ring reset restores it, and a core reset leaves
 it as it is. A read returns the ring's copy, which the core receives within the stride
 propagation bound below.
+
+REVISION is a constant of the layout, not a register. It reads the same in every cycle, during
+and after either reset, and in every unit, so a read of it shows which layout a unit carries. Bits
+[15:8] count base-layer revisions and bits [7:0] metal-only revisions, and bits [31:16] read 0.
+Release 1.0 has no REVISION register (address 0x08 reads 0 there), and release 1.1, which adds it
+by a metal-only change, reads 0x00000101. A write to it is ignored and its packet is marked served,
+as for the other read-only registers. Addresses 0x09 to 0xFF read 0.
 
 The counters live in the core. Each is 32 bits wide, wraps from 0xFFFFFFFF to 0, and clears on a
 core reset only. An event is counted three core cycles after it happens.

@@ -93,7 +93,7 @@ the tile two before until the end of the tile's own gather.
   child indices 0 to n-1, one a cycle, into a three-entry output stage paced by ``map_ready``. The
   store is free after its last read.
 - **Ring node and crossings.** The ring node forwards 16-bit flits, holds the STRIDE register and
-  returns counter values. Strides cross to the core, and counter snapshots to the ring, through
+  returns counter values and, from release 1.1, the layout's revision. Strides cross to the core, and counter snapshots to the ring, through
   four-phase request and acknowledge handshakes with two-flop synchronisers.
 
 Memories
@@ -430,6 +430,46 @@ The review cases on resets are settled as follows (*Design review*, cases P1 to 
   the tile.
 - Interrupted tiles. A core reset drops the rest of the tile in flight. The gather unit upstream
   must restart at a tile boundary, and the first beat after the reset is child 0 of a new tile.
+
+Register ring
+-------------
+
+The ring node serves one packet at a time, with the packet format and register map given in
+*Tarim-SPU interface*, section "Register ring". Its read multiplexer takes the register address
+from the header and puts the value on the two data flits, and any address without a register reads
+0. Every register access happens on ``ring_clk`` (4.0 ns).
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION (address 0x08) tells software which layout a unit carries. Bits [15:8] count base-layer
+revisions and bits [7:0] metal-only revisions. Release 1.1 reads 0x00000101, base layers 1 and
+metal change 1. Release 1.0 has no such register and reads 0 at 0x08, so software that finds 0
+there has a 1.0 unit.
+
+The register was added to the routed 1.0 layout as a metal-only change, built from the spare gates
+(*Tarim-SPU integration notes*, section "Spare cells"). It has no flip-flop. One decoder, twelve
+spare NAND2 and NOR2 gates on the outputs of the node's registers and the flit-accept term, is high
+in the cycle in which a read of 0x08 served by this node puts its low data flit on the ring. An
+inverter gives its complement. Each bit that reads 1 then ORs that decoder into the D input of the
+``ring_out_data`` flop of its bit:
+
+- Bit 8 (base layers) is a NAND2 of the complement and the inverted old D input.
+- Each metal bit that reads 1 (bit 0 in release 1.1) uses one spare group of its own. Its NOR2
+  takes the decoder's complement and its group's tie cell, so the bit reads 1 because that tie is
+  low. The group's two inverters and NAND2 OR the result into the bit's D input.
+
+A later metal-only revision changes bits [7:0] by rewiring alone:
+
+- To make bit k read 1, a free spare group near the ring node is wired as bit 0's group is, on
+  ``ring_out_data[k]``. The spare groups that such a change would take, nearest first, are listed
+  in the integration notes.
+- To make a bit read 0 again, the D input of its ``ring_out_data`` flop is joined back to its old
+  net, and its group's gates are left open.
+
+Bits [15:8] change only with the base layers, so a base-layer revision sets them in the RTL.
+Every 1 of the value comes from an OR gate at a D input of the output flit register, which adds
+no path through another register and leaves the read of every other address as it was.
 
 Floorplan and clocking
 ----------------------

@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by reviewers who took no part in it. Each
 row below is a fault that they showed with a concrete case, the fix now in the
 specification, and the test or run that covers it. Rows P1 to P4 come from a second
-reading of the plan and the requirements, and rows F1 onward from the project's own checks. Severity is serious where the fault loses or
+reading of the plan and the requirements, and rows F1 onward from the project's own checks. Rows E1
+to E7 come from a reading of the REVISION change of release 1.1, given only the requirements, the
+specification and the change, before its patch was written. Severity is serious where the fault loses or
 corrupts data or misses a stated target, and moderate otherwise.
 
 .. list-table::
@@ -246,3 +248,59 @@ corrupts data or misses a stated target, and moderate otherwise.
        figure is now ``beat_to_parent_cycles``, and its port-side floor counts to the transfer
        edge.
      - ``make check-latency``; bench ``test=latency``
+   * - E1
+     - The decoder was said to be high in the cycle in which the read "puts its low data flit on
+       the ring". Read as the cycle in which that flit leaves, the OR lands on the high flit, and
+       0x0008, 0, 0 returns 0x0808, 0x0000, 0x0101.
+     - serious
+     - The specification states that the decoder is high while the data-low flit is on
+       ``ring_in_data`` and accepted, so its value is taken at the edge at which counter reads
+       take both halves.
+     - bench ``test=strides``, ``test=duplicates`` (both data flits of every REVISION read)
+   * - E2
+     - The decoder's inputs were not named. One taken from the outgoing header would answer an
+       already-served 0x0808, and one that misses the accept term would differ from the RTL in
+       a ring reset.
+     - moderate
+     - The specification names the inputs: the registered address, write bit and served-here
+       flag, the flit position, and the accept term, which is low from one cycle before a ring
+       reset acts until it ends.
+     - bench ``test=strides`` (served and other-unit reads pass unchanged); sign-off ``equiv``
+       of the 1.1 netlist against the patched RTL's synthesis
+   * - E3
+     - "Reads the same during and after either reset" contradicted the ring reset, during which
+       the node serves no packet.
+     - moderate
+     - The interface says that REVISION is returned during a core reset and in the first packet
+       after either reset, and that a ring reset serves nothing. Two rows of "Where requests
+       meet" give the outcomes.
+     - bench ``test=core_reset`` (read during the reset), ``test=ring_reset`` (read taken at
+       edge 3')
+   * - E4
+     - "Any address without a register reads 0" while REVISION "is not a register" read as 0x08
+       reading 0, and the map gave it a reset value.
+     - moderate
+     - Any address not in the register map reads 0, and the map marks REVISION constant.
+     - bench ``test=strides`` (0x08, 0x09 and 0xFF)
+   * - E5
+     - Software that reads 0 at 0x08 can take a reply that no unit served (0x4008 on four
+       units) or a read cut short by a ring reset for a 1.0 unit.
+     - moderate
+     - Only a complete reply with served set and a value of 0 marks a 1.0 unit.
+     - bench ``test=strides`` (a read for the next unit returns unserved with its data)
+   * - E6
+     - The metal-only method left out bit 8's inverter and the spares it uses, and "the group's
+       gates are left open" could leave inputs floating.
+     - moderate
+     - The specification counts every gate. The integration notes list each spare used and the
+       groups kept for later bits, and clearing a bit leaves only the NAND2's output
+       unconnected.
+     - ECO report ``build/spu_eco1/reports/eco1.rpt``; sign-off ``frozen`` and ``lvs`` on 1.1
+   * - E7
+     - "Every input goes into a register through at most a load-enable multiplexer" does not hold
+       for the ring, whose node rewrites the header and now ORs the decoder in front of its
+       output flit register.
+     - moderate
+     - The specification names the ring inputs as an exception. The ring paths keep over 1.5 ns
+       at SS.
+     - ``make ring-paths`` on both releases; sign-off ``timing``

@@ -435,9 +435,11 @@ Register ring
 -------------
 
 The ring node serves one packet at a time, with the packet format and register map given in
-*Tarim-SPU interface*, section "Register ring". Its read multiplexer takes the register address
-from the header and puts the value on the two data flits, and any address without a register reads
-0. Every register access happens on ``ring_clk`` (4.0 ns).
+*Tarim-SPU interface*, section "Register ring". The header's address, write bit and a flag for a
+packet that this node serves are registered as the header passes. When the data-low flit arrives
+and is accepted, the read multiplexer puts both halves of the value into the node's output flit
+register and a holding register, and any address not in the register map reads 0. Every register
+access happens on ``ring_clk`` (4.0 ns).
 
 Revision register
 ~~~~~~~~~~~~~~~~~
@@ -449,12 +451,14 @@ there has a 1.0 unit.
 
 The register was added to the routed 1.0 layout as a metal-only change, built from the spare gates
 (*Tarim-SPU integration notes*, section "Spare cells"). It has no flip-flop. One decoder, twelve
-spare NAND2 and NOR2 gates on the outputs of the node's registers and the flit-accept term, is high
-in the cycle in which a read of 0x08 served by this node puts its low data flit on the ring. An
-inverter gives its complement. Each bit that reads 1 then ORs that decoder into the D input of the
-``ring_out_data`` flop of its bit:
+spare NAND2 and NOR2 gates, is high in the cycle in which the data-low flit of a read of 0x08 that
+this node serves is on ``ring_in_data`` and accepted, so its value is taken at the same edge as a
+counter's. Its inputs are the registered address bits [7:0], write bit and served-here flag, the
+flit position, and the accept term, which is low from one cycle before a ring reset acts until it
+ends. An inverter gives its complement. Each bit that reads 1 then ORs the decoder into the D input
+of the ``ring_out_data`` flop of its bit, which has no reset:
 
-- Bit 8 (base layers) is a NAND2 of the complement and the inverted old D input.
+- Bit 8 (base layers) is a NOR2 of the decoder and the old D input, and an inverter.
 - Each metal bit that reads 1 (bit 0 in release 1.1) uses one spare group of its own. Its NOR2
   takes the decoder's complement and its group's tie cell, so the bit reads 1 because that tie is
   low. The group's two inverters and NAND2 OR the result into the bit's D input.
@@ -465,7 +469,7 @@ A later metal-only revision changes bits [7:0] by rewiring alone:
   ``ring_out_data[k]``. The spare groups that such a change would take, nearest first, are listed
   in the integration notes.
 - To make a bit read 0 again, the D input of its ``ring_out_data`` flop is joined back to its old
-  net, and its group's gates are left open.
+  net, and the group's NAND2 output is left unconnected. Its inputs stay driven.
 
 Bits [15:8] change only with the base layers, so a base-layer revision sets them in the RTL.
 Every 1 of the value comes from an OR gate at a D input of the output flit register, which adds
@@ -541,7 +545,9 @@ which chain begins on the ring's flops.
 Every output comes straight from a register, and every input goes into a register through at most
 a load-enable multiplexer. The exception is ``par_ready`` and ``map_ready``, which drive the load
 enables of the two output stages directly, because a registered ready cannot pace a registered
-valid at one transfer a cycle. The rest of the pipeline is paced from registered occupancy.
+valid at one transfer a cycle. The rest of the pipeline is paced from registered occupancy. The
+ring inputs are a second exception. The node rewrites the header and selects the read data between
+``ring_in`` and its output flit register, which the ring's 4.0 ns leaves ample time for.
 
 Timing targets
 --------------

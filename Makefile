@@ -16,13 +16,21 @@ SIM_TESTS := workload strides sizes par_backpressure map_backpressure mixed core
 	boot_order duplicates latency random
 CONFIG := signoff/$(DESIGN).toml
 
+# METAL-ONLY CHANGES
+# ECO_NAME=eco1 builds that change on the release's routed database, in a folder of its own. Its
+# RTL and bench are a copy with the change's patches applied, and its routed database comes from
+# the change's script in place of the flow's stages up to routing. The release stays as it is.
+ECO_NAME ?=
+ECOS := eco1
+RELEASE_DIR := build/$(DESIGN)
+
 # THREADS
 SYNTH_THREADS := 4
 PNR_THREADS := 8
 SIM_THREADS := 4
 
 # FOLDERS
-BUILD_DIR := build/$(DESIGN)
+BUILD_DIR := build/$(DESIGN)$(if $(ECO_NAME),_$(ECO_NAME))
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 STAMP_DIR := $(BUILD_DIR)/stamps
@@ -72,8 +80,30 @@ export SDC_FLOW SDC_FUNC SDC_SHIFT
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
+# PATCHED COPY
+ifneq ($(ECO_NAME),)
+SOURCE_DIR := $(BUILD_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
+RELEASE_RTL := $(RTL)
+RELEASE_BENCH := $(BENCH)
+RTL := $(addprefix $(SOURCE_DIR)/,$(RTL))
+BENCH := $(addprefix $(SOURCE_DIR)/,$(BENCH))
+CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
+
+# The copy's design file names the copy's sources.
+$(SOURCE_DIR)/design.json $(RTL) $(BENCH) &: $(RELEASE_RTL) $(RELEASE_BENCH) design.json $(ECO_PATCHES)
+	@rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)
+	@cp -r rtl tb design.json $(SOURCE_DIR)/
+	@for patch in $(ECO_PATCHES); do echo "patch: $$patch"; patch -s -d $(SOURCE_DIR) -p1 < $$patch; done
+	@sed -i -E 's#"(rtl|tb)/#"$(SOURCE_DIR)/\1/#' $(SOURCE_DIR)/design.json
+endif
+
+.PHONY: source
+SOURCES := $(if $(ECO_NAME),$(SOURCE_DIR)/design.json)
+source: $(SOURCES)
+
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
-	ci-design ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
+	ci-design ci-eco ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt check-lef check-views picture cell-classes power-split
 
 all: views
@@ -97,7 +127,7 @@ define layout
 endef
 
 # SYNTHESIS
-$(STAMP_DIR)/synth: FORCE
+$(STAMP_DIR)/synth: $(SOURCES) FORCE
 	$(call stamp,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES) $(LIB_SLOW) $(DONT_USE))
 
 $(NETLIST): $(STAMP_DIR)/synth
@@ -143,6 +173,7 @@ $(BUILD_DIR)/3_cts.odb $(BUILD_DIR)/3_cts.def $(BUILD_DIR)/3_cts.v &: $(STAMP_DI
 
 cts: $(BUILD_DIR)/3_cts.odb
 
+ifeq ($(ECO_NAME),)
 # ROUTING
 $(STAMP_DIR)/route: $(BUILD_DIR)/3_cts.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_cts.odb $(call flow_inputs,flow/route.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
@@ -151,6 +182,22 @@ $(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(ST
 	$(call layout,route,flow/route.tcl)
 
 route: $(BUILD_DIR)/4_route.odb
+
+else
+# THE CHANGE ON THE ROUTED RELEASE
+# The script rewires spare cells in the release's final database and routes the nets it touched.
+# Its routed database takes the release's name for this stage, so that finish and the views run
+# on it as they do on the release.
+$(STAMP_DIR)/route: $(RELEASE_DIR)/5_final.odb FORCE
+	$(call stamp,$(RELEASE_DIR)/5_final.odb eco/$(ECO_NAME).tcl \
+		$(call flow_inputs,flow/setup.tcl flow/reports.tcl flow/figures.tcl flow/closing.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
+
+$(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(STAMP_DIR)/route
+	$(call layout,eco,eco/$(ECO_NAME).tcl,$(ECO_NAME),RELEASE_DIR=$(RELEASE_DIR))
+	@grep -h "spare groups within\|nets rewired\|ring paths\|violations" $(REPORT_DIR)/$(ECO_NAME).rpt | cut -c1-160
+
+route: $(BUILD_DIR)/4_route.odb
+endif
 
 # HAND-OFF VIEWS
 FINAL := $(addprefix $(BUILD_DIR)/5_final.,odb def v gds lef spef) $(BUILD_DIR)/$(DESIGN).sdc
@@ -188,16 +235,19 @@ $(BUILD_DIR)/$(DESIGN)_pins.rst: $(BUILD_DIR)/5_final.lef flow/pin_table.py
 views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 
 # COMMITTED VIEWS
-# The timing models are kept in views/ for the integrator, and the pin table in the integration
-# notes. A model's first line, the writer's stamp, gives way to one that names this target.
+# The timing models are kept in views/ for the integrator, those of a metal-only change in a folder
+# of its name, and the pin table in the integration notes. A model's first line, the writer's
+# stamp, gives way to one that names this target.
+VIEW_COMMIT_DIR := views$(if $(ECO_NAME),/$(ECO_NAME))
+
 views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst doc/pin_table.rst
 	@echo doc/pin_table.rst
-	@mkdir -p views
+	@mkdir -p $(VIEW_COMMIT_DIR)
 	@for lib in $(VIEW_LIBS); do \
-		{ echo "/* Written by make views-commit from $$lib, the model that make views builds. Do not edit. */"; \
-		sed '1{/^\/\*.*\*\/$$/d}' $$lib; } > views/$$(basename $$lib); \
-		echo "views/$$(basename $$lib)"; \
+		{ echo "/* Written by make views-commit$(if $(ECO_NAME), ECO_NAME=$(ECO_NAME)) from $$lib, the model that make views builds. Do not edit. */"; \
+		sed '1{/^\/\*.*\*\/$$/d}' $$lib; } > $(VIEW_COMMIT_DIR)/$$(basename $$lib); \
+		echo "$(VIEW_COMMIT_DIR)/$$(basename $$lib)"; \
 	done
 
 # ECO
@@ -223,7 +273,7 @@ EQ_NETLIST_place := $(BUILD_DIR)/2_place.v
 comma := ,
 EQ_LIBS := $(subst ' ','$(comma) ',$(foreach lib,$(LIB_SLOW),'$(lib)'))
 
-$(STAMP_DIR)/eq-%: $$(EQ_NETLIST_$$*) $(NETLIST) FORCE
+$(STAMP_DIR)/eq-%: $$(EQ_NETLIST_$$*) $(NETLIST) $(SOURCES) FORCE
 	$(call stamp,$(EQ_NETLIST_$*) $(NETLIST) $(RTL) $(EQUIV_JOB) tools/eq_strip_ports.py tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES))
 
 $(EQ_DIR)/%/passed: $(STAMP_DIR)/eq-%
@@ -238,11 +288,13 @@ $(EQ_DIR)/%/passed: $(STAMP_DIR)/eq-%
 	@grep -h "Verdict" $(EQ_DIR)/$*/run.log | tail -n 1
 	@touch $@
 
-eq: $(EQ_DIR)/place/passed
+# A metal-only change has no placed netlist of its own: its synthesis is proved against its RTL,
+# and sign-off proves its layout against that synthesis.
+eq: $(EQ_DIR)/$(if $(ECO_NAME),synth,place)/passed
 eq-synth: $(EQ_DIR)/synth/passed
 
 # SIMULATION
-sim:
+sim: $(SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for test in $(SIM_TESTS); do \
 		log=$(SIM_DIR)/$$test.log; \
@@ -259,7 +311,7 @@ SIM_TESTS += drain
 DRAIN_DUTIES := 50 75 90 100
 DRAIN_CHILDREN := 1 8
 
-drain:
+drain: $(SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for children in $(DRAIN_CHILDREN); do for duty in $(DRAIN_DUTIES); do \
 		log=$(SIM_DIR)/drain_duty$${duty}_children$${children}.log; \
@@ -268,9 +320,26 @@ drain:
 		else echo "FAIL test=drain +duty=$$duty +children=$$children ($$log)"; failed=$$((failed + 1)); fi; \
 	done; done; exit $$failed
 
+# RING PATHS
+# Slack of the ring's paths on the final database, as the functional mode times them.
+.PHONY: ring-paths
+ring-paths: $(BUILD_DIR)/5_final.odb
+	$(call layout,views,eco/ring_paths.tcl,ring_paths,RING_DATABASE=$< RING_REPORT=$(REPORT_DIR)/ring_paths.rpt)
+	@cat $(REPORT_DIR)/ring_paths.rpt
+
 # CHECKS
-check-floorplan: $(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_floorplan.def
-	$(call layout,place,checks/floorplan_check.tcl,check_floorplan)
+# A layout check writes its items to its log. The console gets its main figures, any failed item
+# and a count of both. $(call check_summary,LOG NAME,PATTERN OF THE MAIN FIGURES)
+check_summary = grep -h -E '$(2)|^FAIL' $(LOG_DIR)/$(1).log; \
+	echo "$(1): $$(grep -c '^PASS' $(LOG_DIR)/$(1).log) passed, $$(grep -c '^FAIL' $(LOG_DIR)/$(1).log) failed"
+
+# A metal-only change moves no cell, so its floorplan is the release's.
+PLACED_DIR := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))
+
+check-floorplan: $(PLACED_DIR)/2_place.odb $(PLACED_DIR)/2_floorplan.def
+	$(call layout,place,checks/floorplan_check.tcl,check_floorplan,CHECK_PLACED=$(PLACED_DIR)/2_place.odb \
+		CHECK_FLOORPLAN=$(PLACED_DIR)/2_floorplan.def)
+	@$(call check_summary,check_floorplan,^PASS first_utilisation|^PASS scan_balance|rules:)
 
 # The README's picture of the routed block, drawn from the final DEF.
 picture: $(BUILD_DIR)/5_final.def
@@ -292,13 +361,16 @@ power-split:
 
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)
+	@$(call check_summary,check_clocks,^PASS [a-z_]+_skew)
 
 check-vt: $(BUILD_DIR)/5_final.odb
 	$(call layout,check,checks/vt_share.tcl,check_vt)
+	@$(call check_summary,check_vt,^cells:|slvt_share)
 
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks$(if $(ECO_NAME),_$(ECO_NAME))
 SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/5_final.v) $(BUILD_DIR)/2_place.v)
-SCAN_REPORT := $(REPORT_DIR)/scan_chains.rpt
+# A metal-only change keeps the release's chains.
+SCAN_REPORT := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))/reports/scan_chains.rpt
 XRESET_NETLIST := $(NETLIST)
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
@@ -320,7 +392,7 @@ check-scan: $(SCAN_NETLIST)
 		$(CELL_MODELS) $(MACRO_MODELS) +chains=$(SCAN_REPORT),SCAN PASS)
 
 # The RTL and the netlist both run, so that a failure of one hides nothing of the other.
-check-xreset: $(XRESET_NETLIST)
+check-xreset: $(XRESET_NETLIST) $(SOURCES)
 	@$(call rvt_copy,$<,$(CHECK_DIR)/xreset_netlist.v)
 	@status=0; \
 	$(call own_check,xreset_rtl,spu_reset_check,checks/reset_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),RESET PASS) \
@@ -329,7 +401,7 @@ check-xreset: $(XRESET_NETLIST)
 		$(CHECK_DIR)/xreset_netlist.v $(CELL_MODELS) $(MACRO_MODELS),RESET PASS) || status=1; \
 	exit $$status
 
-check-latency:
+check-latency: $(SOURCES)
 	@mkdir -p $(CHECK_DIR)
 	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
 
@@ -377,7 +449,7 @@ check-views: $(foreach run,$(VIEWS_RUNS),$(CHECK_DIR)/views/$(run).txt)
 HOLD_DIR := $(CHECK_DIR)/ingest_hold
 HOLD_TASK ?= bounded
 
-check-ingest-hold:
+check-ingest-hold: $(SOURCES)
 	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
 	@echo "ingest_hold: $(HOLD_TASK)"
 	@yosys -q -l $(HOLD_DIR)/model.log -p "read_verilog -sv -lib checks/ingest_hold_boxes.v; \
@@ -396,7 +468,15 @@ OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan che
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: views eq
+# The release comes first, since each metal-only change starts from its database.
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
+	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO_NAME=$$eco signoff-one || status=1; done; \
+	exit $$status
+
+.PHONY: signoff-one
+signoff-one: views eq
+	@echo "sign-off: $(CONFIG)"
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
@@ -419,8 +499,17 @@ ci-early: place
 
 ci-check-floorplan: check-floorplan
 
+# Each metal-only change's patched RTL and bench.
+ci-eco:
+	@status=0; for eco in $(ECOS); do \
+		$(MAKE) --no-print-directory ECO_NAME=$$eco source \
+		&& signoff run signoff/$(DESIGN)_$$eco.toml --only lock,design,bench --out build/signoff-ci-$$eco -j $(SIM_THREADS) \
+		|| status=1; \
+	done; exit $$status
+
 ci-model:
 	python3 -m pytest -q tests
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/signoff-ci build/signoff-early build/signoff-design
+	rm -rf $(BUILD_DIR) build/signoff build/signoff-ci build/signoff-early build/signoff-design \
+		$(foreach eco,$(ECOS),build/$(DESIGN)_$(eco) build/signoff-ci-$(eco) build/checks_$(eco))

@@ -212,6 +212,29 @@ by name, ``spare_<row>_<column>_<kind>`` with the kinds ``inverter``, ``inverter
 (*Floorplan notes*, section "Spare cells"). A change connects a spare's inputs to the nets it needs,
 leaves the tie on the inputs it does not use, and routes the touched nets again.
 
+Release 1.1 takes eight groups for the REVISION register (*Tarim-SPU specification*, section
+"Revision register"). Three groups lie within 25 um of the ring node's flops and five within
+50 um, against eight needed, so the change takes the eight nearest, up to 62 um away. The ring's
+4.0 ns leaves room for that, and its flit register keeps over 1.5 ns of setup slack at SS.
+
+=====================  =====================================  ==================================
+Group                  Spares used                            Function
+=====================  =====================================  ==================================
+``spare_0_0``          NOR2, both inverters, NAND2, tie        bit 0 (metal revision), its tie
+``spare_1_0``          NOR2, both inverters, NAND2             bit 8 OR, complement, decoder
+``spare_0_1``          NOR2, NAND2                             decoder
+``spare_0_2``          NOR2, NAND2                             decoder
+``spare_0_3``          NOR2, NAND2                             decoder
+``spare_1_3``          NOR2, NAND2                             decoder
+``spare_2_0``          NOR2, NAND2                             decoder
+``spare_3_0``          NAND2                                   decoder
+=====================  =====================================  ==================================
+
+A later metal revision that sets bit k of REVISION to 1 takes one more whole group, wired as
+``spare_0_0`` is for bit 0. The nearest free groups, in the order such a change would take them,
+are ``spare_2_3``, ``spare_0_4``, ``spare_1_4``, ``spare_3_3``, ``spare_2_4``, ``spare_4_0`` and
+``spare_0_5``, from 69 to 96 um from the node. The ECO stage reports them on every run.
+
 Known limits
 ------------
 

@@ -106,7 +106,11 @@ source: $(SOURCES)
 	ci-design ci-eco ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt check-lef check-views picture cell-classes power-split
 
-all: views
+# The release's views, then those of each metal-only change on it.
+all: views $(if $(ECO_NAME),,$(addprefix views-,$(ECOS)))
+
+views-%: views
+	@$(MAKE) --no-print-directory ECO_NAME=$* views
 
 # STAMPS
 # A stamp holds the sums of a stage's inputs and changes only when they do, so a stage is redone
@@ -197,6 +201,12 @@ $(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(ST
 	@grep -h "spare groups within\|nets rewired\|ring paths\|violations" $(REPORT_DIR)/$(ECO_NAME).rpt | cut -c1-160
 
 route: $(BUILD_DIR)/4_route.odb
+
+# The nets whose wiring differs from the release's, and the layers of the wires that differ.
+.PHONY: route-diff
+route-diff: $(BUILD_DIR)/5_final.def
+	@python3 eco/route_diff.py $(RELEASE_DIR)/5_final.def $< > $(REPORT_DIR)/route_diff.rpt
+	@head -n 2 $(REPORT_DIR)/route_diff.rpt
 endif
 
 # HAND-OFF VIEWS
@@ -465,6 +475,9 @@ check-ingest-hold: $(SOURCES)
 # whatever failed before it, so that one failure hides no other.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views
 
+# Reports for the run records: the ring's slack, and what a metal-only change rerouted.
+SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)
+
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
@@ -478,7 +491,7 @@ signoff:
 signoff-one: views eq
 	@echo "sign-off: $(CONFIG)"
 	@status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS) $(SIGNOFF_REPORTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # CI runs each step on its own (.ci/run), so that one failure does not hide the others.

@@ -26,3 +26,30 @@ spu,synth_cells,49660
 spu,tile_cycles_full_width,261.1
 spu,timed_endpoints,56296
 spu,wire_length_um,449685
+spu_eco1,bench_beat_to_parent_cycles,16
+spu_eco1,bench_blocky_tile_cycles,268.25
+spu_eco1,bench_children_per_cycle_full_and_tile20,0.528
+spu_eco1,bench_children_per_cycle_tile1,0.196
+spu_eco1,bench_children_per_cycle_tile20,0.645
+spu_eco1,bench_children_per_cycle_tile64,0.928
+spu_eco1,bench_parent_latency_floor_cycles,3
+spu_eco1,bench_peak_end_ns,2628.33
+spu_eco1,bench_peak_start_ns,308.039
+spu_eco1,bench_reduce_lanes,64
+spu_eco1,bench_stall_cycles_tile20_after_full,246.2
+spu_eco1,bench_tile_cycles,261.1
+spu_eco1,bench_tile_drain_cycles,271
+spu_eco1,cell_area_um2,9126.88
+spu_eco1,core_area_um2,46337.8
+spu_eco1,die_area_um2,48516.6
+spu_eco1,excepted_endpoints,696
+spu_eco1,exceptions,9
+spu_eco1,hold_slack_ns,0.009535
+spu_eco1,max_delays_ns,0.889
+spu_eco1,period_ns,0.889
+spu_eco1,power_mw,107.487
+spu_eco1,setup_slack_ns,0.046441
+spu_eco1,synth_cells,50513
+spu_eco1,tile_cycles_full_width,261.1
+spu_eco1,timed_endpoints,56296
+spu_eco1,wire_length_um,450974

@@ -51,6 +51,31 @@ up to 1.7 ps more hold slack on ``scan_in`` and up to 0.6 ps less slack elsewher
 rest on their typical-only views, derated by 10% at both corners, and every figure that rests on
 them is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the REVISION register added by a metal-only change (*Tarim-SPU
+specification*, section "Revision register"). ``make ECO_NAME=eco1 views`` builds its views into
+``build/spu_eco1`` from the release's routed database, and ``make ECO_NAME=eco1 views-commit`` keeps
+its timing models in ``views/eco1/``. Release 1.0 stays buildable, and its views and models are
+unchanged. Against 1.0 the views of 1.1 differ as follows.
+
+=======  ==========================================================================================
+View     Difference from release 1.0
+=======  ==========================================================================================
+GDS      wires and vias of 44 nets on M1 to M7 and V1 to V6. The cells, their places, V7, M8, V8
+         and M9 are the same.
+LEF      none, since the pins and the obstructions are the same
+Liberty  the setup and hold arcs of ``ring_in_valid``, ``ring_in_data[0]`` and ``ring_in_data[8]``,
+         whose paths now pass the revision decoder or its OR gates, by up to 90 ps at SS and 40 ps
+         at FF. The ring clock's minimum period, now set by the decoder's path, rises from 895 to
+         955 ps at SS, against its 4.0 ns. Every other arc moves by less than 0.6 ps.
+netlist  19 spare gates connected to new nets, and the D inputs of ``ring_out_data[0]`` and ``[8]``
+SPEF     the 44 rerouted nets
+SDC      the ring ports' delays refer to another ring register near the mean arrival of the ring
+         clock, whose mean moved by a fraction of a picosecond
+=======  ==========================================================================================
+
 Pins
 ----
 

@@ -586,6 +586,10 @@ next-tile register was added after the freeze, because the bench's workload run 
 tiles (*Design review*, case F2). It adds 362 cells to the synthesis (49,660), and the first
 floorplan's utilisation within the frozen outline is 53.39% (``make check-floorplan``).
 
+Release 1.1 adds the REVISION register to the routed 1.0 layout by a metal-only change. Its RTL
+change is one case of the ring node's read multiplexer, kept as a patch in ``eco/`` beside the
+frozen RTL, so that ``make`` still rebuilds release 1.0 exactly and then applies the change.
+
 The die is frozen at 381.510 x 127.170 um, with the core at (2.160, 2.160) to (379.350, 125.010),
 377.190 x 122.850 um. It follows from the synthesis of the frozen RTL: 8,032.8 um² of standard
 cells after the scan swap and 16,566.5 um² of macros over 46,338 um² of core is 53.09%, at 3:1

@@ -304,3 +304,14 @@ corrupts data or misses a stated target, and moderate otherwise.
      - The specification names the ring inputs as an exception. The ring paths keep over 1.5 ns
        at SS.
      - ``make ring-paths`` on both releases; sign-off ``timing``
+   * - E8
+     - With the REVISION checks in the bench, mutant 19 (bit 13 of the second tier's requests stuck
+       at 0 in store 1's refill arbiter) survived the sign-off's mutants on release 1.1. The read
+       added to the first core reset of ``test=core_reset`` moved the simulator's random draws, and
+       the four random blocky tiles of the refill-order check no longer starved that leaf.
+     - moderate
+     - No design change. The refill-order check also runs 16 tiles that take the leaves in turn,
+       one record each and beginning once at every leaf, as an even and then an odd tile, and the
+       two runs must take the same cycles. A leaf then waits in the second tier for many of its
+       reads, and a probe caught that stuck-at on every one of the 15 bits in each store.
+     - bench ``test=core_reset``; sign-off ``mutants`` on release 1.1

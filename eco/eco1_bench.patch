@@ -1,5 +1,5 @@
 diff --git a/tb/spu_tb.sv b/tb/spu_tb.sv
-index f061e2c..8bcf56d 100644
+index f061e2c..7f3bc90 100644
 --- a/tb/spu_tb.sv
 +++ b/tb/spu_tb.sv
 @@ -9,6 +9,7 @@ module spu_tb;
@@ -76,7 +76,59 @@ index f061e2c..8bcf56d 100644
      // Keeps first beats off the port while the new strides cross, so every tile's strides are known.
      task automatic write_stride(input logic [2:0] value);
        logic [31:0] word;
-@@ -1423,6 +1448,27 @@ module spu_tb;
+@@ -1326,6 +1351,18 @@ module spu_tb;
+       wait_cycles(20);
+     endtask
+ 
++    // The merge takes the leaves in turn, one record each, beginning with the given leaf.
++    task automatic take_turns_tile(input int first_leaf, output beat_t beats [256]);
++      for (int rank = 0; rank < 256; rank++) begin
++        int i;
++        i = 16 * ((first_leaf + rank) % 16) + rank / 16;
++        beats[i].coord = pack_coord(2 * (rank % 8), 2 * (rank / 8 % 8), 2 * (rank / 64));
++        beats[i].feat = random_feature(FEAT_RANDOM);
++        beats[i].last = (i == 255);
++        beats[i].gap = 8'd0;
++      end
++    endtask
++
+     // Each tile runs as an even and then an odd tile, so both key stores see the same tiles in the
+     // same order and must serve them in the same cycles. A reset clears the arbiters, so the same
+     // tiles must also take the same cycles after a reset at idle and after one in mid-merge.
+@@ -1336,6 +1373,8 @@ module spu_tb;
+       int         block_length [4] = '{16, 8, 4, 4};
+       int         block_order [4] = '{BLOCKS_RISING, BLOCKS_SHUFFLED, BLOCKS_SHUFFLED, BLOCKS_SHUFFLED};
+       string      parity [2] = '{"even", "odd"};
++      beat_t      turns [256];
++      logic [2:0] turn_timing [2][$];
+       int         difference;
+       int         base;
+       watchdog_cycles = cycle + 30000;
+@@ -1378,6 +1417,23 @@ module spu_tb;
+           fail($sformatf("lone %s blocky tile %0d: outputs differ %0d cycles after the first beat between a 4-cycle core reset in mid-merge and a reset at idle",
+                          parity[r % 2], r / 2, difference));
+       end
++
++      // Leaves in turn, one record each, beginning once at every leaf after a reset at idle.
++      // Between its turns a leaf waits in the tier of owed leaves for many of its reads, so a leaf
++      // that one store's arbiter passes over in that tier runs empty in that store only.
++      watchdog_cycles = cycle + 40000;
++      assert_core_reset();
++      wait_cycles(20);
++      release_core_reset();
++      for (int first = 0; first < 16; first++) begin
++        take_turns_tile(first, turns);
++        for (int r = 0; r < 2; r++)
++          run_beats_alone(turns, turn_timing[r]);
++        difference = first_difference(turn_timing[0], turn_timing[1]);
++        if (difference >= 0)
++          fail($sformatf("lone tile with leaves in turn from leaf %0d: outputs differ %0d cycles after the first beat between its even and odd run",
++                         first, difference));
++      end
+     endtask
+ 
+     task automatic test_strides();
+@@ -1423,6 +1479,27 @@ module spu_tb;
        words[1] = $urandom();
        ring_access(2, headers, words, replies);
  
@@ -104,7 +156,7 @@ index f061e2c..8bcf56d 100644
        // every stride setting, some written in the middle of a tile
        for (int s = 0; s < 8; s++)
          order.push_back(s);
-@@ -1617,6 +1663,9 @@ module spu_tb;
+@@ -1617,6 +1694,9 @@ module spu_tb;
        read_register(0, value);
        if (value !== 32'h5)
          fail($sformatf("STRIDE reads %08h during a core reset, expected 00000005", value));
@@ -114,7 +166,7 @@ index f061e2c..8bcf56d 100644
        wait_cycles(10);
        input_stall_slack = 4;
  
-@@ -1742,6 +1791,25 @@ module spu_tb;
+@@ -1742,6 +1822,25 @@ module spu_tb;
        wait_drained(15000);
        if (tile_stride_used[during - 1] !== 3'b000 || tile_stride_used[tile_first_cycle.size() - 1] !== 3'b111)
          fail("bench: tiles around the ring reset did not use the planned strides");
@@ -140,7 +192,7 @@ index f061e2c..8bcf56d 100644
        finish_test(5000);
      endtask
  
-@@ -1788,6 +1856,10 @@ module spu_tb;
+@@ -1788,6 +1887,10 @@ module spu_tb;
      endtask
  
      task automatic test_duplicates();
@@ -151,7 +203,7 @@ index f061e2c..8bcf56d 100644
        watchdog_cycles = 40000;
        boot();
        par_ready_percent = 90;
-@@ -1796,6 +1868,28 @@ module spu_tb;
+@@ -1796,6 +1899,28 @@ module spu_tb;
        queue_tile(256, COORD_POOL, FEAT_EXTREME, 3'b111, 0, 0);
        queue_tile(64, COORD_POOL, FEAT_RANDOM, 3'b111, 0, 0);
        queue_tile(40, COORD_BOX, FEAT_EXTREME, 3'b111, 0, 0);

@@ -140,3 +140,13 @@ routing can fill.
      - 0
      - 60,365
      - 9,127 um2
+   * - 13 REVISION by a metal-only change (1.1)
+     - 297da87
+     - change on the 1.0 database, sign-off PASS of ``spu_eco1``; own checks pass
+     - +46.4 ps
+     - 0
+     - +9.5 ps
+     - none (incremental routing of 44 nets)
+     - 0
+     - 60,365
+     - 9,127 um2

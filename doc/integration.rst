@@ -76,6 +76,10 @@ SDC      the ring ports' delays refer to another ring register near the mean arr
          clock, whose mean moved by a fraction of a picosecond
 =======  ==========================================================================================
 
+``make ECO_NAME=eco1 check-lef check-views`` holds the 1.1 abstract and models to the same rules.
+On the 1.1 database (run 13) the largest difference between the models and the routed netlist was
+1.7 ps, on ``scan_in`` at FF, as for release 1.0.
+
 Pins
 ----
 

@@ -36,11 +36,17 @@ Nets and masks
 
 The script rewired 42 nets: the QN nets of the address, write, served-here and position flops, the
 accept term, the old D nets of ``ring_out_data[0]`` and ``[8]``, 19 new nets and the tie nets of the
-eight groups. The router moved two more (``net4526`` and ``scan_enable_leaf_13_net``) and left no
-violation. ``make ECO_NAME=eco1 route-diff`` and sign-off agree on 44 rerouted nets::
+eight groups. The router moved two more (``net3156`` and ``net4526``) and left no violation.
+``make ECO_NAME=eco1 route-diff`` and sign-off agree on 44 rerouted nets::
 
    nets rerouted: 44
    layers with changed wires or vias: V1 M1 V2 M2 V3 M3 V4 M4 V5 M5 V6 M6 M7
+   _012396_ _012397_ _012398_ _012399_ _012400_ _012401_ _012402_ _012403_ _012431_ _012432_
+   _012637_ _012638_ _047722_ _047802_ eco1_first eco1_first_n eco1_flit_0 eco1_flit_0_old_n
+   eco1_flit_8 eco1_flit_8_n eco1_low_pair_n eco1_lower_n eco1_metal_0 eco1_metal_0_n
+   eco1_middle_n eco1_read_n eco1_revision_hit eco1_revision_hit_n eco1_second eco1_second_n
+   eco1_served_low eco1_third eco1_upper_n net10125 net3156 net4526 spare_0_0_low spare_0_1_low
+   spare_0_2_low spare_0_3_low spare_1_0_low spare_1_3_low spare_2_0_low spare_3_0_low
    pass layer/V7: 0 changes    pass layer/M8: 0 changes
    pass layer/V8: 0 changes    pass layer/M9: 0 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=44

@@ -150,3 +150,25 @@ routing can fill.
      - 0
      - 60,365
      - 9,127 um2
+   * - 14 clean rebuild, stopped
+     - 95c6174
+     - 1.0 rebuilt from an empty build folder, sign-off PASS with the record; stopped in the 1.1
+       sign-off
+     - +46.4 ps
+     - 0
+     - +9.5 ps
+     - 7 edges, fullest gcell 96%
+     - 0
+     - 60,365
+     - 9,127 um2
+   * - 15 release 1.1 sign-off
+     - 9a413a5
+     - 1.0 and 1.1 rebuilt from an empty build folder, sign-off PASS of both with their records;
+       own checks pass on both
+     - +46.4 ps
+     - 0
+     - +9.5 ps
+     - 7 edges, fullest gcell 96% (1.0); 44 nets rerouted (1.1)
+     - 0
+     - 60,365
+     - 9,127 um2

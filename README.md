@@ -10,35 +10,44 @@ synthesised cells and 12 SRAM macros. The NPU places four copies.
 
 ![Routed block, 381.5 x 127.2 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make picture` from the routed database (supplies hidden). Feature columns
-for channels 0-31 and 32-63 stand at the west and east ends, each with its two slot macros; the
-sorter, merge tree and map logic fill the centre, with the key stores on the north edge and the
-output buffers and map stores on the south edge.
+The picture is drawn by `make ECO_NAME=eco1 picture` from release 1.1's routed database (supplies
+hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends, each with its
+two slot macros; the sorter, merge tree and map logic fill the centre, with the key stores on the
+north edge and the output buffers and map stores on the south edge.
 
 ## Status
 
-Release 1.0 (tag `v1.0`), signed off. `make signoff` on commit 7d11418, in a clean checkout whose
-layout was built from synthesis into an empty build folder, gave `SIGNOFF PASS` in the whole
-sign-off, and every own check passed on the same database (run 11 in [runs/](runs/runs.rst)). Run
-12 repeated it on commit 545215b, which adds the recorded figures (`runs/signoff.csv`) and these
-notes, with the same verdict and the record compared; the release commit adds run 12's record and
-changes nothing but documents.
+Release 1.1 is signed off. It is release 1.0 with a read-only REVISION register on the ring (0x08,
+reading 0x00000101), added by a metal-only change on the routed 1.0 database: 19 spare gates in 8
+spare groups rewired and 44 nets routed again, with no cell added, removed, moved or resized.
+Release 1.1 is commit 9a413a5. `make signoff` on it, in a clean checkout with an empty build folder,
+rebuilt the 1.0 layout from synthesis and signed it off (`SIGNOFF PASS spu`), applied the change
+and signed off the result (`SIGNOFF PASS spu_eco1`), both with their recorded figures compared, and
+every own check passed on both databases (run 15 in [runs/](runs/runs.rst), 52 minutes). The
+change itself is described in run 13. Later commits add only documents.
+
+Releases are named by their commit, since the repository carries no tags. Release 1.0 is commit
+0605f79 (runs 11 and 12). Its RTL, bench, constraints and flow stay as they were, so `make` still
+rebuilds its database exactly, and `make signoff` still signs it off before it applies the change.
+The change's RTL and bench edits are patches in `eco/`, applied to a copy in the build folder.
 The RTL is frozen as of commit 8582061 and the die with it at 381.510 x 127.170 um (core 377.190 x
 122.850 um); the leaves' third staged record came later, for a failing bench run (design review
 case F2).
 
 ## Targets and results
 
-Figures come from run 11 unless the row says otherwise. Timing is at SS 0.63 V 100 C for setup and
-FF for hold, with 5% OCV, 27 ps and 8 ps uncertainty, and extracted parasitics. Power and IR drop
-are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate, and the SRAM
-power on the stated per-macro figures and the views' Liberty power, so those figures are estimates.
+The table describes the shipped database, release 1.1, with figures from run 15 unless the row says
+otherwise. Release 1.0's figures differ only where the row says so. Timing is at SS 0.63 V 100 C
+for setup and FF for hold, with 5% OCV, 27 ps and 8 ps uncertainty, and extracted parasitics. Power
+and IR drop are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate,
+and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
+are estimates.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps | setup slack +46.4 ps (SS), hold +9.5 ps (FF) | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | met within the figures above | sign-off `slack` |
-| Scan shift, `shift` | 10 ns | setup +4.30 ns, hold +9.5 ps; chain 7's handover +5,085 ps from its latch (FF) | sign-off `slack`; run 11 |
+| Core clock, `func` | 889 ps | setup slack +46.4 ps (SS), hold +9.5 ps (FF), as in 1.0 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | ring paths +684.6 ps (SS, port budgets); flit register +1,650.8 ps (1.0: +1,691.5) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns (1.0: +4.30), hold +9.5 ps; chain 7's handover +5,085 ps from its latch (FF, run 11) | sign-off `slack` |
 | Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order | bench `test=workload` |
 | Parent latency after the last feature read | 6 cycles | 4 cycles | `make check-latency` |
 | Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19% (13.8 mV), VSS 2.25% (14.2 mV) at 107.5 mW; 2.73% and 2.81% at 1.25 x | sign-off `ir`, `power` |
@@ -46,22 +55,40 @@ power on the stated per-macro figures and the views' Liberty power, so those fig
 | Starting utilisation | 53% | 53.39% at the floorplan | `make check-floorplan` |
 | Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | sign-off `routing` |
 | DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised; 60,353 placed with scan, tree, repair and 364 spares | sign-off `size` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares, 19 of them in use in 1.1 | sign-off `size` |
 | Clock skew | none stated | 30.4 ps (sign-off); registers 30.1 ps at SS, 24.7 ps at FF | sign-off `clocks`; `make check-clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0 and 0; 44 nets rerouted; V7, M8, V8 and M9 unchanged | sign-off `frozen`, goals |
+| REVISION register | 0x00000101 | read at the end of every bench run, and in directed cases of four runs, during a core reset and first after a ring reset among them | bench, in 1.1's configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
 
+## Release 1.1
+
+Release 1.1 adds to release 1.0 the metal-only change `eco1`: the RTL and bench patches in `eco/`,
+the change's script (`eco/eco1.tcl`), its sign-off configuration (`signoff/spu_eco1.toml`, with a
+`[frozen]` table on the 1.0 database) and its timing models in `views/eco1/`. `make ECO_NAME=eco1
+views` builds its GDS, LEF, netlist, SPEF and SDC into `build/spu_eco1`. The [integration
+notes](doc/integration.rst) say which views differ from 1.0 and why, and list the spares that the
+change took and those kept for later metal revisions.
+
+- Three spare groups lie within 25 um of the ring node and five within 50 um, against the eight
+  that the register needs, so the change takes the eight nearest, up to 62 um away. The ring's
+  4.0 ns leaves room for that.
+- The change's wires use M1 to M7 and V1 to V6, so a 1.1 mask set renews those 13 layers and keeps
+  V7, M8, V8 and M9 and the base layers. Holding the router below M6 was tried, and sent every net
+  with wires above M5 (4,062) to be routed anew, with 390 violations left (run 13).
+
 ## Release 1.0
 
-The release holds the RTL and testbench, constraints for both modes, the flow from synthesis to
-GDS with its ECO stage, the sign-off configuration, and the timing models of both modes at SS and
-FF in `views/`. `make views` builds the GDS, LEF abstract, netlist, SPEF and one SDC a mode from
+Release 1.0, commit 0605f79, holds the RTL and testbench, constraints for both modes, the flow
+from synthesis to GDS with its ECO stage, the sign-off configuration, and the timing models of both
+modes at SS and FF in `views/`. `make views` builds the GDS, LEF abstract, netlist, SPEF and one SDC a mode from
 them; the [integration notes](doc/integration.rst) list the files, pins, budgets, scan procedure,
 power and IR with the workload that gave them, and the spare cells.
 
-Open items, each with its figure and cause:
+Open items of both releases, each with its figure and cause:
 
 - Setup slack at SS is +46.4 ps against +54.1 ps in run 07. The worst path runs from the refill
   arbiter's grant to a key store's address, and the leaves' third staged record (case F2)
@@ -84,10 +111,13 @@ Open items, each with its figure and cause:
 
 ## Building and testing
 
-`make` builds every result from the committed files in `build/spu/`: synthesis, floorplan,
-placement with scan, clock trees, routing and the hand-off views. A stage is redone only when the
-content of its inputs changes. `make signoff` runs the whole sign-off and then the project's own
-checks. `make sim` runs the testbench in four-state simulation.
+`make` builds every result from the committed files: release 1.0 in `build/spu/` (synthesis,
+floorplan, placement with scan, clock trees, routing and the hand-off views), then release 1.1 in
+`build/spu_eco1/` (the patched copy of the RTL and bench, its synthesis, the metal-only change on
+the 1.0 database, finish and the views). A stage is redone only when the content of its inputs
+changes. `make signoff` runs the whole sign-off and then the project's own checks, on 1.0 and then
+on 1.1. `make sim` runs the testbench in four-state simulation. `ECO_NAME=eco1` on make's command
+line points any target at release 1.1 (`make ECO_NAME=eco1 sim`, `check-views`, `views-commit`).
 
 | Target | What it does |
 | --- | --- |
@@ -100,6 +130,8 @@ checks. `make sim` runs the testbench in four-state simulation.
 | `make power-split` | splits sign-off's power into cell groups, the macros' Liberty power and their stated figures |
 | `make drain` | the parent rate against `par_ready` duty, on the peak workload and on tiles of eight children a parent |
 | `make check-ingest-hold` | the bounded proof on the surviving ingest mutant (40 cycles after reset) |
+| `make ring-paths` | the setup and hold slack of the ring's paths and of the output flit register |
+| `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ |
 
 The test command, run by CI, is
 
@@ -110,6 +142,7 @@ which runs these steps and ends with a count of the steps passed and failed:
 | Step | What it runs |
 | --- | --- |
 | design | `signoff run signoff/spu.toml --only lock,design,bench,coverage,mutants` |
+| eco | the patched copy of release 1.1, then `signoff run signoff/spu_eco1.toml --only lock,design,bench` |
 | place | the flow through global placement and placement repair, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | eq | the equivalence check of the placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
@@ -134,8 +167,9 @@ reference model's tests.
 | `model/` | tile-level reference model and the cycle model of the sorter, tree and slots |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts |
+| `eco/` | metal-only changes on a release: RTL and bench patches, the change's script and its reports |
 | `checks/` | the project's own checks |
-| `views/` | the block's timing models, as `make views-commit` copies them |
+| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/` |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |

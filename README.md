@@ -20,16 +20,19 @@ north edge and the output buffers and map stores on the south edge.
 Release 1.1 is signed off. It is release 1.0 with a read-only REVISION register on the ring (0x08,
 reading 0x00000101), added by a metal-only change on the routed 1.0 database: 19 spare gates in 8
 spare groups rewired and 44 nets routed again, with no cell added, removed, moved or resized.
-Release 1.1 is commit 9a413a5. `make signoff` on it, in a clean checkout with an empty build folder,
-rebuilt the 1.0 layout from synthesis and signed it off (`SIGNOFF PASS spu`), applied the change
-and signed off the result (`SIGNOFF PASS spu_eco1`), both with their recorded figures compared, and
-every own check passed on both databases (run 15 in [runs/](runs/runs.rst), 52 minutes). The
-change itself is described in run 13. Later commits add only documents.
+Release 1.1 is commit 9a413a5, as signed off. `make signoff` on it, in a clean checkout with an
+empty build folder, rebuilt the 1.0 layout from synthesis and signed it off (`SIGNOFF PASS spu`),
+applied the change and signed off the result (`SIGNOFF PASS spu_eco1`), both with their recorded
+figures compared, and every own check passed on both databases (run 15 in [runs/](runs/runs.rst),
+52 minutes). The change itself is described in run 13. The commits after 9a413a5 change only
+documents (this README, the run records and the table), so a later checkout builds the same
+release 1.1.
 
 Releases are named by their commit, since the repository carries no tags. Release 1.0 is commit
-0605f79 (runs 11 and 12). Its RTL, bench, constraints and flow stay as they were, so `make` still
-rebuilds its database exactly, and `make signoff` still signs it off before it applies the change.
-The change's RTL and bench edits are patches in `eco/`, applied to a copy in the build folder.
+0605f79, which adds documents to the commits that runs 11 and 12 signed off. Its RTL, bench,
+constraints and flow stay as they were, so `make` still rebuilds its database exactly, and `make
+signoff` still signs it off before it applies the change. The change's RTL and bench edits are
+patches in `eco/`, applied to a copy in the build folder.
 The RTL is frozen as of commit 8582061 and the die with it at 381.510 x 127.170 um (core 377.190 x
 122.850 um); the leaves' third staged record came later, for a failing bench run (design review
 case F2).

@@ -24,13 +24,25 @@ ECO_NAME ?=
 ECOS := eco1
 RELEASE_DIR := build/$(DESIGN)
 
+# SPEED GRADES
+# GRADE=1g2 builds the 1.2 GHz grade from synthesis in a folder of its own. Its RTL and bench are a
+# copy with the revision change of release 1.1 and the grade's own patches applied, and it has its
+# own constraints, flow settings and sign-off configuration. The release stays as it is.
+GRADE ?=
+GRADES := 1g2
+GRADE_ECOS_1g2 := eco1
+PERIOD_NS_1g2 := 0.833
+GRADE_RTL_1g2 := rtl/spu_revision_bit.sv
+PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
+VARIANT := $(ECO_NAME)$(GRADE)
+
 # THREADS
 SYNTH_THREADS := 4
 PNR_THREADS := 8
 SIM_THREADS := 4
 
 # FOLDERS
-BUILD_DIR := build/$(DESIGN)$(if $(ECO_NAME),_$(ECO_NAME))
+BUILD_DIR := build/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 STAMP_DIR := $(BUILD_DIR)/stamps
@@ -63,32 +75,45 @@ LIB_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* DFFLQ*
 
 # CONSTRAINTS
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SDC_FLOW := constraints/$(DESIGN)_flow.sdc
-SDC_FUNC := constraints/$(DESIGN)_func.sdc
+# A grade times the functional mode at its own period, in files of its own beside the release's.
+# Shift mode is the same for every grade.
+GRADE_SDC := $(sort $(wildcard $(foreach grade,$(GRADES),constraints/$(DESIGN)_$(grade)_*.sdc)))
+SDC_FILES := $(filter-out $(GRADE_SDC),$(sort $(wildcard constraints/*.sdc))) $(if $(GRADE),$(filter constraints/$(DESIGN)_$(GRADE)_%,$(GRADE_SDC)))
+SDC_PREFIX := constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))
+SDC_FLOW := $(SDC_PREFIX)_flow.sdc
+SDC_FUNC := $(SDC_PREFIX)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+VIEW_SDC_func := $(SDC_PREFIX)_views_func.sdc
+VIEW_SDC_shift := constraints/$(DESIGN)_views_shift.sdc
+
+# FLOW SETTINGS
+# A grade's settings are read after the release's and change only what they name.
+GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
 
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
 # that the stage reports run in a second tool.
 sourced = $(shell sed -n 's|^ *source \[file join \[file dirname \[info script\]\] \([a-z_]*\.tcl\)\].*|flow/\1|p' $(1) 2>/dev/null)
-flow_inputs = $(sort $(1) flow/picture.tcl $(foreach script,$(call sourced,$(1)),$(call flow_inputs,$(script))))
+flow_inputs = $(sort $(1) flow/picture.tcl $(GRADE_SETTINGS) $(foreach script,$(call sourced,$(1)),$(call flow_inputs,$(script))))
 
 export DESIGN BUILD_DIR LOG_DIR REPORT_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS
 export LIB_SLOW LIB_FAST LIB_TYPICAL DONT_USE REDUCE_LANES
-export SDC_FLOW SDC_FUNC SDC_SHIFT
+export SDC_FLOW SDC_FUNC SDC_SHIFT GRADE
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
 # PATCHED COPY
-ifneq ($(ECO_NAME),)
+# A grade takes the patches of the metal-only changes that it carries, then its own.
+ifneq ($(VARIANT),)
 SOURCE_DIR := $(BUILD_DIR)/source
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
+ECO_PATCHES := $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
+ECO_PATCHES += $(if $(GRADE),$(foreach eco,$(GRADE_ECOS_$(GRADE)),$(sort $(wildcard eco/$(eco)_*.patch))) \
+	$(sort $(wildcard grade/$(GRADE)_*.patch)))
 RELEASE_RTL := $(RTL)
 RELEASE_BENCH := $(BENCH)
-RTL := $(addprefix $(SOURCE_DIR)/,$(RTL))
+RTL := $(addprefix $(SOURCE_DIR)/,$(RTL) $(GRADE_RTL_$(GRADE)))
 BENCH := $(addprefix $(SOURCE_DIR)/,$(BENCH))
-CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
+CONFIG := signoff/$(DESIGN)_$(VARIANT).toml
 
 # The copy's design file names the copy's sources.
 $(SOURCE_DIR)/design.json $(RTL) $(BENCH) &: $(RELEASE_RTL) $(RELEASE_BENCH) design.json $(ECO_PATCHES)
@@ -99,18 +124,21 @@ $(SOURCE_DIR)/design.json $(RTL) $(BENCH) &: $(RELEASE_RTL) $(RELEASE_BENCH) des
 endif
 
 .PHONY: source
-SOURCES := $(if $(ECO_NAME),$(SOURCE_DIR)/design.json)
+SOURCES := $(if $(VARIANT),$(SOURCE_DIR)/design.json)
 source: $(SOURCES)
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
-	ci-design ci-eco ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
+	ci-design ci-eco ci-grade ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt check-lef check-views picture cell-classes power-split
 
-# The release's views, then those of each metal-only change on it.
-all: views $(if $(ECO_NAME),,$(addprefix views-,$(ECOS)))
+# The release's views, then those of each metal-only change on it, then those of each grade.
+all: views $(if $(VARIANT),,$(addprefix views-,$(ECOS) $(GRADES)))
 
-views-%: views
+$(addprefix views-,$(ECOS)): views-%: views
 	@$(MAKE) --no-print-directory ECO_NAME=$* views
+
+$(addprefix views-,$(GRADES)): views-%: $(addprefix views-,$(ECOS))
+	@$(MAKE) --no-print-directory GRADE=$* views
 
 # STAMPS
 # A stamp holds the sums of a stage's inputs and changes only when they do, so a stage is redone
@@ -228,13 +256,13 @@ $(STAMP_DIR)/views: $(BUILD_DIR)/5_final.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_final.odb $(sort $(call flow_inputs,flow/views.tcl) $(call flow_inputs,flow/views_sdc.tcl)) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
 
 $(BUILD_DIR)/$(DESIGN)_%_ss.lib: $(STAMP_DIR)/views
-	$(call layout,views,flow/views.tcl,views_$*_ss,MODE=$* CORNER=slow VIEW_SDC=constraints/$(DESIGN)_views_$*.sdc)
+	$(call layout,views,flow/views.tcl,views_$*_ss,MODE=$* CORNER=slow VIEW_SDC=$(VIEW_SDC_$*))
 
 $(BUILD_DIR)/$(DESIGN)_%_ff.lib: $(STAMP_DIR)/views
-	$(call layout,views,flow/views.tcl,views_$*_ff,MODE=$* CORNER=fast VIEW_SDC=constraints/$(DESIGN)_views_$*.sdc)
+	$(call layout,views,flow/views.tcl,views_$*_ff,MODE=$* CORNER=fast VIEW_SDC=$(VIEW_SDC_$*))
 
 $(BUILD_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/views
-	$(call layout,views,flow/views_sdc.tcl,views_$*_sdc,MODE=$* MODE_SDC=constraints/$(DESIGN)_$*.sdc)
+	$(call layout,views,flow/views_sdc.tcl,views_$*_sdc,MODE=$* MODE_SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)))
 
 finish: $(FINAL)
 
@@ -248,14 +276,14 @@ views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 # The timing models are kept in views/ for the integrator, those of a metal-only change in a folder
 # of its name, and the pin table in the integration notes. A model's first line, the writer's
 # stamp, gives way to one that names this target.
-VIEW_COMMIT_DIR := views$(if $(ECO_NAME),/$(ECO_NAME))
+VIEW_COMMIT_DIR := views$(if $(VARIANT),/$(VARIANT))
 
 views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst doc/pin_table.rst
 	@echo doc/pin_table.rst
 	@mkdir -p $(VIEW_COMMIT_DIR)
 	@for lib in $(VIEW_LIBS); do \
-		{ echo "/* Written by make views-commit$(if $(ECO_NAME), ECO_NAME=$(ECO_NAME)) from $$lib, the model that make views builds. Do not edit. */"; \
+		{ echo "/* Written by make views-commit$(if $(ECO_NAME), ECO_NAME=$(ECO_NAME))$(if $(GRADE), GRADE=$(GRADE)) from $$lib, the model that make views builds. Do not edit. */"; \
 		sed '1{/^\/\*.*\*\/$$/d}' $$lib; } > $(VIEW_COMMIT_DIR)/$$(basename $$lib); \
 		echo "$(VIEW_COMMIT_DIR)/$$(basename $$lib)"; \
 	done
@@ -308,7 +336,7 @@ sim: $(SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for test in $(SIM_TESTS); do \
 		log=$(SIM_DIR)/$$test.log; \
-		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=$$test +period_ns=0.889 > $$log 2>&1 \
+		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1 \
 			&& grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS test=$$test"; \
 		else echo "FAIL test=$$test ($$log)"; failed=$$((failed + 1)); fi; \
 	done; exit $$failed
@@ -325,7 +353,7 @@ drain: $(SOURCES)
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for children in $(DRAIN_CHILDREN); do for duty in $(DRAIN_DUTIES); do \
 		log=$(SIM_DIR)/drain_duty$${duty}_children$${children}.log; \
-		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=drain +duty=$$duty +children=$$children +period_ns=0.889 \
+		if $(SIM_RUN) $(RTL) $(BENCH) --top spu_tb --seed 1 +test=drain +duty=$$duty +children=$$children +period_ns=$(PERIOD_NS) \
 			> $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then grep '^FIGURE drain_' $$log; \
 		else echo "FAIL test=drain +duty=$$duty +children=$$children ($$log)"; failed=$$((failed + 1)); fi; \
 	done; done; exit $$failed
@@ -336,6 +364,25 @@ drain: $(SOURCES)
 ring-paths: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,eco/ring_paths.tcl,ring_paths,RING_DATABASE=$< RING_REPORT=$(REPORT_DIR)/ring_paths.rpt)
 	@cat $(REPORT_DIR)/ring_paths.rpt
+
+# PATHS BY CLASS
+# Failing endpoints by class, with the worst path of each, in both modes at both corners. CLASS_DATABASE
+# can name another database, such as the release's, to time it with this build's constraints.
+.PHONY: class-slack
+CLASS_DATABASE ?= $(BUILD_DIR)/5_final.odb
+CLASS_NAME ?= $(basename $(notdir $(CLASS_DATABASE)))
+
+class-slack: $(CLASS_DATABASE)
+	@status=0; for mode in func shift; do \
+		sdc=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
+		$(MAKE) --no-print-directory class-slack-run MODE=$$mode CLASS_SDC=$$sdc || status=1; \
+	done; exit $$status
+
+.PHONY: class-slack-run
+class-slack-run:
+	$(call layout,views,flow/class_slack.tcl,class_slack_$(CLASS_NAME)_$(MODE),CLASS_DATABASE=$(CLASS_DATABASE) \
+		MODE=$(MODE) CLASS_SDC=$(CLASS_SDC) CLASS_REPORT=$(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt)
+	@cat $(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt
 
 # CHECKS
 # A layout check writes its items to its log. The console gets its main figures, any failed item
@@ -363,11 +410,11 @@ cell-classes: $(BUILD_DIR)/5_final.v
 	@python3 flow/cell_classes.py $(NETLIST) $< | tee $(REPORT_DIR)/cell_classes.rpt
 
 # Sign-off's power by group: cells, the macros' Liberty power and their stated figures.
-SIGNOFF_POWER := build/signoff/$(DESIGN)/power/instances.tsv
+SIGNOFF_POWER := build/signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT))/power/instances.tsv
 
 power-split:
 	@test -f $(SIGNOFF_POWER) || { echo "no $(SIGNOFF_POWER): run make signoff"; exit 1; }
-	@python3 flow/power_split.py $(SIGNOFF_POWER) signoff/$(DESIGN).limits.toml | tee $(REPORT_DIR)/power_split.rpt
+	@python3 flow/power_split.py $(SIGNOFF_POWER) signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT)).limits.toml | tee $(REPORT_DIR)/power_split.rpt
 
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)
@@ -377,7 +424,7 @@ check-vt: $(BUILD_DIR)/5_final.odb
 	$(call layout,check,checks/vt_share.tcl,check_vt)
 	@$(call check_summary,check_vt,^cells:|slvt_share)
 
-CHECK_DIR := build/checks$(if $(ECO_NAME),_$(ECO_NAME))
+CHECK_DIR := build/checks$(if $(VARIANT),_$(VARIANT))
 SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/5_final.v) $(BUILD_DIR)/2_place.v)
 # A metal-only change keeps the release's chains.
 SCAN_REPORT := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))/reports/scan_chains.rpt
@@ -481,10 +528,12 @@ SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# The release comes first, since each metal-only change starts from its database.
+# The release comes first, since each metal-only change starts from its database, and each grade
+# last, since it keeps the pins of the last metal change.
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
 	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO_NAME=$$eco signoff-one || status=1; done; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-one || status=1; done; \
 	exit $$status
 
 .PHONY: signoff-one
@@ -520,9 +569,24 @@ ci-eco:
 		|| status=1; \
 	done; exit $$status
 
+# Each grade's patched RTL and bench, its flow through global placement with the early sign-off, the
+# equivalence of its placed netlist, and its floorplan and scan check.
+ci-grade:
+	@status=0; for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade source \
+		&& signoff run signoff/$(DESIGN)_$$grade.toml --only lock,design,bench --out build/signoff-ci-$$grade -j $(SIM_THREADS) \
+		|| status=1; \
+		$(MAKE) --no-print-directory GRADE=$$grade place \
+		&& signoff run signoff/$(DESIGN)_$$grade.toml --early build/$(DESIGN)_$$grade/2_place.def --out build/signoff-early-$$grade \
+		|| status=1; \
+		$(MAKE) --no-print-directory GRADE=$$grade eq || status=1; \
+		$(MAKE) --no-print-directory GRADE=$$grade check-floorplan || status=1; \
+	done; exit $$status
+
 ci-model:
 	python3 -m pytest -q tests
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff build/signoff-ci build/signoff-early build/signoff-design \
-		$(foreach eco,$(ECOS),build/$(DESIGN)_$(eco) build/signoff-ci-$(eco) build/checks_$(eco))
+		$(foreach variant,$(ECOS) $(GRADES),build/$(DESIGN)_$(variant) build/signoff-ci-$(variant) build/checks_$(variant)) \
+		$(foreach grade,$(GRADES),build/signoff-early-$(grade))

@@ -93,3 +93,9 @@ set place_density 0.62
 set place_dont_use_vt {*_SL}          ;# SLVT is kept for the stages after the clock tree, which count it
 set setup_margin 10
 set worst_paths 5
+
+# SPEED GRADE
+# A grade's own settings follow and change only what they name.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(GRADE).tcl]
+}

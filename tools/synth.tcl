@@ -21,10 +21,12 @@ set_design_rules -same_polarity -needed_arms
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# CLOCK GATES
-set gates [get_cells -hierarchical -quiet *u_icg]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# KIT CELLS
+# Clock gates, and the inverters of a grade's revision bits, whose inputs are constant. They are
+# kept as instantiated, so that a metal-only change finds every revision bit by name.
+set kit_cells [get_cells -hierarchical -quiet {*u_icg *u_revision_inverter}]
+if {[llength $kit_cells]} {
+  set_dont_touch $kit_cells
 }
 
 # SYNTHESIS

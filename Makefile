@@ -11,7 +11,8 @@ include tools/tools.mk
 DESIGN := spu
 REDUCE_LANES ?= 64
 RTL := $(sort $(wildcard rtl/*.sv))
-BENCH := tb/spu_tb.sv $(sort $(wildcard tb/spu_tb_*.sv)) $(sort $(wildcard tb/models/*.v))
+MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH := tb/spu_tb.sv $(sort $(wildcard tb/spu_tb_*.sv)) $(MODELS)
 SIM_TESTS := workload strides sizes par_backpressure map_backpressure mixed core_reset ring_reset \
 	boot_order duplicates latency random
 CONFIG := signoff/$(DESIGN).toml
@@ -33,6 +34,7 @@ GRADES := 1g2
 GRADE_ECOS_1g2 := eco1
 PERIOD_NS_1g2 := 0.833
 GRADE_RTL_1g2 := rtl/spu_revision_bit.sv
+GRADE_MODELS_1g2 := tb/models/INVx1_ASAP7_75t_R.v
 PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
 VARIANT := $(ECO_NAME)$(GRADE)
 
@@ -112,7 +114,8 @@ ECO_PATCHES += $(if $(GRADE),$(foreach eco,$(GRADE_ECOS_$(GRADE)),$(sort $(wildc
 RELEASE_RTL := $(RTL)
 RELEASE_BENCH := $(BENCH)
 RTL := $(addprefix $(SOURCE_DIR)/,$(RTL) $(GRADE_RTL_$(GRADE)))
-BENCH := $(addprefix $(SOURCE_DIR)/,$(BENCH))
+MODELS := $(addprefix $(SOURCE_DIR)/,$(MODELS) $(GRADE_MODELS_$(GRADE)))
+BENCH := $(addprefix $(SOURCE_DIR)/,$(BENCH) $(GRADE_MODELS_$(GRADE)))
 CONFIG := signoff/$(DESIGN)_$(VARIANT).toml
 
 # The copy's design file names the copy's sources.
@@ -452,7 +455,7 @@ check-scan: $(SCAN_NETLIST)
 check-xreset: $(XRESET_NETLIST) $(SOURCES)
 	@$(call rvt_copy,$<,$(CHECK_DIR)/xreset_netlist.v)
 	@status=0; \
-	$(call own_check,xreset_rtl,spu_reset_check,checks/reset_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),RESET PASS) \
+	$(call own_check,xreset_rtl,spu_reset_check,checks/reset_check.sv $(RTL) $(MODELS),RESET PASS) \
 		|| status=1; \
 	$(call own_check,xreset_netlist,spu_reset_check,$(SIM_NETLIST_OPTIONS) checks/reset_check.sv \
 		$(CHECK_DIR)/xreset_netlist.v $(CELL_MODELS) $(MACRO_MODELS),RESET PASS) || status=1; \
@@ -460,7 +463,7 @@ check-xreset: $(XRESET_NETLIST) $(SOURCES)
 
 check-latency: $(SOURCES)
 	@mkdir -p $(CHECK_DIR)
-	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(sort $(wildcard tb/models/*.v)),LATENCY PASS)
+	@$(call own_check,latency,spu_latency_check,checks/latency_check.sv $(RTL) $(MODELS),LATENCY PASS)
 
 # LEF ABSTRACT
 # Pins on their sides and layers, supply pins on every top strap, and every routed layer blocked.

@@ -160,7 +160,7 @@ Address  Name           Access  Reset       Content
 0x05     INPUT_STALLS   RO      0           input stall cycles
 0x06     OUTPUT_STALLS  RO      0           output stall cycles
 0x07     ERRORS         RO      0           over-long tiles
-0x08     REVISION       RO      constant    0x00000101, [15:8] base layers, [7:0] metal
+0x08     REVISION       RO      constant    [15:8] base layers, [7:0] metal, per release
 =======  =============  ======  ==========  ===============================================
 
 STRIDE takes bits [2:0] of the data's low flit. A ring reset restores it, and a core reset leaves
@@ -170,11 +170,18 @@ propagation bound below.
 REVISION is a constant of the layout, held in no flip-flop. Every read that a node serves returns
 it, during a core reset, in the first packet after either reset and in every unit, so a read shows
 which layout a unit carries. During a ring reset the node serves no packet at all. Bits [15:8] count
-base-layer revisions and bits [7:0] metal-only revisions, and bits [31:16] read 0. Release 1.1
-reads 0x00000101. Release 1.0 has no REVISION, and its node returns 0 for address 0x08, so a
-complete reply with served set and a value of 0 marks a 1.0 unit. A write to REVISION is ignored
-and its packet is marked served, as for the other read-only registers. Addresses 0x09 to 0xFF
-read 0.
+base-layer revisions and bits [7:0] metal-only revisions, and bits [31:16] read 0. Release 1.0
+has no REVISION, and its node returns 0 for address 0x08, so a complete reply with served set and a
+value of 0 marks a 1.0 unit. A write to REVISION is ignored and its packet is marked served, as for
+the other read-only registers. Addresses 0x09 to 0xFF read 0.
+
+=======  ==============  ==========  =====================================
+Release  Layout          REVISION    Content
+=======  ==============  ==========  =====================================
+1.0      1.125 GHz       none        address 0x08 reads 0
+1.1      1.125 GHz       0x00000101  base layers 1, metal change 1
+2.0      1.2 GHz grade   0x00000200  base layers 2, no metal change
+=======  ==============  ==========  =====================================
 
 The counters live in the core. Each is 32 bits wide, wraps from 0xFFFFFFFF to 0, and clears on a
 core reset only. An event is counted three core cycles after it happens.
@@ -268,9 +275,9 @@ Where requests meet
      - The ring's STRIDE register takes the write. The core discards the transfer on offer after its
        reset and takes the next, which carries the write, so the first tile is keyed with it.
    * - REVISION read during a core reset
-     - The ring serves it as usual and returns 0x00000101.
+     - The ring serves it as usual and returns the release's value.
    * - REVISION read as the first packet after a ring reset
-     - The header can be taken at edge 3' at the earliest, and the read returns 0x00000101.
+     - The header can be taken at edge 3' at the earliest, and the read returns the release's value.
    * - counter read during a ring reset
      - No read is served. The node drops every flit from one cycle before its reset acts until the
        reset ends, so the master sees the packet cut short or missing. Afterwards reads return 0

@@ -475,6 +475,39 @@ Bits [15:8] change only with the base layers, so a base-layer revision sets them
 Every 1 of the value comes from an OR gate at a D input of the output flit register, which adds
 no path through another register and leaves the read of every other address as it was.
 
+1.2 GHz grade
+^^^^^^^^^^^^^
+
+The 1.2 GHz grade (release 2.0) is laid out again from synthesis, so it is a base-layer revision
+and reads 0x00000200, base layers 2 and no metal change. Bits [15:8] are set in the RTL as before.
+Each bit of [7:0] is the output of a kit inverter of its own (``INVx1_ASAP7_75t_R``, in the wrapper
+``spu_revision_bit``), which the read multiplexer takes like any other read data. Every inverter
+input sits on a tie-high net, so every metal bit reads 0. Synthesis keeps the eight inverters as
+instantiated, under these names in the synthesized netlist:
+
+===  ======================================================
+Bit  Instance
+===  ======================================================
+0    ``u_ring_node.u_revision_bit0.u_revision_inverter``
+1    ``u_ring_node.u_revision_bit1.u_revision_inverter``
+2    ``u_ring_node.u_revision_bit2.u_revision_inverter``
+3    ``u_ring_node.u_revision_bit3.u_revision_inverter``
+4    ``u_ring_node.u_revision_bit4.u_revision_inverter``
+5    ``u_ring_node.u_revision_bit5.u_revision_inverter``
+6    ``u_ring_node.u_revision_bit6.u_revision_inverter``
+7    ``u_ring_node.u_revision_bit7.u_revision_inverter``
+===  ======================================================
+
+A metal-only change on this grade needs no spare gates for the value:
+
+- To make bit k read 1, the input of bit k's inverter is moved from its tie-high net to the tie-low
+  net of a nearby spare group, which the group's TIELO cell drives. The group's own gates stay
+  where they are.
+- To make the bit read 0 again, the input is moved back to a tie-high net.
+
+Only the wires of that one input pin change, and the read of every other address and bit stays as
+it was.
+
 Floorplan and clocking
 ----------------------
 

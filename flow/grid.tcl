@@ -18,6 +18,21 @@ foreach {layer width pitch offset} $grid_straps {
     -pitch $pitch -offset [format %.3f $first_centre] -starts_with POWER
 }
 
+# MACRO MIDDLE STRAPS
+# Sign-off draws a macro's supply current from the middle of its M4 stripes. The record macros draw as
+# much as the feature macros on a sixth of the area, and the run along their stripes to the nearest
+# M5 strap set the block's worst drop, so each gets a VDD and VSS strap pair over its middle, halfway
+# between two of the core's straps and running the core's height like them.
+lassign [lrange [lsearch -inline -exact -index 0 [lmap {layer width pitch offset} $grid_straps { list $layer $width $pitch $offset }] M5] 1 3] \
+  m5_width m5_pitch m5_offset
+foreach role $centre_strap_roles {
+  set box [[dict get $macro_by_role $role] getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set first_centre [expr {$m5_offset + $m5_track_pitch * round(($middle - $centre_strap_distance / 2.0 - $m5_offset) / $m5_track_pitch)}]
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [format %.3f [expr {$centre_strap_distance - $m5_width}]] \
+    -pitch $m5_pitch -offset [format %.3f [expr {$first_centre - $core_left}]] -number_of_straps 1 -starts_with POWER
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -70,6 +70,9 @@ set grid_straps {
 }
 set grid_cut_pitch {M7 0.078 M8 0.078 M9 0.114}   ;# by the upper layer of the joint, to keep the deck's via spacing
 set top_layer_rc {M8 0.0084 M9 0.0089}            ;# kilohm per um, the extraction rules' values
+set centre_strap_roles {}             ;# macros with a VDD and VSS M5 strap pair of their own over their middle
+set centre_strap_distance 0.336       ;# um between the pair's centres, 0.12 um apart for the deck's 0.072
+set m5_track_pitch 0.048
 
 # SCAN
 set scan_chains 8
@@ -87,6 +90,8 @@ set spare_clearance 3.0               ;# least gap from a group to a macro's edg
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_cells {inverter INVx2_ASAP7_75t_R inverter_second INVx2_ASAP7_75t_R nand NAND2x1_ASAP7_75t_R
   nor NOR2x1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R}
+set spare_units {}                    ;# unit, pattern of its cells, offsets of its groups in spacings
+set spare_unit_spacing 6.0            ;# um between a unit's groups and its middle
 
 # PLACE
 set place_density 0.62

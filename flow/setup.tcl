@@ -47,3 +47,11 @@ set_false_path -setup -from [get_ports scan_en]
 
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# REVISION BITS
+# Each metal revision bit keeps its own inverter, so repair neither resizes nor removes them.
+set revision_cells [get_cells -quiet *u_revision_inverter]
+if {[llength $revision_cells]} {
+  set_dont_touch $revision_cells
+  puts "revision bit inverters kept: [llength $revision_cells]"
+}

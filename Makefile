@@ -374,8 +374,11 @@ ring-paths: $(BUILD_DIR)/5_final.odb
 .PHONY: class-slack
 CLASS_DATABASE ?= $(BUILD_DIR)/5_final.odb
 CLASS_NAME ?= $(basename $(notdir $(CLASS_DATABASE)))
+CLASS_WINDOW ?= 100
 
-class-slack: $(CLASS_DATABASE)
+# The database is read as it stands, so that the report never starts a rebuild under a running check.
+class-slack:
+	@test -f $(CLASS_DATABASE) || { echo "no $(CLASS_DATABASE)"; exit 1; }
 	@status=0; for mode in func shift; do \
 		sdc=$$([ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT)); \
 		$(MAKE) --no-print-directory class-slack-run MODE=$$mode CLASS_SDC=$$sdc || status=1; \
@@ -384,7 +387,7 @@ class-slack: $(CLASS_DATABASE)
 .PHONY: class-slack-run
 class-slack-run:
 	$(call layout,views,flow/class_slack.tcl,class_slack_$(CLASS_NAME)_$(MODE),CLASS_DATABASE=$(CLASS_DATABASE) \
-		MODE=$(MODE) CLASS_SDC=$(CLASS_SDC) CLASS_REPORT=$(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt)
+		MODE=$(MODE) CLASS_SDC=$(CLASS_SDC) CLASS_WINDOW=$(CLASS_WINDOW) CLASS_REPORT=$(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt)
 	@cat $(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt
 
 # CHECKS

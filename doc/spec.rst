@@ -601,6 +601,79 @@ drivers and loads              BUFx4_ASAP7_75t_L at every input, 10 fF on every 
 
 Both modes (functional and scan shift) are closed at both corners.
 
+Speed grade 1.2 GHz
+-------------------
+
+The NPU's faster part clocks its clusters at 1.2 GHz, so the unit has a second grade at an 833 ps
+core period (release 2.0). Function, the behaviour at every port cycle by cycle, the 272-cycle tile
+rate and the parent latency of at most six cycles are those of release 1.1. The grade is laid out
+again from synthesis inside the outline and pins of 1.1, so the NPU floorplan takes either grade.
+Macro positions, the grid below M9, the clock tree, the cells and every wire are its own. Every
+other target stands as above, and the ring (250 MHz) and scan shift (100 MHz) are unchanged.
+
+Port budgets keep their absolute values, so the block's share of each port path shrinks by 56 ps.
+
+===========================================  ========  ========  ==========================================
+Ports                                        Clock     Budget    Left inside the block at 833 ps
+===========================================  ========  ========  ==========================================
+``vox_*``, both directions                   clk       356 ps    833 - 356 - 27 = 450 ps
+``par_*``, ``map_*``, both directions        clk       445 ps    833 - 445 - 27 = 361 ps
+``ring_*``, both directions                  ring_clk  1.6 ns    4000 - 1600 - 27 = 2373 ps
+``rst_n``, ``scan_*``                        clk       416.5 ps  833 - 416.5 - 27 = 389.5 ps
+every port in scan shift                     both      5.0 ns    10000 - 5000 - 27 = 4973 ps
+===========================================  ========  ========  ==========================================
+
+The macro power that the limits state rises with the clock, because on the peak workload every
+macro is accessed every cycle: 6.41 mW per 256x256 and 2.67 mW per smaller macro (889 / 833 of
+the release's figures).
+
+Starting point
+^^^^^^^^^^^^^^
+
+We timed the routed database of release 1.1 with the grade's constraints, in both modes at both
+corners, and ran sign-off's power and drop on it at 833 ps (run 16). Sign-off finds 10 of 27,535
+endpoints short by 9.6 ps at most at SS. The flow's timer, which reads about 8 ps worse than
+sign-off on this block, sorts the endpoints within 100 ps of failing by class (``make
+class-slack``):
+
+====================  =======================  ==========  ============================================
+Class                 Failing (within 100 ps)  Worst       Worst path
+====================  =======================  ==========  ============================================
+refill arbiter        12 (97)                  -17.5 ps    grant register to key store address
+macro address, data   4 (44)                   -17.1 ps    leaf refill count to key store address
+merge node            0 (599)                  0.0 ps      leaf queue entry to tree node record
+feature reduction     0 (40)                   +78.5 ps    running maximum to running maximum
+port                  0 (14)                   +33.0 ps    ``par_ready`` to an output stage's gate
+other                 1 (2,668)                -2.4 ps     leaf queue entry to a neighbour's head mark
+====================  =======================  ==========  ============================================
+
+Hold at FF and the whole of scan shift pass. Power on the peak workload is 114.6 mW, 6.6% over
+release 1.1, and the static drop is 2.33% on VDD and 2.40% on VSS, on the limit, both at the
+supply pin of the east output record macro.
+
+Budget
+^^^^^^
+
+Each class is closed at its cause, in this order of preference: threshold by slack within the SLVT
+cap, useful skew within the clock check's limits, placement and macro positions, the grid, and RTL
+re-pipelining only where a report shows that nothing else closes a class.
+
+- Refill arbiter and key store address. These paths were within 10 ps of the 889 ps period
+  already. Synthesis and repair at 833 ps size and swap them to SLVT by slack, and the key stores
+  stay clocked two buffers after their leaf. No pipeline change is needed, so the refill latency
+  and the tile schedule stay as they are.
+- Merge node, feature reduction and the rest. Repair at 833 ps closes them with the same means.
+- Ports. The voxel inputs carry the hold buffers of the input hold check, which now cost setup.
+  They stay within 450 ps. The outputs leave their registers through one buffer, well within 361 ps.
+- Drop. The record macros draw as much as the feature macros (6.0 mW each at 833 ps, with their
+  Liberty power) on a sixth of the area, and sign-off draws a macro's current from the middle of its
+  M4 supply stripes, which ran 0.8 um to the nearest M5 strap. Each record macro gets a VDD and VSS
+  M5 strap pair over its middle, and moves by up to 1.3 um to sit halfway between two core straps
+  (*Floorplan notes*, section "Power grid").
+
+The grade keeps the spare groups of the release's grid and adds four around the ring node and two
+around each control unit (ingest, refill arbiter, gather control, parent output and map output).
+
 Reduce lanes
 ------------
 

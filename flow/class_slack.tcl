@@ -63,43 +63,50 @@ proc path_class {path} {
 
 set classes {macro_address_data merge_node feature_reduction port refill_arbiter other}
 
-# FAILING ENDPOINTS BY CLASS
+# ENDPOINTS BY CLASS
+# Every endpoint within the window of its worst slack is classed, so that a class that passes still
+# shows its worst path and how many endpoints lie near it.
+set window $::env(CLASS_WINDOW)
 set report [open $::env(CLASS_REPORT) w]
 puts $report "paths of $database in mode $mode, parasitics $parasitics, constraints $::env(CLASS_SDC)"
 foreach {check corner} {max slow min fast} {
   set label [expr {$check eq "max" ? "setup" : "hold"}]
   set paths [find_timing_paths -path_delay $check -corner $corner -group_path_count 200000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0]
-  set count [dict create]
-  set total [dict create]
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $window]
+  set failing [dict create]
+  set near [dict create]
   set worst [dict create]
   foreach class $classes {
-    dict set count $class 0
-    dict set total $class 0.0
+    dict set failing $class 0
+    dict set near $class 0
   }
+  set failing_total 0
   foreach path $paths {
     set class [path_class $path]
     set slack [get_property $path slack]
-    dict incr count $class
-    dict set total $class [expr {[dict get $total $class] + $slack}]
+    dict incr near $class
+    if {$slack < 0} {
+      dict incr failing $class
+      incr failing_total
+    }
     if {![dict exists $worst $class] || $slack < [get_property [dict get $worst $class] slack]} {
       dict set worst $class $path
     }
   }
-  set worst_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+  set worst_slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "above $window"}]
   puts $report ""
-  puts $report [format "%s at %s: %d failing endpoints, worst %.1f ps" $label $corner [llength $paths] $worst_slack]
-  puts $report [format "  %-20s %9s %12s %10s  %s" class endpoints "total (ps)" "worst (ps)" "worst path"]
+  puts $report [format "%s at %s: %d failing endpoints, worst %s ps, endpoints counted up to %s ps" $label $corner \
+    $failing_total $worst_slack $window]
+  puts $report [format "  %-20s %8s %8s %10s  %s" class failing "< $window" "worst (ps)" "worst path"]
   foreach class $classes {
     if {[dict exists $worst $class]} {
       set path [dict get $worst $class]
-      set line [format "  %-20s %9d %12.1f %10.1f  %s -> %s" $class [dict get $count $class] [dict get $total $class] \
+      set line [format "  %-20s %8d %8d %10.1f  %s -> %s" $class [dict get $failing $class] [dict get $near $class] \
         [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     } else {
-      set line [format "  %-20s %9d %12.1f %10s" $class 0 0.0 -]
+      set line [format "  %-20s %8d %8d %10s" $class 0 0 "none"]
     }
     puts $report $line
-    puts $line
   }
   if {$check eq "max"} {
     set worst_setup [dict create]
@@ -107,7 +114,7 @@ foreach {check corner} {max slow min fast} {
       dict set worst_setup $class [list [get_property $path startpoint] [get_property $path endpoint]]
     }
   }
-  set summary [format "class_summary %s %s endpoints %d worst %.1f" $mode $label [llength $paths] $worst_slack]
+  set summary [format "class_summary %s %s failing %d worst %s" $mode $label $failing_total $worst_slack]
   puts $report $summary
   puts $summary
 }

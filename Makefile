@@ -89,8 +89,10 @@ VIEW_SDC_func := $(SDC_PREFIX)_views_func.sdc
 VIEW_SDC_shift := constraints/$(DESIGN)_views_shift.sdc
 
 # FLOW SETTINGS
-# A grade's settings are read after the release's and change only what they name.
+# A grade's settings are read after the release's and change only what they name. A grade also
+# copies the release's pins, which the metal-only changes keep.
 GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
+export PIN_SOURCE_DEF := $(if $(GRADE),$(RELEASE_DIR)/2_floorplan.def)
 
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
@@ -175,8 +177,8 @@ $(NETLIST): $(STAMP_DIR)/synth
 synth: $(NETLIST)
 
 # FLOORPLAN
-$(STAMP_DIR)/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(call flow_inputs,flow/floorplan.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk,$(LIB_SLOW) $(LIB_FAST) $(DONT_USE))
+$(STAMP_DIR)/floorplan: $(NETLIST) $(PIN_SOURCE_DEF) FORCE
+	$(call stamp,$(NETLIST) $(PIN_SOURCE_DEF) $(call flow_inputs,flow/floorplan.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk,$(LIB_SLOW) $(LIB_FAST) $(DONT_USE))
 
 $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan
 	$(call layout,floorplan,flow/floorplan.tcl)

@@ -15,6 +15,34 @@ proc bus_bits {bus first last} {
   return $bits
 }
 
+# A grade that takes another layout's place in the NPU floorplan copies that layout's signal pins
+# exactly, from the PINS section of its DEF, rather than placing its own.
+if {[info exists ::env(PIN_SOURCE_DEF)] && $::env(PIN_SOURCE_DEF) ne ""} {
+  set source [open $::env(PIN_SOURCE_DEF)]
+  set text [read $source]
+  close $source
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins_section
+  set copied 0
+  set pattern {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  foreach {entry name layer x0 y0 x1 y1 x y} [regexp -all -inline $pattern $pins_section] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(PIN_SOURCE_DEF) is not a port of this design"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "port [$bterm getName] has no pin in $::env(PIN_SOURCE_DEF)"
+    }
+  }
+  puts "pins: $copied copied from $::env(PIN_SOURCE_DEF)"
+  return
+}
+
 set low_column [macro_span slot0_low slot1_low]
 set high_column [macro_span slot1_high slot0_high]
 set middle [format "%.3f-%.3f" [expr {$centre_middle - $middle_pin_span / 2.0}] [expr {$centre_middle + $middle_pin_span / 2.0}]]

@@ -134,7 +134,7 @@ source: $(SOURCES)
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-eco ci-grade ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt check-lef check-views picture cell-classes power-split
+	check-clocks check-vt check-lef check-views picture cell-classes power-split spare-table
 
 # The release's views, then those of each metal-only change on it, then those of each grade.
 all: views $(if $(VARIANT),,$(addprefix views-,$(ECOS) $(GRADES)))
@@ -184,6 +184,12 @@ $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorp
 	$(call layout,floorplan,flow/floorplan.tcl)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# A grade's pins come from the release's floorplan, which the release's own rules bring up to date.
+ifneq ($(GRADE),)
+$(PIN_SOURCE_DEF): FORCE
+	@$(MAKE) --no-print-directory GRADE= floorplan
+endif
 
 # The grid stage writes the bump feed points and stops when the committed copy differs. The
 # integration notes' bump table is generated from the copy.
@@ -412,6 +418,11 @@ picture: $(BUILD_DIR)/5_final.def
 	@STAGE_DEF=$(BUILD_DIR)/5_final.def STAGE_IMAGE=doc/images/spu_layout.png STAGE_IMAGE_WIDTH=1000 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+
+# The spare groups by their distance from the ring node, for the integration notes.
+.PHONY: spare-table
+spare-table: $(BUILD_DIR)/5_final.def
+	@python3 flow/spare_table.py $< doc/spare_table$(if $(VARIANT),_$(VARIANT)).rst
 
 # Cells that layout added to the synthesized netlist, by class.
 cell-classes: $(BUILD_DIR)/5_final.v

@@ -21,16 +21,61 @@ foreach {layer width pitch offset} $grid_straps {
 # MACRO MIDDLE STRAPS
 # Sign-off draws a macro's supply current from the middle of its M4 stripes. The record macros draw as
 # much as the feature macros on a sixth of the area, and the run along their stripes to the nearest
-# M5 strap set the block's worst drop, so each gets a VDD and VSS strap pair over its middle, halfway
-# between two of the core's straps and running the core's height like them.
+# M5 strap set the block's worst drop. So each net whose nearest core strap lies farther than the
+# reach from such a macro's middle gets a strap there, running the core's height like the core's.
+# The grid generator drops a strap that comes nearer than the strap gap to one of another command,
+# so a strap stands alone on the free track nearest the middle, or where both nets need one, the two
+# stand as a pair at the middle of the gap between two core straps.
 lassign [lrange [lsearch -inline -exact -index 0 [lmap {layer width pitch offset} $grid_straps { list $layer $width $pitch $offset }] M5] 1 3] \
   m5_width m5_pitch m5_offset
+set m5_half [expr {$m5_pitch / 2.0}]
+proc core_strap_net {centre} {
+  expr {round(($centre - $::m5_offset) / $::m5_half) % 2 == 0 ? "VDD" : "VSS"}
+}
+proc on_track {x} {
+  expr {$::m5_offset + $::m5_track_pitch * round(($x - $::m5_offset) / $::m5_track_pitch)}
+}
+
 foreach role $centre_strap_roles {
   set box [[dict get $macro_by_role $role] getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set first_centre [expr {$m5_offset + $m5_track_pitch * round(($middle - $centre_strap_distance / 2.0 - $m5_offset) / $m5_track_pitch)}]
-  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [format %.3f [expr {$centre_strap_distance - $m5_width}]] \
-    -pitch $m5_pitch -offset [format %.3f [expr {$first_centre - $core_left}]] -number_of_straps 1 -starts_with POWER
+  set below [expr {$m5_offset + $m5_half * floor(($middle - $m5_offset) / $m5_half)}]
+  set above [expr {$below + $m5_half}]
+  set needed {}
+  foreach net {VSS VDD} {
+    set nearest [expr {[core_strap_net $below] eq $net ? $middle - $below : $above - $middle}]
+    if {$nearest > $centre_strap_reach} {
+      lappend needed $net
+    }
+  }
+
+  if {[llength $needed] == 2} {
+    # The VSS strap takes the place of the pair nearer the middle, where run 16 found the larger drop.
+    set gap_middle [expr {($below + $above) / 2.0}]
+    set near [on_track [expr {$gap_middle + ($middle < $gap_middle ? -1 : 1) * $centre_strap_distance / 2.0}]]
+    set far [expr {$near + ($near < $gap_middle ? 1 : -1) * $centre_strap_distance}]
+    set first [expr {min($near, $far)}]
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [format %.3f [expr {$centre_strap_distance - $m5_width}]] \
+      -pitch $m5_pitch -offset [format %.3f [expr {$first - $core_left}]] -number_of_straps 1 \
+      -starts_with [expr {$near == $first ? "GROUND" : "POWER"}]
+    puts [format "M5 strap pair over the middle of %s (%.3f um): VSS at %.3f, VDD at %.3f um" $role $middle $near $far]
+  } elseif {[llength $needed] == 1} {
+    set net [lindex $needed 0]
+    set best ""
+    foreach side {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set track [expr {[on_track $middle] + $side * $m5_track_pitch}]
+      if {$track - $below >= $centre_strap_gap - 1e-6 && $above - $track >= $centre_strap_gap - 1e-6} {
+        set best $track
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "no free M5 track for a $net strap over the middle of macro $role"
+    }
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [format %.3f [expr {$best - $core_left}]] \
+      -number_of_straps 1 -nets $net
+    puts [format "M5 %s strap over the middle of %s (%.3f um) at %.3f um" $net $role $middle $best]
+  }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

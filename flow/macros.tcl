@@ -58,7 +58,6 @@ lassign [macro_size map0] map_width map_height
 lassign [macro_size record_low] record_width record_height
 set centre_west [expr {$low_east + $slot_width}]
 set centre_east $high_west
-set centre_middle_x [expr {($centre_west + $centre_east) / 2.0}]
 set buffer_low_x [expr {$centre_west + $buffer_gap}]
 set buffer_high_x [expr {$centre_east - $buffer_gap - $buffer_width}]
 set map0_x [expr {$buffer_low_x + $buffer_width}]
@@ -72,21 +71,6 @@ dict set macro_place map1        [list $map1_x $core_bottom R0]
 set record_y [expr {$core_bottom + $map_height + 0.096}]
 dict set macro_place record_low  [list $map0_x $record_y MY]
 dict set macro_place record_high [list [expr {$map1_x + $map_width - $record_width}] $record_y R0]
-
-# A macro that gets a strap pair of its own over its middle (grid.tcl) moves toward the die's middle
-# until its middle lies halfway between two M5 straps, on the 48 nm grid.
-lassign [lrange [lsearch -inline -exact -index 0 [lmap {layer width pitch offset} $grid_straps { list $layer $width $pitch $offset }] M5] 2 3] \
-  m5_pitch m5_offset
-set m5_half [expr {$m5_pitch / 2.0}]
-foreach role $centre_strap_roles {
-  lassign [dict get $macro_place $role] x y orientation
-  lassign [macro_size $role] width height
-  set middle [expr {$x + $width / 2.0}]
-  set slot [expr {($middle - $m5_offset - $m5_half / 2.0) / $m5_half}]
-  set target [expr {$m5_offset + $m5_half / 2.0 + $m5_half * ($x < $centre_middle_x ? ceil($slot) : floor($slot))}]
-  set x [expr {$x + round(($target - $middle) / 0.048) * 0.048}]
-  dict set macro_place $role [list $x $y $orientation]
-}
 
 # KEY STORES
 # Both stores hang from the north edge in the middle of the centre, pins facing across the leaf channel.

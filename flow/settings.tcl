@@ -70,8 +70,10 @@ set grid_straps {
 }
 set grid_cut_pitch {M7 0.078 M8 0.078 M9 0.114}   ;# by the upper layer of the joint, to keep the deck's via spacing
 set top_layer_rc {M8 0.0084 M9 0.0089}            ;# kilohm per um, the extraction rules' values
-set centre_strap_roles {}             ;# macros with a VDD and VSS M5 strap pair of their own over their middle
-set centre_strap_distance 0.336       ;# um between the pair's centres, 0.12 um apart for the deck's 0.072
+set centre_strap_roles {}             ;# macros with a strap of each net over their middle
+set centre_strap_reach 0.336          ;# um from a macro's middle within which a strap serves
+set centre_strap_distance 0.336       ;# um between the centres of a pair, 0.12 um apart
+set centre_strap_gap 0.48             ;# um between a strap's centre and one of another command, which the grid generator keeps
 set m5_track_pitch 0.048
 
 # SCAN

@@ -67,11 +67,14 @@ def main():
             lines.append(f"*I {pin} {direction} *D {master}")
         lines.append("*CAP")
         count = 0
+        # The net's own nodes: its port, its internal nodes and the cell pins that it connects.
+        connected = {entry.split()[1] for entry in parts["CONN"].strip().splitlines() if entry.startswith("*I ")}
         for entry in parts.get("CAP", "").strip().splitlines():
             fields = entry.split()
             count += 1
             # A coupling capacitance goes to ground at this net's node.
-            own = fields[1] == net or fields[1].startswith(f"*{net_id}:") or len(fields) == 3
+            own = (fields[1] == net or fields[1].startswith(f"*{net_id}:") or fields[1] in connected
+                   or len(fields) == 3)
             lines.append(f"{count} {rename(fields[1] if own else fields[2])} {fields[-1]}")
         lines.append("*RES")
         count = 0

@@ -6,8 +6,10 @@ row below is a fault that they showed with a concrete case, the fix now in the
 specification, and the test or run that covers it. Rows P1 to P4 come from a second
 reading of the plan and the requirements, and rows F1 onward from the project's own checks. Rows E1
 to E7 come from a reading of the REVISION change of release 1.1, given only the requirements, the
-specification and the change, before its patch was written. Severity is serious where the fault loses or
-corrupts data or misses a stated target, and moderate otherwise.
+specification and the change, before its patch was written. Rows G1 to G11 come from a reading of the
+1.2 GHz grade's plan in the specification, given only the requirements and the specification, while
+its layout was being closed. Severity is serious where the fault loses or corrupts data or misses a
+stated target, and moderate otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +317,88 @@ corrupts data or misses a stated target, and moderate otherwise.
        two runs must take the same cycles. A leaf then waits in the second tier for many of its
        reads, and a probe caught that stuck-at on every one of the 15 bits in each store.
      - bench ``test=core_reset``; sign-off ``mutants`` on release 1.1
+   * - G1
+     - The grade's plan said the key store address paths "were within 10 ps of the 889 ps period",
+       while its own table has them at -17.5 ps at 833 ps in the flow's timer, which is +38.5 ps at
+       889 ps. A pipeline stage in the refill loop, the last resort, would cost far more than the
+       3.75 cycles that the tile period has in hand.
+     - serious
+     - The specification now gives the release's +46.4 ps at 889 ps, 10 ps short at 833 ps, and
+       rules out a stage in the refill loop. Synthesis and repair at 833 ps close the paths with no
+       RTL change.
+     - runs 17 and 19 (setup at SS, paths by class)
+   * - G2
+     - Hold once setup repair and SLVT are in: the key stores' inputs are clocked late and need
+       about 63 ps of path at FF on the pins that also carry the worst setup paths, and the early
+       macros' 90 ps lead at SS shrinks to about 45 ps at FF. The plan gave no hold margin.
+     - moderate
+     - The specification states the order (setup first, hold on the global routes and again on
+       extracted wires) and the flow's 6 ps margin, and names where hold binds.
+     - run 19 (hold at FF and SS, paths by class)
+   * - G3
+     - Scan shift from the ring registers to the core registers: with both clocks in phase and
+       the ring tree in the west strip, a ring-to-core step loses the difference of the two trees'
+       delays. The grade's plan named no lockup latch.
+     - moderate
+     - No change. The chain that leads on the ring registers passes to the core through the lockup
+       latch of the release (section "Clocks and resets" of *Tarim-SPU integration notes*), which
+       the grade keeps, and the shift mode times every path between the clocks.
+     - run 19 (shift hold at FF); ``make GRADE=1g2 check-scan``
+   * - G4
+     - The drop had no margin: run 16 gives 2.40% on VSS at peak, so any power added by the
+       re-layout fails, and the plan gave no figure for its grid fix. It also took 6.0 mW for a
+       record macro against the limits' 2.67 mW.
+     - serious
+     - The specification says that sign-off adds the macros' Liberty power to the stated figures
+       (6.0 mW a record macro). The strap pair over each record macro's middle brings the drop to
+       2.13% on VDD and 1.89% on VSS in run 18.
+     - runs 18 and 19 (sign-off ``ir``)
+   * - G5
+     - The binding port path, ``par_ready`` and ``map_ready`` to the output stages' load enables
+       (+33 ps on the 1.1 layout at 833 ps, a net under both feature columns), was missing from
+       the port budget.
+     - moderate
+     - The specification names it as the binding port path, closed by repair's buffer tree.
+     - run 19 (port class of the paths by class)
+   * - G6
+     - "The block's share of each port path shrinks by 56 ps" is false for ``rst_n`` and
+       ``scan_*`` (28 ps, as their budget is half the period) and for the ring and shift (none).
+     - moderate
+     - The specification says which shares shrink and by how much.
+     - specification, section "Speed grade 1.2 GHz"
+   * - G7
+     - "The behaviour at every port cycle by cycle is that of release 1.1" is false for a REVISION
+       read (0x00000200) and for the handshakes, whose ring-side steps span 7% more core cycles.
+     - moderate
+     - The specification names both, and the integration notes give the handshake bounds at 833
+       ps.
+     - bench of the grade (REVISION read in every run); ``make GRADE=1g2 sim``
+   * - G8
+     - The revision inverters are RVT cells, and the plan did not say that every step reads the
+       RVT library, nor that a test sees the inverter-to-read-mux path after synthesis and layout.
+     - moderate
+     - No change. Every step reads all three threshold flavours, synthesis and layout keep the
+       eight inverters by name, and the bench reads REVISION on the routed netlist.
+     - sign-off ``gatesim``, ``equiv`` and ``rtl`` on the grade (run 19)
+   * - G9
+     - The first ring edge that takes a flit after ``ring_rst_n`` rises, and the framing of a packet
+       cut by the reset, were not in the specification.
+     - moderate
+     - No change. *Tarim-SPU interface* gives both in its section "Where requests meet"
+       ("REVISION read as the first packet after a ring reset", edge 3', and "ring reset in
+       mid-packet"), and the grade does not change the ring node's timing in ring cycles.
+     - bench ``test=ring_reset`` on the grade
+   * - G10
+     - The plan did not say where the grade's RTL change lives, or how release 1.0 still rebuilds
+       exactly beside it.
+     - moderate
+     - The specification says that the grade, like 1.1, is the frozen RTL with patches applied to a
+       copy (``eco/`` then ``grade/``). Release 1.0's netlist and every stage's DEF were compared
+       byte for byte with run 15's after the flow changes.
+     - release identity check of run 19; ``make signoff`` (run 20)
+   * - G11
+     - No utilisation figure for the grade, whose synthesis at 833 ps could grow past the 53%
+       starting target in the frozen core.
+     - moderate
+     - The floorplan notes give it: 52.69% at the first floorplan.
+     - ``make GRADE=1g2 check-floorplan`` (CI step ``grade``)

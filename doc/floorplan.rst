@@ -407,3 +407,35 @@ The script ``checks/floorplan_check.tcl`` holds the placed block and the setting
 the first floorplan's utilisation, the outline, the macros' orientations, gaps and halos, the
 hold bands' density, the pin sides and ranges, the chains (count, balance, coverage, clock
 domains, lockup latch, synchroniser stages) and the routing layers.
+
+1.2 GHz grade
+-------------
+
+The grade at 833 ps (release 2.0) is laid out by the same scripts with its own settings
+(``flow/settings_1g2.tcl``), which change only what follows.
+
+- Outline and pins are those of release 1.1. The pin placer would place the grade's pins for its
+  own netlist, so the floorplan copies all 1,192 signal pins, layer, box and position, from the
+  release's floorplan DEF instead, and sign-off's ``frozen`` check holds them to the routed DEF of
+  1.1. The pin table is unchanged.
+- The synthesis at 833 ps has 7,846.7 um² of standard cells after the scan swap, so the first
+  floorplan's utilisation in the frozen core is 52.69%, against 53.39% for the release. The
+  floorplan check holds it to the same targets.
+- The macros stand where the release has them. Moving the record macros to suit the straps left
+  slivers of 0.77 and 1.25 um between them and the output buffers, which the floorplan check fails
+  (run 19).
+- The grid adds M5 straps over the middle of each record macro, because sign-off draws a macro's
+  current from the middle of its M4 supply stripes. A net whose nearest core strap lies more than
+  0.336 um from the middle gets a strap there, running the core's height. The grid generator drops
+  a strap that comes within 0.48 um, centre to centre, of a strap of another command, so a lone
+  strap takes the free track nearest the middle, and where both nets need one they stand as a pair
+  0.336 um apart at the middle of the gap between two core straps. The west record macro gets a VSS
+  strap at x = 180.684 (its VDD core strap is 0.119 um from its middle) and the east one a pair, VSS
+  at 216.636 and VDD at 216.972, 0.03 and 0.31 um from its middle.
+- The drop estimate after placement takes each macro at its stated figure at 833 ps plus its
+  Liberty power, and the block at 126 mW.
+- Beyond the 52 groups of the grid, 14 spare groups stand around the middle of the cells of the ring
+  node (four, 6 um apart in each direction) and of the ingest, the refill arbiter, the gather
+  control, the parent output and the map output (two each, 6 um east and west). A group whose point
+  falls on a macro moves to the nearest free point. They are named ``spare_<unit>_<index>``, with
+  the units ``ring``, ``ingest``, ``refill``, ``gather``, ``parent`` and ``map``.

@@ -80,6 +80,92 @@ SDC      the ring ports' delays refer to another ring register near the mean arr
 On the 1.1 database (run 13) the largest difference between the models and the routed netlist was
 1.7 ps, on ``scan_in`` at FF, as for release 1.0.
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the same unit laid out again for a core clock of 833 ps (*Tarim-SPU specification*,
+section "Speed grade 1.2 GHz"). Its outline, pins and bump sites are those of release 1.1, so the
+NPU floorplan takes either grade in the same place with the same bump table. ``make GRADE=1g2
+views`` builds its views into ``build/spu_1g2`` from its own synthesis, and ``make GRADE=1g2
+views-commit`` keeps its timing models in ``views/1g2/``. Against 1.1 its views differ as follows.
+
+=======  ==========================================================================================
+View     Difference from release 1.1
+=======  ==========================================================================================
+GDS      every cell and wire below M9, and three more M5 straps over the two output record
+         macros with their vias. The macros, M9, the pins and the outline are the same.
+LEF      the obstructions follow the new wiring. The pins, their layers and boxes, and the supply
+         pins on the M9 straps are the same, and the pin table below holds for both.
+Liberty  ``clk`` at 833 ps: its minimum period at SS falls from 850.7 to 808.3 ps. Input setup
+         arcs move by -115 to +130 ps and output arcs by -73 to +55 ps at SS, as the paths behind
+         each pin are new. The ring inputs lose up to 115 ps of setup, since the revision value
+         now comes from eight inverters rather than the spare decoder of 1.1, and the ring
+         clock's minimum period falls from 955.4 to 919.1 ps.
+netlist  a new synthesis at 833 ps, 46,299 cells, with the eight revision inverters
+         ``u_ring_node.u_revision_bit<k>.u_revision_inverter``
+SPEF     new throughout
+SDC      the grade's constraints (``constraints/spu_1g2_func.sdc``), the same port budgets in ps
+         against an 833 ps clock, and the shift mode as before
+=======  ==========================================================================================
+
+``make GRADE=1g2 check-lef check-views`` holds the 2.0 abstract and models to the same rules. On the
+2.0 database (run 20) the largest difference between the models and the routed netlist was 0.6 ps.
+
+REVISION reads 0x00000200: base layers 2 and metal revision 0. Each bit of [7:0] comes from its own
+inverter, whose input sits on a tie-high net, and a metal-only change sets a bit by moving that input
+to the tie-low net of a spare group (*Tarim-SPU specification*, section "Revision register").
+
+The handshakes of *Tarim-SPU interface*, section "Crossings", keep their bounds in ring and core
+cycles. With C at 0.833 ns they are, with and without the allowance for metastability:
+
+=========================================  ===========  =================
+Bound                                      Release 2.0  Releases 1.0, 1.1
+=========================================  ===========  =================
+stride propagation, 8R + 12C               42.0 ns      42.7 ns
+the same without metastability, 6R + 9C    31.5 ns      32.0 ns
+strides after a core reset, 12R + 13C      58.8 ns      59.6 ns
+snapshot age, 12R + 11C                    57.2 ns      57.8 ns
+the same without metastability, 9R + 9C    43.5 ns      44.0 ns
+first snapshot after reset, 20C + 4R       32.7 ns      33.8 ns
+=========================================  ===========  =================
+
+Power at 833 ps comes from the same workload (``test=workload``, seed 1) at the grade's period,
+averaged from 293.6 to 2466.9 ns, at SS (run 20). The macros' stated figures are the
+specification's at 833 ps, 6.41 mW per 256x256 and 2.67 mW per smaller macro.
+
+====================================  =========  ========  =====
+Group                                 Instances  mW        Share
+====================================  =========  ========  =====
+macros, the specification's figures   12         47.00     41.4%
+macros, their Liberty power           12         41.03     36.1%
+registers                             12,898     11.08     9.7%
+logic and repair                      37,602     8.38      7.4%
+clock tree and clock gates            565        3.86      3.4%
+hold buffers                          3,244      1.16      1.0%
+port buffers                          1,137      1.11      1.0%
+total                                            113.62
+====================================  =========  ========  =====
+
+====  ==========  ==================  ===================================  ================
+Rail  Worst drop  Share of 0.63 V     Where                                At 1.25 x peak
+====  ==========  ==================  ===================================  ================
+VDD   14.0 mV     2.22% (limit 2.4%)  ``u_record_low`` supply pin,          2.78% (limit 3%)
+                                      (181.0, 47.4)
+VSS   12.3 mV     1.96% (limit 2.4%)  ``u_record_high`` supply pin,         2.44% (limit 3%)
+                                      (216.7, 47.0)
+====  ==========  ==================  ===================================  ================
+
+The drop is lower than release 1.1's at more power, because each record macro has an M5 strap of
+each net near the middle of its supply stripes, where sign-off draws its current (runs 18 and 20).
+
+The grade keeps the release's 52 spare groups on the grid and adds 14 around the ring node and the
+control units, named ``spare_<unit>_<index>``. The table lists every group of the routed grade by
+its distance from the middle of the ring node's cells, generated by ``make GRADE=1g2 spare-table``.
+Seven groups lie within 25 um of the ring node, against three in release 1.1, so a later metal
+change of a ring register or a revision bit finds its gates and tie-low nets close by.
+
+.. include:: spare_table_1g2.rst
+
 Pins
 ----
 
@@ -92,7 +178,7 @@ generated from the abstract by ``flow/pin_table.py``.
 Clocks and resets
 -----------------
 
-- ``clk`` (889 ps) enters on the north edge between the two feature columns, and ``ring_clk``
+- ``clk`` (889 ps, 833 ps in release 2.0) enters on the north edge between the two feature columns, and ``ring_clk``
   (4.0 ns) on the west edge. The two are asynchronous, and neither is divided or generated inside.
 - ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time after power-up. Each is
   synchronised in its own domain and must be held low for at least four cycles of its own clock.

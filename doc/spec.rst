@@ -8,7 +8,8 @@ child order it also emits one child-to-parent record per child for the upsamplin
 places four units, one per sparse-convolution cluster, and every figure below is per unit.
 
 We build the unit as one flat hardened block in ASAP7, clocked at 1.125 GHz, with about 48,000
-standard cells and 12 SRAM macros. A register ring on its own clock sets the strides and reads the
+standard cells and 12 SRAM macros, and in a second grade at 1.2 GHz for the NPU's faster part
+(section "Speed grade 1.2 GHz"). A register ring on its own clock sets the strides and reads the
 counters. What is seen at each port and register, bit by bit, is specified in *Tarim-SPU
 interface*, and the chip-level hookup in *Tarim-SPU integration notes*.
 
@@ -605,13 +606,23 @@ Speed grade 1.2 GHz
 -------------------
 
 The NPU's faster part clocks its clusters at 1.2 GHz, so the unit has a second grade at an 833 ps
-core period (release 2.0). Function, the behaviour at every port cycle by cycle, the 272-cycle tile
-rate and the parent latency of at most six cycles are those of release 1.1. The grade is laid out
-again from synthesis inside the outline and pins of 1.1, so the NPU floorplan takes either grade.
-Macro positions, the grid below M9, the clock tree, the cells and every wire are its own. Every
-other target stands as above, and the ring (250 MHz) and scan shift (100 MHz) are unchanged.
+core period (release 2.0). Function, the 272-cycle tile rate, the parent latency of at most six
+cycles and the behaviour of the stream ports cycle by cycle are those of release 1.1. Two things
+differ. REVISION reads 0x00000200 (section "Revision register"), and a stride or counter handshake,
+whose ring-side steps take fixed ring cycles, spans about 7% more core cycles. *Tarim-SPU
+interface* gives those bounds as sums of ring and core cycles (8R + 12C for a stride), which hold
+unchanged, and *Tarim-SPU integration notes* give their values at 833 ps. The grade is
+laid out again from synthesis inside the outline and pins of 1.1, so the NPU floorplan takes either
+grade. Macro positions, the grid below M9, the clock tree, the cells and every wire are its own.
+Every other target stands as above, and the ring (250 MHz) and scan shift (100 MHz) are unchanged.
 
-Port budgets keep their absolute values, so the block's share of each port path shrinks by 56 ps.
+Like release 1.1, the grade is the frozen RTL with patches applied to a copy: the REVISION patch of
+1.1 and the grade's own (``grade/``), which adds the eight revision inverters and sets the base
+revision to 2. Release 1.0 and 1.1 rebuild from the same files as before.
+
+The stream ports' budgets keep their absolute values, so the block's share of each stream path
+shrinks by 56 ps. The reset and scan inputs' budget is half the period, so their share shrinks by
+28 ps, and the ring and shift budgets do not change.
 
 ===========================================  ========  ========  ==========================================
 Ports                                        Clock     Budget    Left inside the block at 833 ps
@@ -625,10 +636,11 @@ every port in scan shift                     both      5.0 ns    10000 - 5000 - 
 
 The macro power that the limits state rises with the clock, because on the peak workload every
 macro is accessed every cycle: 6.41 mW per 256x256 and 2.67 mW per smaller macro (889 / 833 of
-the release's figures).
+the release's figures). Sign-off adds each macro's Liberty power on the workload (about 3.4 mW a
+macro at 833 ps) to the stated figure, so a record macro draws about 6.0 mW in the drop analysis.
 
 Starting point
-^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~
 
 We timed the routed database of release 1.1 with the grade's constraints, in both modes at both
 corners, and ran sign-off's power and drop on it at 833 ps (run 16). Sign-off finds 10 of 27,535
@@ -652,24 +664,32 @@ release 1.1, and the static drop is 2.33% on VDD and 2.40% on VSS, on the limit,
 supply pin of the east output record macro.
 
 Budget
-^^^^^^
+~~~~~~
 
 Each class is closed at its cause, in this order of preference: threshold by slack within the SLVT
 cap, useful skew within the clock check's limits, placement and macro positions, the grid, and RTL
 re-pipelining only where a report shows that nothing else closes a class.
 
-- Refill arbiter and key store address. These paths were within 10 ps of the 889 ps period
-  already. Synthesis and repair at 833 ps size and swap them to SLVT by slack, and the key stores
-  stay clocked two buffers after their leaf. No pipeline change is needed, so the refill latency
-  and the tile schedule stay as they are.
+- Refill arbiter and key store address. These paths set the release's worst slack, +46.4 ps at
+  889 ps, so the 56 ps cut leaves them about 10 ps short. Synthesis and repair that aim at 833 ps
+  from the start size them and swap them to SLVT by slack, well inside the cap, and the key stores
+  stay clocked two buffers after their leaf, whose read data keep their own slack. No pipeline
+  change is needed, so the refill latency and the tile schedule stay as they are. A stage in the
+  refill loop would cost far more than the 3.75 cycles that the tile period has in hand.
 - Merge node, feature reduction and the rest. Repair at 833 ps closes them with the same means.
-- Ports. The voxel inputs carry the hold buffers of the input hold check, which now cost setup.
-  They stay within 450 ps. The outputs leave their registers through one buffer, well within 361 ps.
+- Ports. The binding port path is ``par_ready`` (and ``map_ready``) to the load enables of the
+  output stages, +33 ps on the 1.1 layout at 833 ps, with the net spread under both feature
+  columns. Repair buffers it as a tree at 833 ps. The voxel inputs carry the hold buffers of the
+  input hold check, which now cost setup, and stay within 450 ps. The outputs leave their registers
+  through one buffer, well within 361 ps.
+- Hold. Hold is repaired at FF after setup, on the global routes and once more on extracted wires,
+  to the flow's 6 ps margin. The key stores' inputs, clocked late, and the macros clocked early,
+  whose lead shrinks at FF, are where it binds.
 - Drop. The record macros draw as much as the feature macros (6.0 mW each at 833 ps, with their
   Liberty power) on a sixth of the area, and sign-off draws a macro's current from the middle of its
-  M4 supply stripes, which ran 0.8 um to the nearest M5 strap. Each record macro gets a VDD and VSS
-  M5 strap pair over its middle, and moves by up to 1.3 um to sit halfway between two core straps
-  (*Floorplan notes*, section "Power grid").
+  M4 supply stripes, which ran up to 1.2 um to the nearest M5 strap of their net. Each record macro
+  gets an M5 strap of each net that has none within 0.336 um of its middle (*Floorplan notes*,
+  section "1.2 GHz grade").
 
 The grade keeps the spare groups of the release's grid and adds four around the ring node and two
 around each control unit (ingest, refill arbiter, gather control, parent output and map output).
@@ -695,6 +715,11 @@ floorplan's utilisation within the frozen outline is 53.39% (``make check-floorp
 Release 1.1 adds the REVISION register to the routed 1.0 layout by a metal-only change. Its RTL
 change is one case of the ring node's read multiplexer, kept as a patch in ``eco/`` beside the
 frozen RTL, so that ``make`` still rebuilds release 1.0 exactly and then applies the change.
+
+Release 2.0 is the 1.2 GHz grade. Its RTL is the frozen RTL with the patch of release 1.1 and the
+grade's own patch in ``grade/`` (the eight revision inverters and base revision 2), synthesised at
+833 ps and laid out again inside the frozen outline and the pins of 1.1. Its synthesis has 46,299
+cells, and the first floorplan's utilisation is 52.69%.
 
 The die is frozen at 381.510 x 127.170 um, with the core at (2.160, 2.160) to (379.350, 125.010),
 377.190 x 122.850 um. It follows from the synthesis of the frozen RTL: 8,032.8 um² of standard

@@ -172,3 +172,54 @@ routing can fill.
      - 0
      - 60,365
      - 9,127 um2
+   * - 16 grade analysis
+     - d828538
+     - release 1.1's database timed at 833 ps; sign-off slack, power and drop
+     - -9.6 ps
+     - -42.7 ps
+     - +9.5 ps
+     - n/a (1.1's routing)
+     - n/a
+     - 60,365
+     - 9,127 um2
+   * - 17 grade, first layout
+     - d828538
+     - grade routed from synthesis at 833 ps; sign-off slack, electrical and clocks pass
+     - +34.5 ps
+     - 0
+     - +6.4 ps
+     - none, fullest gcell 99%
+     - not run
+     - 61,062
+     - 9,121 um2
+   * - 18 grade, record macro straps
+     - 87d6c58
+     - routed; sign-off slack, power and drop pass (VDD 2.13%, VSS 1.89%)
+     - +33.2 ps
+     - 0
+     - +5.2 ps
+     - not kept
+     - not run
+     - not kept
+     - not kept
+   * - 19 grade, first whole sign-off
+     - 0189be2
+     - sign-off PASS with the record written; own floorplan check failed (macro slivers)
+     - +26.7 ps
+     - 0
+     - +8.9 ps
+     - none, fullest gcell 97%
+     - 0
+     - 55,663
+     - 8,705 um2
+   * - 20 grade sign-off
+     - f5eda0c
+     - sign-off PASS with the record written; own checks pass once the view check's port-net
+       SPEF counts a net's cell pins
+     - +32.9 ps
+     - 0
+     - +6.7 ps
+     - none, fullest gcell 97%
+     - 0
+     - 55,322
+     - 8,693 um2

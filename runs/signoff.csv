@@ -26,6 +26,33 @@ spu,synth_cells,49660
 spu,tile_cycles_full_width,261.1
 spu,timed_endpoints,56296
 spu,wire_length_um,449685
+spu_1g2,bench_beat_to_parent_cycles,16
+spu_1g2,bench_blocky_tile_cycles,265.75
+spu_1g2,bench_children_per_cycle_full_and_tile20,0.529
+spu_1g2,bench_children_per_cycle_tile1,0.196
+spu_1g2,bench_children_per_cycle_tile20,0.645
+spu_1g2,bench_children_per_cycle_tile64,0.928
+spu_1g2,bench_parent_latency_floor_cycles,3
+spu_1g2,bench_peak_end_ns,2466.93
+spu_1g2,bench_peak_start_ns,293.633
+spu_1g2,bench_reduce_lanes,64
+spu_1g2,bench_stall_cycles_tile20_after_full,246
+spu_1g2,bench_tile_cycles,261
+spu_1g2,bench_tile_drain_cycles,271
+spu_1g2,cell_area_um2,8692.86
+spu_1g2,core_area_um2,46337.8
+spu_1g2,die_area_um2,48516.6
+spu_1g2,excepted_endpoints,696
+spu_1g2,exceptions,9
+spu_1g2,hold_slack_ns,0.006725
+spu_1g2,max_delays_ns,0.833
+spu_1g2,period_ns,0.833
+spu_1g2,power_mw,113.62
+spu_1g2,setup_slack_ns,0.032889
+spu_1g2,synth_cells,46287
+spu_1g2,tile_cycles_full_width,261
+spu_1g2,timed_endpoints,56296
+spu_1g2,wire_length_um,443669
 spu_eco1,bench_beat_to_parent_cycles,16
 spu_eco1,bench_blocky_tile_cycles,268.25
 spu_eco1,bench_children_per_cycle_full_and_tile20,0.528

@@ -55,7 +55,7 @@ So the masks of M1 to M7 and V1 to V6 change, and the base layers, V7, M8, V8 an
 trials to keep M6 and M7 failed. Detailed routing with M5 as its top layer sent every net with wires
 above M5 (4,062) to be routed anew and ended with 390 violations after 16 rounds. Global routes held
 to M2 to M5, with the detailed router on the release's layers, still left some of the change's nets
-on M6 and M7. We did not find why.
+on M6 and M7. We did not find why here; run 22 did.
 
 Ring paths
 ----------

@@ -223,3 +223,13 @@ routing can fill.
      - 0
      - 55,322
      - 8,693 um2
+   * - 22 metal layers of a change
+     - d6316c4
+     - run 13's change repeated outside the project with guides held to M2 to M5 and written out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations
+     - n/a
+     - n/a

@@ -101,7 +101,7 @@ Liberty  ``clk`` at 833 ps: its minimum period at SS falls from 850.7 to 808.3 p
          each pin are new. The ring inputs lose up to 115 ps of setup, since the revision value
          now comes from eight inverters rather than the spare decoder of 1.1, and the ring
          clock's minimum period falls from 955.4 to 919.1 ps.
-netlist  a new synthesis at 833 ps, 46,299 cells, with the eight revision inverters
+netlist  a new synthesis at 833 ps, 46,287 cells and 12 macros, with the eight revision inverters
          ``u_ring_node.u_revision_bit<k>.u_revision_inverter``
 SPEF     new throughout
 SDC      the grade's constraints (``constraints/spu_1g2_func.sdc``), the same port budgets in ps

@@ -718,7 +718,7 @@ frozen RTL, so that ``make`` still rebuilds release 1.0 exactly and then applies
 
 Release 2.0 is the 1.2 GHz grade. Its RTL is the frozen RTL with the patch of release 1.1 and the
 grade's own patch in ``grade/`` (the eight revision inverters and base revision 2), synthesised at
-833 ps and laid out again inside the frozen outline and the pins of 1.1. Its synthesis has 46,299
+833 ps and laid out again inside the frozen outline and the pins of 1.1. Its synthesis has 46,287
 cells, and the first floorplan's utilisation is 52.69%.
 
 The die is frozen at 381.510 x 127.170 um, with the core at (2.160, 2.160) to (379.350, 125.010),

@@ -535,7 +535,9 @@ The core area is set so that the first floorplan's utilisation is 53%. With our 
 8,000 um² of standard cells and 16,570 um² of macros, that is 24,570 / 0.53 = 46,360 um², and at 3:1
 a core of about 373 x 124 um. The first synthesis corrected the cell figure, and the outline
 frozen with the RTL is given under Status below. The exact outline, macro positions, channels, pins and grid are derived in
-*Floorplan notes*.
+*Floorplan notes*. The 1.2 GHz grade keeps this floorplan with the same macro positions and pins,
+and adds M5 straps over the middles of the two output record macros (section "Speed grade 1.2
+GHz").
 
 Power grid
 ----------
@@ -600,7 +602,9 @@ signal routing                 M1 to M7, with M8 and M9 for supplies only
 drivers and loads              BUFx4_ASAP7_75t_L at every input, 10 fF on every output
 =============================  ===============================================================
 
-Both modes (functional and scan shift) are closed at both corners.
+Both modes (functional and scan shift) are closed at both corners. The 1.2 GHz grade keeps every
+row with the core clock at 833 ps, and its budget by path class is given in section "Speed grade
+1.2 GHz".
 
 Speed grade 1.2 GHz
 -------------------

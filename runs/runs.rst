@@ -223,6 +223,17 @@ routing can fill.
      - 0
      - 55,322
      - 8,693 um2
+   * - 21 release 2.0 sign-off
+     - d2e2263
+     - 1.0, 1.1 and 2.0 rebuilt from an empty build folder, sign-off PASS of all three with their
+       records; own checks pass on all three
+     - +32.9 ps (2.0); +46.4 ps (1.0, 1.1)
+     - 0
+     - +6.7 ps (2.0); +9.5 ps (1.0, 1.1)
+     - none, fullest gcell 97% (2.0)
+     - 0
+     - 55,322 (2.0)
+     - 8,693 um2 (2.0)
    * - 22 metal layers of a change
      - d6316c4
      - run 13's change repeated outside the project with guides held to M2 to M5 and written out

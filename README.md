@@ -5,83 +5,113 @@ of up to 256 active voxels in hash order, one child a cycle, groups the children
 sorting their stride-shifted keys through a run sorter and a tree of two-input merge nodes, takes
 the per-channel maximum of their 64 INT8 features, and emits one record per parent and one
 child-to-parent record per child. A register ring on its own clock sets the strides and reads the
-counters. The block is one flat ASAP7 layout clocked at 1.125 GHz (889 ps), with about 49,000
-synthesised cells and 12 SRAM macros. The NPU places four copies.
+counters. The block is one flat ASAP7 layout with about 49,000 synthesised cells and 12 SRAM
+macros, in two speed grades with the same outline and pins: 1.125 GHz (889 ps, releases 1.0 and
+1.1) and 1.2 GHz (833 ps, release 2.0). The NPU places four copies.
 
 ![Routed block, 381.5 x 127.2 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make ECO_NAME=eco1 picture` from release 1.1's routed database (supplies
+The picture is drawn by `make GRADE=1g2 picture` from release 2.0's routed database (supplies
 hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends, each with its
 two slot macros; the sorter, merge tree and map logic fill the centre, with the key stores on the
 north edge and the output buffers and map stores on the south edge.
 
 ## Status
 
-Release 1.1 is signed off. It is release 1.0 with a read-only REVISION register on the ring (0x08,
-reading 0x00000101), added by a metal-only change on the routed 1.0 database: 19 spare gates in 8
-spare groups rewired and 44 nets routed again, with no cell added, removed, moved or resized.
-Release 1.1 is commit 9a413a5, as signed off. `make signoff` on it, in a clean checkout with an
-empty build folder, rebuilt the 1.0 layout from synthesis and signed it off (`SIGNOFF PASS spu`),
-applied the change and signed off the result (`SIGNOFF PASS spu_eco1`), both with their recorded
-figures compared, and every own check passed on both databases (run 15 in [runs/](runs/runs.rst),
-52 minutes). The change itself is described in run 13. The commits after 9a413a5 change only
-documents (this README, the run records and the table), so a later checkout builds the same
-release 1.1.
+Release 2.0, the 1.2 GHz grade, is signed off. Release 2.0 is commit d2e2263, as signed off: `make
+signoff` on it, in a clean checkout with an empty build folder, rebuilt release 1.0 from synthesis
+and signed it off (`SIGNOFF PASS spu`), applied release 1.1's change and signed it off (`SIGNOFF
+PASS spu_eco1`), built the grade from synthesis and signed it off (`SIGNOFF PASS spu_1g2`), all
+three with their recorded figures compared, and every own check passed on all three databases (run
+21 in [runs/](runs/runs.rst), 73 minutes). The commits after d2e2263 change only documents and run
+records, so a later checkout builds the same three releases.
 
-Releases are named by their commit, since the repository carries no tags. Release 1.0 is commit
-0605f79, which adds documents to the commits that runs 11 and 12 signed off. Its RTL, bench,
-constraints and flow stay as they were, so `make` still rebuilds its database exactly, and `make
-signoff` still signs it off before it applies the change. The change's RTL and bench edits are
-patches in `eco/`, applied to a copy in the build folder.
-The RTL is frozen as of commit 8582061 and the die with it at 381.510 x 127.170 um (core 377.190 x
-122.850 um); the leaves' third staged record came later, for a failing bench run (design review
-case F2).
+Release 2.0 is the frozen RTL with release 1.1's REVISION patch and a patch of the grade's own
+(`grade/`: eight revision inverters, REVISION 0x00000200), synthesised at 833 ps and laid out again
+inside the outline and pins of release 1.1, which sign-off's `frozen` check holds. Timing closed at
+833 ps without a change to the RTL's pipeline; the drop, on its limit when release 1.1 was timed at
+833 ps (run 16), closed with M5 straps over the middles of the two output record macros (runs 18 to
+20). Releases 1.0 and 1.1 stay as they were: after the flow's changes for the grade, release 1.0's
+synthesised netlist, every stage's DEF and its final netlist were byte-identical (sha256) to those
+of run 15, built from a clean checkout of commit 87d6c58 and again in run 21; release 1.1's routed
+DEF was byte-identical to run 15's as well.
+
+Release 1.1 is commit 9a413a5, and release 1.0 commit 0605f79; releases are named by commit, since
+the repository carries no tags. Release 1.1 added a read-only REVISION register on the ring (0x08,
+0x00000101) to the routed 1.0 database by a metal-only change: 19 spare gates in 8 spare groups
+rewired and 44 nets routed again (run 13). The RTL is frozen as of commit 8582061 and the die with
+it at 381.510 x 127.170 um (core 377.190 x 122.850 um); the leaves' third staged record came later,
+for a failing bench run (design review case F2). Later changes are patches in `eco/` and `grade/`,
+applied to a copy in the build folder.
 
 ## Targets and results
 
-The table describes the shipped database, release 1.1, with figures from run 15 unless the row says
-otherwise. Release 1.0's figures differ only where the row says so. Timing is at SS 0.63 V 100 C
+Each shipped database has its own column, each figure naming its run. Timing is at SS 0.63 V 100 C
 for setup and FF for hold, with 5% OCV, 27 ps and 8 ps uncertainty, and extracted parasitics. Power
 and IR drop are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate,
 and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Core clock, `func` | 889 ps | setup slack +46.4 ps (SS), hold +9.5 ps (FF), as in 1.0 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | ring paths +684.6 ps (SS, port budgets); flit register +1,650.8 ps (1.0: +1,691.5) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns (1.0: +4.30), hold +9.5 ps; chain 7's handover +5,085 ps from its latch (FF, run 11) | sign-off `slack` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19% (13.8 mV), VSS 2.25% (14.2 mV) at 107.5 mW; 2.73% and 2.81% at 1.25 x | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% | `make check-vt` |
-| Starting utilisation | 53% | 53.39% at the floorplan | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares, 19 of them in use in 1.1 | sign-off `size` |
-| Clock skew | none stated | 30.4 ps (sign-off); registers 30.1 ps at SS, 24.7 ps at FF | sign-off `clocks`; `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0 and 0; 44 nets rerouted; V7, M8, V8 and M9 unchanged | sign-off `frozen`, goals |
-| REVISION register | 0x00000101 | read at the end of every bench run, and in directed cases of four runs, during a core reset and first after a ring reset among them | bench, in 1.1's configuration |
+| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Source |
+| --- | --- | --- | --- | --- |
+| Core clock, `func` | 889 ps; 833 ps for 2.0 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | sign-off `slack` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | `make check-vt` |
+| Starting utilisation | 53% | 53.39% at the floorplan | 52.69% at the floorplan | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | sign-off `size` |
+| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0 | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | sign-off `frozen` |
+| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
+
+## Release 2.0
+
+Release 2.0 adds the 1.2 GHz grade: its patch in `grade/`, constraints beside the release's
+(`constraints/spu_1g2_*.sdc`), flow settings (`flow/settings_1g2.tcl`), sign-off configuration
+(`signoff/spu_1g2.toml`, with a `[frozen]` table on release 1.1's routed DEF) and its timing models
+in `views/1g2/`. `make GRADE=1g2 views` builds its GDS, LEF, netlist, SPEF and SDC into
+`build/spu_1g2`. The [integration notes](doc/integration.rst) say which views differ from 1.1,
+give power and drop with their workload, and list the spare groups.
+
+- Power rises with the clock, to 113.6 mW at SS with the specification's macro figures scaled by
+  889/833. Timed at 833 ps, release 1.1 drew 114.6 mW and dropped 2.40% on VSS at the east record
+  macro's supply pin, on the limit (run 16). Sign-off draws a macro's current from the middle of
+  its M4 supply stripes, so each record macro now has an M5 strap of each net near its middle.
+- The grade keeps the release's 52 spare groups and adds four around the ring node and two around
+  each control unit. Seven groups lie within 25 um of the ring node (three in 1.1).
+- A review of the grade's plan gave rows G1 to G11 of the [design review](doc/design_review.rst),
+  each fixed in the specification or shown by a run.
+
+Open items of release 2.0:
+
+- Hold at FF is +6.7 ps, against +9.5 ps for release 1.1; the flow repairs to a 6 ps margin.
+- Register skew at SS is 40.5 ps against the clock check's 41.6 ps (5% of the period).
+- The VDD drop at the west record macro (2.22%) is mostly the grid around it, 50 um from the
+  nearest VDD bump; the strap beside its middle already stood there.
 
 ## Release 1.1
 
 Release 1.1 adds to release 1.0 the metal-only change `eco1`: the RTL and bench patches in `eco/`,
 the change's script (`eco/eco1.tcl`), its sign-off configuration (`signoff/spu_eco1.toml`, with a
 `[frozen]` table on the 1.0 database) and its timing models in `views/eco1/`. `make ECO_NAME=eco1
-views` builds its GDS, LEF, netlist, SPEF and SDC into `build/spu_eco1`. The [integration
-notes](doc/integration.rst) say which views differ from 1.0 and why, and list the spares that the
-change took and those kept for later metal revisions.
+views` builds its GDS, LEF, netlist, SPEF and SDC into `build/spu_eco1`.
 
 - Three spare groups lie within 25 um of the ring node and five within 50 um, against the eight
-  that the register needs, so the change takes the eight nearest, up to 62 um away. The ring's
-  4.0 ns leaves room for that.
+  that the register needs, so the change takes the eight nearest, up to 62 um away.
 - The change's wires use M1 to M7 and V1 to V6, so a 1.1 mask set renews those 13 layers and keeps
   V7, M8, V8 and M9 and the base layers. Holding the router below M6 was tried, and sent every net
-  with wires above M5 (4,062) to be routed anew, with 390 violations left (run 13).
+  with wires above M5 (4,062) to be routed anew, with 390 violations left (run 13); with only the
+  guides held below M6, the detailed router still used M6 and M7 for 14 of the 42 nets, since it
+  keeps a net to its own layer range rather than to its guides' layers (run 22).
 
 ## Release 1.0
 
@@ -91,15 +121,15 @@ modes at SS and FF in `views/`. `make views` builds the GDS, LEF abstract, netli
 them; the [integration notes](doc/integration.rst) list the files, pins, budgets, scan procedure,
 power and IR with the workload that gave them, and the spare cells.
 
-Open items of both releases, each with its figure and cause:
+Open items of all releases, each with its figure and cause:
 
 - Setup slack at SS is +46.4 ps against +54.1 ps in run 07. The worst path runs from the refill
   arbiter's grant to a key store's address, and the leaves' third staged record (case F2)
   lengthened the refill paths; the hold fixes cost no setup (+60.8 ps on the earlier RTL, run 09).
-- Control mutant 106 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives.
-  A probe found no port-visible difference in 1,000 runs with resets in mid-traffic, and
-  `make check-ingest-hold` proves none within 40 cycles after reset; the unbounded proof did not
-  close, so it is not listed as equivalent.
+- Control mutant 106 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives,
+  in every release. A probe found no port-visible difference in 1,000 runs with resets in
+  mid-traffic, and `make check-ingest-hold` proves none within 40 cycles after reset; the unbounded
+  proof did not close, so it is not listed as equivalent.
 - Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.479
   and 0.586 parents a cycle at 50%, 75% and 90% `par_ready` duty (`make drain`). Tiles of eight
   children a parent lose nothing. The specification states the bound.
@@ -110,17 +140,19 @@ Open items of both releases, each with its figure and cause:
   need.
 - SRAM timing and power rest on typical-only views and stated figures, so those figures are
   estimates; the IR figure counts the macros' Liberty power on top of their stated power and is
-  conservative by that share (38.7 of 107.5 mW).
+  conservative by that share (38.7 of 107.5 mW in 1.1, 41.0 of 113.6 mW in 2.0).
 
 ## Building and testing
 
 `make` builds every result from the committed files: release 1.0 in `build/spu/` (synthesis,
 floorplan, placement with scan, clock trees, routing and the hand-off views), then release 1.1 in
 `build/spu_eco1/` (the patched copy of the RTL and bench, its synthesis, the metal-only change on
-the 1.0 database, finish and the views). A stage is redone only when the content of its inputs
-changes. `make signoff` runs the whole sign-off and then the project's own checks, on 1.0 and then
-on 1.1. `make sim` runs the testbench in four-state simulation. `ECO_NAME=eco1` on make's command
-line points any target at release 1.1 (`make ECO_NAME=eco1 sim`, `check-views`, `views-commit`).
+the 1.0 database, finish and the views), then release 2.0 in `build/spu_1g2/` (its patched copy,
+synthesis at 833 ps and the whole layout flow with the grade's settings). A stage is redone only
+when the content of its inputs changes. `make signoff` runs the whole sign-off and then the
+project's own checks, on 1.0, then 1.1, then 2.0. `make sim` runs the testbench in four-state
+simulation. `ECO_NAME=eco1` on make's command line points any target at release 1.1, and
+`GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`, `views-commit`).
 
 | Target | What it does |
 | --- | --- |
@@ -135,6 +167,8 @@ line points any target at release 1.1 (`make ECO_NAME=eco1 sim`, `check-views`, 
 | `make check-ingest-hold` | the bounded proof on the surviving ingest mutant (40 cycles after reset) |
 | `make ring-paths` | the setup and hold slack of the ring's paths and of the output flit register |
 | `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ |
+| `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
+| `make GRADE=1g2 spare-table` | the grade's spare groups by their distance from the ring node, for the integration notes |
 
 The test command, run by CI, is
 
@@ -150,6 +184,7 @@ which runs these steps and ends with a count of the steps passed and failed:
 | eq | the equivalence check of the placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on the placed design |
+| grade | for release 2.0: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench`, its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
 | model | `python3 -m pytest -q tests` |
 
 ## Tools
@@ -168,11 +203,12 @@ reference model's tests.
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | the top-level testbench and the project's own memory and clock-gate models |
 | `model/` | tile-level reference model and the cycle model of the sorter, tree and slots |
-| `constraints/` | SDC by clock and interface, for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts |
+| `constraints/` | SDC by clock and interface, for the `func` and `shift` modes; the 1.2 GHz grade's functional mode in `spu_1g2_*.sdc` |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and the 1.2 GHz grade's (`settings_1g2.tcl`) |
 | `eco/` | metal-only changes on a release: RTL and bench patches, the change's script and its reports |
+| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches |
 | `checks/` | the project's own checks |
-| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/` |
+| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/` |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |

@@ -29,12 +29,21 @@ RELEASE_DIR := build/$(DESIGN)
 # GRADE=1g2 builds the 1.2 GHz grade from synthesis in a folder of its own. Its RTL and bench are a
 # copy with the revision change of release 1.1 and the grade's own patches applied, and it has its
 # own constraints, flow settings and sign-off configuration. The release stays as it is.
+# GRADE=1g2_lp builds release 2.1, the same grade laid out again for power: 2.0's patches, then its
+# own from lp/, 2.0's sign-off constraints, and its own flow settings and sign-off configuration.
 GRADE ?=
-GRADES := 1g2
+GRADES := 1g2 1g2_lp
 GRADE_ECOS_1g2 := eco1
 PERIOD_NS_1g2 := 0.833
 GRADE_RTL_1g2 := rtl/spu_revision_bit.sv
 GRADE_MODELS_1g2 := tb/models/INVx1_ASAP7_75t_R.v
+GRADE_PATCHES_1g2 := $(sort $(wildcard grade/1g2_*.patch))
+GRADE_ECOS_1g2_lp := $(GRADE_ECOS_1g2)
+PERIOD_NS_1g2_lp := $(PERIOD_NS_1g2)
+GRADE_RTL_1g2_lp := $(GRADE_RTL_1g2)
+GRADE_MODELS_1g2_lp := $(GRADE_MODELS_1g2)
+GRADE_PATCHES_1g2_lp := $(GRADE_PATCHES_1g2) $(sort $(wildcard lp/1g2_lp_*.patch))
+SDC_GRADE_1g2_lp := 1g2
 PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
 VARIANT := $(ECO_NAME)$(GRADE)
 
@@ -77,12 +86,16 @@ LIB_TYPICAL := $(call kit_libs,TT) $(MACRO_LIBS)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* DFFLQ*
 
 # CONSTRAINTS
-# A grade times the functional mode at its own period, in files of its own beside the release's.
-# Shift mode is the same for every grade.
+# A grade times the functional mode at its own period, in files of its own beside the release's, or
+# in those of the grade that SDC_GRADE_<grade> names. A flow-only constraint of its own goes in
+# constraints/<design>_<grade>_flow.sdc. Shift mode is the same for every grade.
+SDC_GRADE := $(or $(SDC_GRADE_$(GRADE)),$(GRADE))
 GRADE_SDC := $(sort $(wildcard $(foreach grade,$(GRADES),constraints/$(DESIGN)_$(grade)_*.sdc)))
-SDC_FILES := $(filter-out $(GRADE_SDC),$(sort $(wildcard constraints/*.sdc))) $(if $(GRADE),$(filter constraints/$(DESIGN)_$(GRADE)_%,$(GRADE_SDC)))
-SDC_PREFIX := constraints/$(DESIGN)$(if $(GRADE),_$(GRADE))
-SDC_FLOW := $(SDC_PREFIX)_flow.sdc
+GRADE_OWN_SDC := $(if $(GRADE),$(wildcard $(addprefix constraints/$(DESIGN)_$(SDC_GRADE)_,flow.sdc func.sdc views_func.sdc) \
+	$(if $(filter-out $(SDC_GRADE),$(GRADE)),constraints/$(DESIGN)_$(GRADE)_flow.sdc)))
+SDC_FILES := $(filter-out $(GRADE_SDC),$(sort $(wildcard constraints/*.sdc))) $(GRADE_OWN_SDC)
+SDC_PREFIX := constraints/$(DESIGN)$(if $(GRADE),_$(SDC_GRADE))
+SDC_FLOW := $(or $(filter constraints/$(DESIGN)_$(GRADE)_flow.sdc,$(GRADE_OWN_SDC)),$(SDC_PREFIX)_flow.sdc)
 SDC_FUNC := $(SDC_PREFIX)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 VIEW_SDC_func := $(SDC_PREFIX)_views_func.sdc
@@ -97,8 +110,8 @@ export PIN_SOURCE_DEF := $(if $(GRADE),$(RELEASE_DIR)/2_floorplan.def)
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
 # that the stage reports run in a second tool.
-sourced = $(shell sed -n 's|^ *source \[file join \[file dirname \[info script\]\] \([a-z_]*\.tcl\)\].*|flow/\1|p' $(1) 2>/dev/null)
-flow_inputs = $(sort $(1) flow/picture.tcl $(GRADE_SETTINGS) $(foreach script,$(call sourced,$(1)),$(call flow_inputs,$(script))))
+sourced = $(shell sed -n 's|^ *source \[file join \[file dirname \[info script\]\] \([a-z0-9_]*\.tcl\)\].*|flow/\1|p' $(1) 2>/dev/null)
+flow_inputs = $(sort $(1) flow/picture.tcl $(GRADE_SETTINGS) $(call sourced,$(GRADE_SETTINGS)) $(foreach script,$(call sourced,$(1)),$(call flow_inputs,$(script))))
 
 export DESIGN BUILD_DIR LOG_DIR REPORT_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS
 export LIB_SLOW LIB_FAST LIB_TYPICAL DONT_USE REDUCE_LANES
@@ -112,7 +125,7 @@ ifneq ($(VARIANT),)
 SOURCE_DIR := $(BUILD_DIR)/source
 ECO_PATCHES := $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
 ECO_PATCHES += $(if $(GRADE),$(foreach eco,$(GRADE_ECOS_$(GRADE)),$(sort $(wildcard eco/$(eco)_*.patch))) \
-	$(sort $(wildcard grade/$(GRADE)_*.patch)))
+	$(GRADE_PATCHES_$(GRADE)))
 RELEASE_RTL := $(RTL)
 RELEASE_BENCH := $(BENCH)
 RTL := $(addprefix $(SOURCE_DIR)/,$(RTL) $(GRADE_RTL_$(GRADE)))
@@ -134,7 +147,7 @@ source: $(SOURCES)
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-eco ci-grade ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt check-lef check-views picture cell-classes power-split spare-table
+	check-clocks check-vt check-lef check-views picture cell-classes power-split spare-table power-analysis leakage check-leakage
 
 # The release's views, then those of each metal-only change on it, then those of each grade.
 all: views $(if $(VARIANT),,$(addprefix views-,$(ECOS) $(GRADES)))
@@ -435,6 +448,38 @@ power-split:
 	@test -f $(SIGNOFF_POWER) || { echo "no $(SIGNOFF_POWER): run make signoff"; exit 1; }
 	@python3 flow/power_split.py $(SIGNOFF_POWER) signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT)).limits.toml | tee $(REPORT_DIR)/power_split.rpt
 
+# Sign-off's power on the peak workload, read for the run records: registers by clock gate with each
+# gate's enable ratio, and hold cells by the paths that they pad.
+SIGNOFF_RUN_DIR := build/signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
+
+.PHONY: power-analysis
+power-analysis:
+	@test -f $(SIGNOFF_RUN_DIR)/power/instances.tsv || { echo "no $(SIGNOFF_RUN_DIR)/power/instances.tsv: run make signoff"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	@python3 flow/power_split.py $(SIGNOFF_POWER) signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT)).limits.toml > $(REPORT_DIR)/power_split.rpt
+	@python3 flow/gate_ratios.py $(SIGNOFF_RUN_DIR)/layout/final.v $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
+		$(SIGNOFF_POWER) > $(REPORT_DIR)/gate_ratios.rpt
+	@python3 flow/hold_classes.py $(SIGNOFF_RUN_DIR)/layout/final.v $(SIGNOFF_POWER) > $(REPORT_DIR)/hold_classes.rpt
+	@cat $(REPORT_DIR)/power_split.rpt $(REPORT_DIR)/hold_classes.rpt
+	@echo "$(REPORT_DIR)/gate_ratios.rpt"
+
+# Leakage by threshold flavour at SS and FF on the final database. Release 2.1 may not leak more than
+# release 2.0 at either corner.
+LEAKAGE_BASE_1g2_lp := build/$(DESIGN)_1g2
+LEAKAGE_REPORT := $(REPORT_DIR)/leakage.tsv
+
+$(LEAKAGE_REPORT): $(BUILD_DIR)/5_final.odb flow/leakage.tcl
+	$(call layout,views,flow/leakage.tcl,leakage,LEAKAGE_DATABASE=$< LEAKAGE_REPORT=$@)
+
+.PHONY: leakage check-leakage
+leakage: $(LEAKAGE_REPORT)
+	@cat $<
+
+check-leakage: $(LEAKAGE_REPORT)
+	@test -n "$(LEAKAGE_BASE_$(GRADE))" || { echo "FAIL leakage: no earlier release to compare with"; exit 1; }
+	@$(MAKE) --no-print-directory GRADE=$(patsubst build/$(DESIGN)_%,%,$(LEAKAGE_BASE_$(GRADE))) leakage > /dev/null
+	@python3 checks/leakage_compare.py $(LEAKAGE_BASE_$(GRADE))/reports/leakage.tsv $<
+
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)
 	@$(call check_summary,check_clocks,^PASS [a-z_]+_skew)
@@ -539,7 +584,8 @@ check-ingest-hold: $(SOURCES)
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other.
-OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views
+OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views \
+	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage)
 
 # Reports for the run records: the ring's slack, and what a metal-only change rerouted.
 SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)

@@ -42,6 +42,7 @@ foreach port $clock_ports {
 
 # USEFUL SKEW
 source [file join [file dirname [info script]] early_clocks.tcl]
+source [file join [file dirname [info script]] gate_clocks.tcl]
 
 # SCAN ORDER
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -7,7 +7,7 @@ import tomllib
 
 GROUPS = (
     ("macros, Liberty power", lambda name, cell: cell.startswith("fakeram")),
-    ("clock tree and clock gates", lambda name, cell: name.startswith(("clkbuf", "clkload", "macro_clock"))
+    ("clock tree and clock gates", lambda name, cell: name.startswith(("clkbuf", "clkload", "macro_clock", "gate_clock"))
         or name.endswith("_root") or cell.startswith("ICG")),
     ("registers", lambda name, cell: cell.startswith(("SDF", "DFF", "DLL"))),
     ("hold buffers", lambda name, cell: name.startswith("hold")),

@@ -25,7 +25,20 @@ report_hold 4_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+source [file join [file dirname [info script]] vt_recovery.tcl]
+
+# The kit's delay cells give a hold path two to three times a buffer's delay for half its switching
+# energy. Paths from the input ports may wait for extracted wires, where the routed tree is known.
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells [lmap cell $hold_delay_cells { string cat */ $cell }]]
+}
+if {$input_hold_on_extraction} {
+  set_false_path -hold -from [all_inputs -no_clocks]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$input_hold_on_extraction} {
+  unset_path_exceptions -hold -from [all_inputs -no_clocks]
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -101,6 +101,16 @@ set place_dont_use_vt {*_SL}          ;# SLVT is kept for the stages after the c
 set setup_margin 10
 set worst_paths 5
 
+# POWER
+# The releases leave them all off.
+set input_hold_on_extraction 0        ;# 1: paths from the input ports get hold buffers on extracted wires alone
+set vt_recovery_margin ""             ;# ps of setup slack at SS that logic cells moved to RVT on the global routes keep; empty: none moved
+set hold_delay_cells {}               ;# kit delay cells that hold repair may use beside buffers
+set tuned_gate_patterns {}            ;# clock gates placed on the tree by their registers' arrivals
+set tuned_gate_levels 2               ;# nets above a gate's own that it may move to
+set tuned_gate_masters {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}   ;# drive strengths tried
+set tuned_gate_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}   ;# buffers tried in front of a gate
+
 # SPEED GRADE
 # A grade's own settings follow and change only what they name.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {

@@ -8,7 +8,9 @@ reading of the plan and the requirements, and rows F1 onward from the project's 
 to E7 come from a reading of the REVISION change of release 1.1, given only the requirements, the
 specification and the change, before its patch was written. Rows G1 to G11 come from a reading of the
 1.2 GHz grade's plan in the specification, given only the requirements and the specification, while
-its layout was being closed. Severity is serious where the fault loses or corrupts data or misses a
+its layout was being closed. Rows H1 to H7 come from a reading of release 2.1's plan (the
+specification's section "Release 2.1, power", with its analysis and budget), given only the
+requirements, the specification and the plan, before any of its layouts was signed off. Severity is serious where the fault loses or corrupts data or misses a
 stated target, and moderate otherwise.
 
 .. list-table::
@@ -402,3 +404,63 @@ stated target, and moderate otherwise.
      - moderate
      - The floorplan notes give it: 52.69% at the first floorplan.
      - ``make GRADE=1g2 check-floorplan`` (CI step ``grade``)
+   * - H1
+     - The plan said that the merge node head's gate "follows the pop from the node above". Read as
+       written, a record pushed into an empty head, with no pop above, would find the gate closed
+       and be lost.
+     - serious
+     - No RTL change: the gate's enable is the head's two load terms and the reset, and a push into
+       an empty head is one of them. The specification now gives the enable as the RTL has it, for
+       both record gates.
+     - bench of 2.1 (``test=workload``, ``sizes``, ``core_reset``; 16 of 16 items) and sign-off
+       ``equiv`` and ``gatesim`` on 2.1 (run 27)
+   * - H2
+     - The new gates end the merge compare and the counters' event registers at clock gate enable
+       pins, which must settle before the clock's rising edge, and the plan gave these paths no
+       figure.
+     - moderate
+     - No change. Sign-off times every enable pin at SS, and the worst enable of a new gate keeps
+       +88.3 ps (a merge node's head gate; the counters' +178.5 ps, the snapshot's +272.3 ps), against
+       +76.2 ps for the worst gate that 2.0 already had.
+     - run 26 (enable slacks on the layout that was signed off); sign-off ``slack`` (run 27)
+   * - H3
+     - The budget did not reach the target: 113.62 mW less its 2.60 mW is 111.02 mW. Its counts did
+       not add up either: hold cells 2,503 + 532 + 181 + 16 = 3,232 against 3,244, registers 9,722 +
+       2,821 + 288 = 12,831 against 12,898.
+     - moderate
+     - The specification gives the 12 hold cells on paths from other input ports through logic and
+       the 67 spare flops, and shows the budget's total as 0.02 mW short, with the measured saving
+       beside it.
+     - power at the peak (runs 25 to 27)
+   * - H4
+     - The plan moved the late gates' branches up the tree but did nothing for the early side, the
+       ingest unit's three gates on the root net, which alone held the register skew at 40.5 ps in
+       2.0. A single added gate branch late by 2 ps would fail the clock check.
+     - serious
+     - The ingest gates and the merge node gates are tuned on their own nets by drive strength and an
+       optional buffer, judged against every leaf net of the tree (specification, "Skew").
+     - ``make GRADE=1g2_lp check-clocks`` (runs 26 and 27)
+   * - H5
+     - Power recovery on the global routes down to a 20 ps margin may leave less than the +25 ps of
+       setup at SS once the nets are routed and extracted.
+     - moderate
+     - No change. Repair aims at the same 20 ps, and sign-off has read 8 to 10 ps above the flow's
+       routed slack on this block.
+     - sign-off ``slack``, setup at SS (run 27)
+   * - H6
+     - The flow constraint that times the lockup latch at its falling edge finds the latch by name
+       with ``-quiet``. A renamed latch would drop it without a message, and the 16 hold cells would
+       come back.
+     - moderate
+     - The constraint must be quiet before scan stitching, where the latch does not exist yet. The
+       hold cells by what they pad are counted on every layout of 2.1, and the lockup latch's class
+       must read 0.
+     - ``make GRADE=1g2_lp power-analysis`` (runs 25 and 27)
+   * - H7
+     - The interface's REVISION table had no row for 2.1, and the plan did not say how a metal-only
+       change on 2.1 would set bits [7:0].
+     - moderate
+     - *Tarim-SPU interface* has the 2.1 row (0x00000300). The specification's "Revision register"
+       says that 2.1 keeps the eight inverters under their names, on tie-high nets, so a metal-only
+       change sets them as on 2.0. Such a change has not been run on 2.0 or 2.1.
+     - bench of 2.1 (REVISION read in every run)

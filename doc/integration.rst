@@ -166,6 +166,82 @@ change of a ring register or a revision bit finds its gates and tie-low nets clo
 
 .. include:: spare_table_1g2.rst
 
+Release 2.1, the 1.2 GHz grade for power
+----------------------------------------
+
+Release 2.1 is the 1.2 GHz grade laid out again from synthesis for less power at the peak workload
+(*Tarim-SPU specification*, section "Release 2.1, power"). Function, ports, port budgets, period,
+outline, pins, pin order and bump sites are those of release 2.0, which sign-off's ``frozen`` check
+holds against 2.0's routed DEF, so the NPU floorplan takes 2.1 in 2.0's place with the same bump
+table and pin table. ``make GRADE=1g2_lp views`` builds its views into ``build/spu_1g2_lp``, and
+``make GRADE=1g2_lp views-commit`` keeps its timing models in ``views/1g2_lp/``.
+
+=======  ==========================================================================================
+View     Difference from release 2.0
+=======  ==========================================================================================
+GDS      every cell and wire below M9. The macros, M9, the grid's straps over the record macros,
+         the pins and the outline are the same.
+LEF      the obstructions follow the new wiring; the pins, their layers and boxes and the supply
+         pins are the same.
+Liberty  ``clk``'s minimum period at SS moves from 808.3 to 810.1 ps (2.0 and 2.1 both run at
+         833 ps), and ``ring_clk``'s from 919.1 to 831.3 ps. At SS the input setup arcs move by
+         -130 to +60 ps and the output arcs by -58 to +45 ps. The input hold arcs rise, by up to
+         +79 ps at SS and +31 ps at FF on the functional inputs (``vox_coord``, ``vox_valid``,
+         ``vox_feat``, ``par_ready``, ``map_ready``) and by up to +115 and +51 ps on
+         ``scan_in``, because the paths from the inputs keep one hold cell where 2.0 had two or
+         three. At FF the largest input hold arc is 136.1 ps (``map_ready``) against 122.6 ps
+         (``scan_in[6]``) in 2.0. The block still meets hold against the same port budgets, but a
+         top that drove these inputs with 2.0's hold margin of its own has up to 31 ps less at FF
+         on the functional inputs.
+netlist  a new synthesis at 833 ps, 46,022 cells and 12 macros, with 38 more clock gates
+         (``u_sort.u_tree.g_node[*].u_node.u_out_gate`` and ``u_second_gate``,
+         ``u_counters.g_counter[*].u_count_gate``, ``u_counter_crossing.u_snapshot_gate``) and the
+         same eight revision inverters
+SPEF     new throughout
+SDC      2.0's constraints, unchanged (``constraints/spu_1g2_func.sdc`` and the shift mode)
+=======  ==========================================================================================
+
+REVISION reads 0x00000300: base layers 3 and metal revision 0, with bits [7:0] from the same eight
+inverters on tie-high nets as in 2.0, so a metal-only change sets them in the same way.
+
+Power comes from the same workload as 2.0's (``test=workload``, seed 1, 833 ps, averaged from 293.6
+to 2466.9 ns, SS), with the same stated macro figures (run 27):
+
+====================================  ==========  ==========  ==========  ==========
+Group                                 2.0 cells   2.0 mW      2.1 cells   2.1 mW
+====================================  ==========  ==========  ==========  ==========
+macros, the specification's figures   12          47.00       12          47.00
+macros, their Liberty power           12          41.03       12          41.06
+registers                             12,898      11.08       12,898      9.69
+logic and repair                      37,602      8.38        37,564      8.25
+clock tree and clock gates            565         3.86        607         3.37
+hold buffers                          3,244       1.16        2,685       0.35
+port buffers                          1,137       1.11        1,131       1.01
+total                                             113.62                  110.73
+====================================  ==========  ==========  ==========  ==========
+
+====  ==========  ==================  ===================================
+Rail  Worst drop  Share of 0.63 V     Where
+====  ==========  ==================  ===================================
+VDD   13.9 mV     2.20% (2.0: 2.22%)  ``u_record_low`` supply pin, (181.0, 47.4)
+VSS   12.2 mV     1.94% (2.0: 1.96%)  ``u_record_high`` supply pin, (216.7, 47.0)
+====  ==========  ==================  ===================================
+
+Leakage of the standard cells, from each instance's Liberty figure (``make GRADE=1g2_lp leakage``):
+
+======  ==========  ==========
+Corner  2.0, uW     2.1, uW
+======  ==========  ==========
+SS      216.6       185.1
+FF      15.1        12.5
+======  ==========  ==========
+
+The handshake bounds and the clocks and resets are those of release 2.0. The spare groups are 2.0's
+66, placed again with the new layout; six lie within 25 um of the ring node (2.0: seven). The table
+is generated by ``make GRADE=1g2_lp spare-table``.
+
+.. include:: spare_table_1g2_lp.rst
+
 Pins
 ----
 
@@ -178,7 +254,7 @@ generated from the abstract by ``flow/pin_table.py``.
 Clocks and resets
 -----------------
 
-- ``clk`` (889 ps, 833 ps in release 2.0) enters on the north edge between the two feature columns, and ``ring_clk``
+- ``clk`` (889 ps, 833 ps in releases 2.0 and 2.1) enters on the north edge between the two feature columns, and ``ring_clk``
   (4.0 ns) on the west edge. The two are asynchronous, and neither is divided or generated inside.
 - ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time after power-up. Each is
   synchronised in its own domain and must be held low for at least four cycles of its own clock.

@@ -509,6 +509,13 @@ A metal-only change on this grade needs no spare gates for the value:
 Only the wires of that one input pin change, and the read of every other address and bit stays as
 it was.
 
+Release 2.1
+^^^^^^^^^^^
+
+Release 2.1 is laid out again from synthesis as well, so it reads 0x00000300, base layers 3 and no
+metal change. Bits [7:0] come from the same eight inverters under the same names, with their inputs
+on tie-high nets, and a metal-only change on 2.1 sets them as on 2.0.
+
 Floorplan and clocking
 ----------------------
 
@@ -697,6 +704,163 @@ re-pipelining only where a report shows that nothing else closes a class.
 
 The grade keeps the spare groups of the release's grid and adds four around the ring node and two
 around each control unit (ingest, refill arbiter, gather control, parent output and map output).
+
+Release 2.1, power
+------------------
+
+The NPU places four units, and its power budget asks for a tenth less from each unit's standard
+cells at the peak workload. Release 2.1 is the 1.2 GHz grade laid out again for that. Function,
+ports, pins, outline, period, limits and sign-off constraints are those of release 2.0, and
+REVISION reads 0x00000300 (section "Revision register"). The target is at most 111.0 mW on 2.0's
+workload (``test=workload``, seed 1, 833 ps, the bench's peak window, SS), 2.6 mW under 2.0's
+113.62 mW, which is a tenth of its 25.59 mW of standard cells. The margins of 2.0 are held, not
+spent:
+
+=====================================  ==========================================
+Item                                   Release 2.1
+=====================================  ==========================================
+peak power, SS                         at most 111.0 mW
+setup, SS                              at least +25 ps
+hold, FF                               at least +5 ps
+register skew                          within the clock check's 41.6 ps
+static drop per rail                   VDD at most 2.22%, VSS at most 1.96%
+SLVT                                   at most 25% of instances
+leakage at SS and at FF                no higher than 2.0's
+=====================================  ==========================================
+
+Like 2.0, release 2.1 is the frozen RTL with patches applied to a copy: those of 1.1 and 2.0, then
+its own in ``lp/`` (the clock gates below, the base revision and the bench's REVISION value). A
+layout setting that only 2.1 uses is in its own flow settings file, and its one flow-only
+constraint is in a file of its own beside 2.0's.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We read sign-off's power of 2.0 on the peak workload by instance, the registers behind each clock
+gate with the gate's enable ratio from the same activity, the hold cells by the paths that they pad,
+leakage by threshold flavour at both corners, and each logic cell's drive against its setup slack
+(run 23):
+
+=============================  =========  ========
+Group                          Instances  mW
+=============================  =========  ========
+macros, stated figures         12         47.00
+macros, Liberty power          12         41.03
+registers                      12,898     11.08
+logic and repair               37,602     8.38
+clock tree and clock gates     565        3.86
+hold buffers                   3,244      1.16
+port buffers                   1,137      1.11
+standard cells                            25.59
+=============================  =========  ========
+
+By unit, the registers with their gates draw 3.90 mW in the sorter, 2.80 mW in the gather, 2.31 mW
+in the ingest, 1.38 mW in the parent output, 0.59 mW in the counters and their crossing, and 0.10 mW
+in the map output. The logic cells carry synthesis names, so they are counted by group only.
+
+- Registers. 9,722 registers sit behind 47 gates (7.37 mW), 2,821 take the core clock directly
+  (3.63 mW), 288 the ring clock, and 67 are the spare groups' flops, 12,898 in all. The gates of the feature register, both columns' data and
+  maxima, the parent port register and the sorter's collection stage open in 98% of cycles, and
+  their data change in a third to a half of them, so they hold no saving. The leaf queues' and the
+  banks' gates open in 1% to 12% of cycles. A clocked register draws 1.13 uW when its data stand
+  still. Of the ungated registers, the merge nodes' head and second records (1,290 flops, 1.56 mW)
+  load in 4% to 40% of cycles by level, the counters (224, 0.27 mW) count in 0% to 98% by counter,
+  and the counter snapshot (224, 0.25 mW) loads in 3.5%.
+- Hold buffers. 2,503 (1.04 mW) pad the paths from ``vox_feat`` and ``vox_coord`` into the ingest
+  skid buffer, 12 paths from other input ports through logic, 532 internal paths, 181 scan shift
+  paths and 16 the lockup latch, 3,244 in all. The input paths
+  ended with +20 to +83 ps of hold slack at FF, +31 ps in the middle, where 5 ps are needed. The
+  repair on the global routes saw the skid buffer's gated clock 10 to 20 ps later at FF than the
+  routed tree has it, and a BUFx2 or BUFx4 gives only 16 to 22 ps at FF.
+- Lockup latch. The flow times the latch from the ring clock's edge at 0 under the minimum delay
+  between the clocks, though it opens half a shift period later, and repaired a 133 ps hold miss
+  that sign-off's shift mode does not have.
+- Leakage. At SS the standard cells leak 216.6 uW (LVT 62.4, RVT 83.1, SLVT 71.1), at FF
+  15.1 uW. That is 1% of their power, so a threshold swap counts for its leakage and for the
+  smaller internal power of a higher threshold, not for the total.
+- Drive against slack. Of 36,400 logic cells, 4,569 are x2 or larger and 1,945 are LVT or SLVT with
+  more than 100 ps of setup slack at SS.
+
+Two figures of 2.0 needed explaining. Its synthesis has 46,287 cells against run 17's 50,789 at the
+same period, and the difference is not a random draw: six seeds give 46,152 to 46,418 on 2.0's RTL
+and 50,383 to 50,959 on run 17's. Synthesis repairs the logic wherever a simulation from power-up
+shows an unknown value at an output, and on run 17's RTL that repair turned 648 of 1,078 choices
+into gates, about 4,500 AO21 and OA21 cells in the merge tree and the parent output stage. With the
+eight revision inverters in the RTL it turns only 19. A clock gate whose enable is unknown until
+long after reset has the same effect, which is why every gate of 2.1 takes its group's reset in its
+enable.
+
+2.0's register skew is 40.5 ps at SS against 1.0's 30.1 ps because of the ingest unit's three gated
+branches (the feature register and the two skid buffer entries, 1,608 registers), which hang on the
+root buffer. The tree builder left them short by about 10 ps at the clock tree stage, so they hold
+the earliest registers at 25 ps ahead of the mean. Without them the skew is 29.2 ps, against 26.6 ps
+in 1.0.
+
+The input registers cannot simply be clocked earlier to save their hold cells. Depending on where
+the tree puts the skid buffer's branch, the input paths need 14 to 40 ps of delay at FF beyond the
+port buffer. Moving the branch that far ahead of the reference register takes 25 to 65 ps at SS,
+while the rest of the registers already span 25 to 31 ps of the 41.6 ps window.
+
+Budget
+~~~~~~
+
+=============================  =======  ===================================================  ========  ========
+Class                          2.0 mW   Change                                               Budget    Run 27
+=============================  =======  ===================================================  ========  ========
+hold cells                     1.16     hold on the input paths repaired once, on extracted  -0.80     -0.81
+                                        wires; the kit's delay cells (HB1xp67 to HB4xp67,
+                                        two to three times a buffer's delay for half its
+                                        switching energy) beside the buffers
+registers and clock tree       14.94    gates on the merge nodes' head and second records,   -1.60     -1.88
+                                        on each counter and on the counter snapshot (38
+                                        gates, 1,738 registers), each behind the wrapper
+                                        with its group's reset in the enable
+logic and repair               8.38     on the global routes, each LVT or SLVT logic cell    -0.20     -0.13
+                                        goes to RVT where every path through it keeps 30 ps
+                                        of setup slack at SS
+lockup latch                   0.00     the flow times the latch at its falling edge         0.00      0.00
+port buffers                   1.11     none, since sign-off asks for them                   0.00      -0.10
+macros                         88.03    none, since every macro is accessed every cycle      0.00      +0.03
+total                          113.62                                                        -2.60     -2.89
+=============================  =======  ===================================================  ========  ========
+
+The budget's classes add up to 2.60 mW, which would have left 111.02 mW, 0.02 mW over the target
+with no reserve (*Design review*, case H3). The run 27 column is the layout that was signed off,
+at 110.73 mW.
+
+The register figure counts 1.13 uW for each clock edge that a gate holds back, on the enable
+ratios above, and the branches behind the new gates, which switch only when their gate opens.
+Every change below keeps the margins.
+
+- Merge node gates. The head record's gate opens in exactly the cycles in which the head loads: a
+  pop from the node above while a second record or a push is there, or a push into an empty head,
+  and during reset. The second record's gate opens for every push while the head holds a record,
+  which covers each of its loads and a few cycles more. Both registers keep their load terms, so
+  a cycle in which a gate opens without a load leaves them as they are, and the node's function and
+  its one-cycle compare and pop are unchanged. The pop comes from the compare of the node above,
+  which now ends at a gate's enable pin as well as at 43 load enables; those paths had 75 to 80 ps
+  of setup slack on the D pins before, and sign-off times the enable pins (setup at SS and the clock
+  gating checks) with the rest.
+- Counter snapshot. Its gate opens for a load or a reset, and the load term alone decides what
+  the snapshot takes, so it still holds through a core reset while the ring may sample it
+  (*Design review*, case R4).
+- Skew. The tree builder leaves the branches behind the new record gates late, up to 20 ps after
+  the registers' mean at SS, while the ingest unit's three gates, on the root net, hold their
+  registers up to 24 ps ahead of it. Each of these 33 gates stays on its own net, and the flow
+  tries it in six drive strengths and with a buffer in front, and keeps the choice that gives the
+  narrowest spread of its own registers and one register of every other leaf net. Moving a late
+  gate up the tree instead loaded the nets above it and took their other branches later.
+- Setup margin. Sign-off has read 8 to 10 ps above the flow's routed slack, so repair aims at 20 ps
+  to keep 25 ps at sign-off. The threshold recovery keeps 30 ps on the global routes, for the
+  detailed wires and the hold cells still to come.
+- Input hold. The paths from the input ports are left out of the hold repair on the global routes
+  and repaired on extracted wires with the routed tree.
+- Lockup latch. A constraint of the flow alone times the latch from its opening edge, half a shift
+  period late, so the hold repair leaves its output alone. Sign-off's shift mode times it as before.
+
+We re-implement from synthesis rather than change 2.0's routed database, because the new gates
+change the netlist and its tree, and because half of the saving is in hold cells that a repair on
+a new tree decides.
 
 Reduce lanes
 ------------

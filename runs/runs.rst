@@ -244,3 +244,53 @@ routing can fill.
      - 0 router violations
      - n/a
      - n/a
+   * - 23 release 2.0's power analysed
+     - 5086bc3
+     - sign-off power on 2.0's database, analysis scripts
+     - +32.9 ps
+     - 0
+     - +6.7 ps
+     - none, fullest gcell 97%
+     - 0
+     - 55,322
+     - 8,693 um2
+   * - 24 first layouts for power
+     - 5086bc3 and working tree
+     - layouts A to D and X1, sign-off power and slack
+     - +35.8 ps (D)
+     - 0
+     - +7.3 ps (D)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 25 every gate with its reset
+     - 5086bc3 and working tree
+     - layout E, sign-off power and slack, 110.79 mW; clock check fails (44.5 ps)
+     - +35.6 ps
+     - 0
+     - +9.9 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 26 register skew
+     - 5086bc3 and working tree
+     - layouts F2 to G4, clock check; G3 and G4 with sign-off slack, clocks, power and drop
+     - +27.6 ps (G4)
+     - 0
+     - +10.0 ps (G4)
+     - 1 gcell edge, fullest gcell 95% (G4)
+     - 0 (G4)
+     - 54,761 (G4)
+     - 8,573 um2 (G4)
+   * - 27 release 2.1 whole sign-off
+     - 7c20ff8
+     - sign-off FAIL on rebuilt alone (models not yet committed), then rebuilt PASS; record written; own checks pass
+     - +27.6 ps
+     - 0
+     - +10.0 ps
+     - 1 gcell edge, fullest gcell 95%
+     - 0
+     - 54,761
+     - 8,573 um2

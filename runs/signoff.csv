@@ -53,6 +53,33 @@ spu_1g2,synth_cells,46287
 spu_1g2,tile_cycles_full_width,261
 spu_1g2,timed_endpoints,56296
 spu_1g2,wire_length_um,443669
+spu_1g2_lp,bench_beat_to_parent_cycles,16
+spu_1g2_lp,bench_blocky_tile_cycles,265.75
+spu_1g2_lp,bench_children_per_cycle_full_and_tile20,0.529
+spu_1g2_lp,bench_children_per_cycle_tile1,0.196
+spu_1g2_lp,bench_children_per_cycle_tile20,0.645
+spu_1g2_lp,bench_children_per_cycle_tile64,0.928
+spu_1g2_lp,bench_parent_latency_floor_cycles,3
+spu_1g2_lp,bench_peak_end_ns,2466.93
+spu_1g2_lp,bench_peak_start_ns,293.633
+spu_1g2_lp,bench_reduce_lanes,64
+spu_1g2_lp,bench_stall_cycles_tile20_after_full,246
+spu_1g2_lp,bench_tile_cycles,261
+spu_1g2_lp,bench_tile_drain_cycles,271
+spu_1g2_lp,cell_area_um2,8577.88
+spu_1g2_lp,core_area_um2,46337.8
+spu_1g2_lp,die_area_um2,48516.6
+spu_1g2_lp,excepted_endpoints,696
+spu_1g2_lp,exceptions,9
+spu_1g2_lp,hold_slack_ns,0.010003
+spu_1g2_lp,max_delays_ns,0.833
+spu_1g2_lp,period_ns,0.833
+spu_1g2_lp,power_mw,110.732
+spu_1g2_lp,setup_slack_ns,0.027569
+spu_1g2_lp,synth_cells,46022
+spu_1g2_lp,tile_cycles_full_width,261
+spu_1g2_lp,timed_endpoints,56372
+spu_1g2_lp,wire_length_um,438555
 spu_eco1,bench_beat_to_parent_cycles,16
 spu_eco1,bench_blocky_tile_cycles,268.25
 spu_eco1,bench_children_per_cycle_full_and_tile20,0.528

@@ -7,12 +7,13 @@ the per-channel maximum of their 64 INT8 features, and emits one record per pare
 child-to-parent record per child. A register ring on its own clock sets the strides and reads the
 counters. The block is one flat ASAP7 layout with about 49,000 synthesised cells and 12 SRAM
 macros, in two speed grades with the same outline and pins: 1.125 GHz (889 ps, releases 1.0 and
-1.1) and 1.2 GHz (833 ps, release 2.0). The NPU places four copies.
+1.1) and 1.2 GHz (833 ps, release 2.0, and release 2.1 laid out again for power). The NPU places
+four copies.
 
 ![Routed block, 381.5 x 127.2 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make GRADE=1g2 picture` from release 2.0's routed database (supplies
-hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends, each with its
+The picture is drawn by `make GRADE=1g2_lp picture` from release 2.1's routed database (run 27,
+supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends, each with its
 two slot macros; the sorter, merge tree and map logic fill the centre, with the key stores on the
 north edge and the output buffers and map stores on the south edge.
 
@@ -52,26 +53,63 @@ and IR drop are at SS. Paths through the SRAMs rest on their typical-only views 
 and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
-| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Source |
-| --- | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps; 833 ps for 2.0 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | sign-off `slack` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | `make check-vt` |
-| Starting utilisation | 53% | 53.39% at the floorplan | 52.69% at the floorplan | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | sign-off `size` |
-| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Outline and pins | those of 1.1 for 2.0 | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | sign-off `frozen` |
-| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | bench, in each configuration |
+| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Source |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, `func` | 889 ps; 833 ps for 2.0 and 2.1 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), run 27 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (run 27) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (run 27) | sign-off `slack` |
+| Power at the peak workload, SS | at most 111.0 mW for 2.1 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (run 27) | sign-off `power`, goal |
+| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1 | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (run 27) | `make GRADE=1g2_lp check-leakage` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (run 27) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (run 27) | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (run 27) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (run 27) | `make check-vt` |
+| Starting utilisation | 53% | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (run 27) | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (run 27) | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (run 27) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (run 27) | sign-off `size` |
+| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (run 27) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (run 27) | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (run 27) | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1 | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (run 27) | sign-off `frozen` |
+| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
+
+## Release 2.1
+
+Release 2.1 is the 1.2 GHz grade laid out again from synthesis for less power at the peak
+workload, with the function, ports, pins, outline, period, limits and sign-off constraints of
+release 2.0: 2.0's patches and its own in `lp/` (38 clock gates, REVISION 0x00000300), a flow-only
+constraint (`constraints/spu_1g2_lp_flow.sdc`), flow settings (`flow/settings_1g2_lp.tcl`), its
+sign-off configuration (`signoff/spu_1g2_lp.toml`, with a `[frozen]` table on 2.0's routed DEF and
+goals on power, setup and hold) and its timing models in `views/1g2_lp/`. `make GRADE=1g2_lp
+views` builds its GDS, LEF, netlist, SPEF and SDC into `build/spu_1g2_lp`, and the [integration
+notes](doc/integration.rst) give its view differences, power, drop and leakage.
+
+- Power at the peak workload fell from 113.62 to 110.73 mW (run 27), 2.89 mW off the standard
+  cells' 25.59 mW: clock gates on the merge nodes' records, each counter and the counter
+  snapshot, each with its group's reset in its enable (registers and tree -1.88 mW); hold cells
+  from 3,244 to 2,685 and 1.16 to 0.35 mW, with the kit's delay cells and the input paths padded
+  once on extracted wires; and logic cells moved back to RVT where every path keeps 30 ps on the
+  global routes (-0.13 mW, leakage at SS 216.6 to 185.1 uW). The analysis, the budget and each
+  attempt are in runs 23 to 27 and the specification's section "Release 2.1, power".
+- The new gates took the register skew to 44.5 ps (run 25). The flow now gives each of 33 named
+  gates the drive strength, and a buffer in front where it helps, that narrows the spread of the
+  tree's arrivals: 39.4 ps at SS (run 26).
+- A review of the plan gave rows H1 to H7 of the [design review](doc/design_review.rst).
+
+Open items of release 2.1:
+
+- Setup at SS is +27.6 ps, 2.6 ps above the +25 ps that 2.1 keeps, on the port path from
+  `par_ready` to the parent output's port gate enable (run 27).
+- The input hold arcs of the timing models rise by up to 31 ps at FF on the functional inputs
+  (`map_ready`, `par_ready`, `vox_*`): a top that drove them with 2.0's own hold margin has that
+  much less ([integration notes](doc/integration.rst)).
+- Register skew at SS is 39.4 ps against the clock check's 41.6 ps, and the ingest unit's gates
+  stay the earliest branches.
+- Not run, as for 2.0: a metal-only change on 2.1's spares and revision inverters, and the stuck-at
+  faults of the spare gates.
 
 ## Release 2.0
 
@@ -134,10 +172,12 @@ Open items of all releases, each with its figure and cause:
   and 0.586 parents a cycle at 50%, 75% and 90% `par_ready` duty (`make drain`). Tiles of eight
   children a parent lose nothing. The specification states the bound.
 - The input-port hold buffers stay (3,427 of 5,011 in run 11): the specification's minimum input
-  delay of 0 at the mean clock arrival, with 5% OCV on the tree, asks for them.
+  delay of 0 at the mean clock arrival, with 5% OCV on the tree, asks for them. Release 2.1 pads
+  each input path once, on extracted wires (1,110 cells, run 27).
 - The flow repairs hold between the two clocks as if both were in phase, which pads the lockup
   latch's output with 14 buffers that the shift mode, with the latch's real phase, does not
-  need.
+  need. Release 2.1's flow constraint times the latch at its opening edge, and its output has no
+  hold cell (run 27).
 - SRAM timing and power rest on typical-only views and stated figures, so those figures are
   estimates; the IR figure counts the macros' Liberty power on top of their stated power and is
   conservative by that share (38.7 of 107.5 mW in 1.1, 41.0 of 113.6 mW in 2.0).
@@ -148,11 +188,14 @@ Open items of all releases, each with its figure and cause:
 floorplan, placement with scan, clock trees, routing and the hand-off views), then release 1.1 in
 `build/spu_eco1/` (the patched copy of the RTL and bench, its synthesis, the metal-only change on
 the 1.0 database, finish and the views), then release 2.0 in `build/spu_1g2/` (its patched copy,
-synthesis at 833 ps and the whole layout flow with the grade's settings). A stage is redone only
+synthesis at 833 ps and the whole layout flow with the grade's settings), then release 2.1 in
+`build/spu_1g2_lp/` (the same with its own patches and settings). A stage is redone only
 when the content of its inputs changes. `make signoff` runs the whole sign-off and then the
-project's own checks, on 1.0, then 1.1, then 2.0. `make sim` runs the testbench in four-state
-simulation. `ECO_NAME=eco1` on make's command line points any target at release 1.1, and
-`GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`, `views-commit`).
+project's own checks, on 1.0, then 1.1, then 2.0, then 2.1, where the own checks add the
+leakage comparison with 2.0. `make sim` runs the testbench in four-state
+simulation. `ECO_NAME=eco1` on make's command line points any target at release 1.1,
+`GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`, `views-commit`), and
+`GRADE=1g2_lp` at release 2.1.
 
 | Target | What it does |
 | --- | --- |
@@ -169,6 +212,8 @@ simulation. `ECO_NAME=eco1` on make's command line points any target at release 
 | `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ |
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
 | `make GRADE=1g2 spare-table` | the grade's spare groups by their distance from the ring node, for the integration notes |
+| `make GRADE=1g2_lp power-analysis` | sign-off's power by group, the registers behind each clock gate with its enable ratio, and the hold cells by the paths that they pad |
+| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's |
 
 The test command, run by CI, is
 
@@ -184,7 +229,7 @@ which runs these steps and ends with a count of the steps passed and failed:
 | eq | the equivalence check of the placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on the placed design |
-| grade | for release 2.0: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench`, its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| grade | for releases 2.0 and 2.1, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1), its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
 | model | `python3 -m pytest -q tests` |
 
 ## Tools

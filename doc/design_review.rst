@@ -419,10 +419,11 @@ stated target, and moderate otherwise.
        pins, which must settle before the clock's rising edge, and the plan gave these paths no
        figure.
      - moderate
-     - No change. Sign-off times every enable pin at SS, and the worst enable of a new gate keeps
-       +88.3 ps (a merge node's head gate; the counters' +178.5 ps, the snapshot's +272.3 ps), against
-       +76.2 ps for the worst gate that 2.0 already had.
-     - run 26 (enable slacks on the layout that was signed off); sign-off ``slack`` (run 27)
+     - No change. Sign-off times every enable pin at SS, and no path of the signed-off layout has
+       less than +27.6 ps. In the flow's timer on that database the new gates' worst enables keep
+       +27.6 ps (merge node 7's head gate), +186.7 ps (the counters) and +186.3 ps (the snapshot),
+       against +38.9 ps for the worst of the gates that 2.0 already had.
+     - sign-off ``slack`` (run 27); enable slacks read on run 27's database
    * - H3
      - The budget did not reach the target: 113.62 mW less its 2.60 mW is 111.02 mW. Its counts did
        not add up either: hold cells 2,503 + 532 + 181 + 16 = 3,232 against 3,244, registers 9,722 +

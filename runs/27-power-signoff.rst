@@ -68,3 +68,8 @@ energy, so more internal and shift paths are padded at a third of the power. The
 is the port path from ``par_ready`` to the parent output's port gate enable, +27.6 ps, 2.6 ps above
 the +25 ps that 2.1 keeps; in 2.0 the port class had +38.5 ps in the flow's timer. The threshold
 recovery kept 30 ps on the global routes, and the detailed wires and the hold cells took the rest.
+
+The leakage comparison (``checks/leakage_compare.py``) was seen to fail on two scratch inputs made
+from this run's report: with the SLVT leakage at SS raised by 40 uW it failed the SS rule (225.1
+against 216.6 uW, exit 1), and with the FF rows cut it stopped with a missing row (exit 1). On the
+real reports it passed. The scratch inputs are not kept.

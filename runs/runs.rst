@@ -294,3 +294,14 @@ routing can fill.
      - 0
      - 54,761
      - 8,573 um2
+   * - 28 release 2.1 sign-off
+     - 3371fc2
+     - 1.0, 1.1, 2.0 and 2.1 rebuilt from an empty build folder, sign-off PASS of all four with
+       their records and 2.1's goals; own checks pass on all four
+     - +27.6 ps (2.1); +32.9 ps (2.0); +46.4 ps (1.0, 1.1)
+     - 0
+     - +10.0 ps (2.1); +6.7 ps (2.0); +9.5 ps (1.0, 1.1)
+     - 1 gcell edge, fullest gcell 95% (2.1)
+     - 0
+     - 54,761 (2.1)
+     - 8,573 um2 (2.1)

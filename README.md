@@ -19,16 +19,24 @@ north edge and the output buffers and map stores on the south edge.
 
 ## Status
 
-Release 2.0, the 1.2 GHz grade, is signed off. Release 2.0 is commit d2e2263, as signed off: `make
-signoff` on it, in a clean checkout with an empty build folder, rebuilt release 1.0 from synthesis
-and signed it off (`SIGNOFF PASS spu`), applied release 1.1's change and signed it off (`SIGNOFF
-PASS spu_eco1`), built the grade from synthesis and signed it off (`SIGNOFF PASS spu_1g2`), all
-three with their recorded figures compared, and every own check passed on all three databases (run
-21 in [runs/](runs/runs.rst), 73 minutes). The commits after d2e2263 change only documents and run
-records, so a later checkout builds the same three releases.
+Release 2.1, the 1.2 GHz grade laid out again for power, is signed off. Release 2.1 is commit
+3371fc2, as signed off: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt
+release 1.0 from synthesis and signed it off (`SIGNOFF PASS spu`), applied release 1.1's change and
+signed it off (`SIGNOFF PASS spu_eco1`), built release 2.0 from synthesis and signed it off
+(`SIGNOFF PASS spu_1g2`), and built release 2.1 from synthesis and signed it off (`SIGNOFF PASS
+spu_1g2_lp`, with its goals on power, setup and hold), all four with their recorded figures
+compared, and every own check passed on all four databases (run 28 in [runs/](runs/runs.rst),
+125 minutes). The databases of 1.0, 1.1 and 2.0 were byte-identical (sha256) to a build of
+release 2.0's commit d2e2263, and 2.1's to run 27's. The commits after 3371fc2 change only
+documents and run records, so a later checkout builds the same four releases.
 
-Release 2.0 is the frozen RTL with release 1.1's REVISION patch and a patch of the grade's own
-(`grade/`: eight revision inverters, REVISION 0x00000200), synthesised at 833 ps and laid out again
+Release 2.1 keeps release 2.0's RTL with 2.0's patches and adds its own in `lp/`: clock gates on
+the merge nodes' records, each counter and the counter snapshot, and REVISION 0x00000300. Its
+power at the peak workload is 110.73 mW against 2.0's 113.62 mW, with setup +27.6 ps at SS, hold
++10.0 ps at FF, register skew 39.4 ps and leakage below 2.0's at both corners (runs 27 and 28).
+
+Release 2.0 is commit d2e2263 (run 21). It is the frozen RTL with release 1.1's REVISION patch and
+a patch of the grade's own (`grade/`: eight revision inverters, REVISION 0x00000200), synthesised at 833 ps and laid out again
 inside the outline and pins of release 1.1, which sign-off's `frozen` check holds. Timing closed at
 833 ps without a change to the RTL's pipeline; the drop, on its limit when release 1.1 was timed at
 833 ps (run 16), closed with M5 straps over the middles of the two output record macros (runs 18 to
@@ -42,8 +50,8 @@ the repository carries no tags. Release 1.1 added a read-only REVISION register 
 0x00000101) to the routed 1.0 database by a metal-only change: 19 spare gates in 8 spare groups
 rewired and 44 nets routed again (run 13). The RTL is frozen as of commit 8582061 and the die with
 it at 381.510 x 127.170 um (core 377.190 x 122.850 um); the leaves' third staged record came later,
-for a failing bench run (design review case F2). Later changes are patches in `eco/` and `grade/`,
-applied to a copy in the build folder.
+for a failing bench run (design review case F2). Later changes are patches in `eco/`, `grade/`
+and `lp/`, applied to a copy in the build folder.
 
 ## Targets and results
 
@@ -55,23 +63,23 @@ are estimates.
 
 | Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Source |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps; 833 ps for 2.0 and 2.1 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), run 27 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (run 27) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (run 27) | sign-off `slack` |
-| Power at the peak workload, SS | at most 111.0 mW for 2.1 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (run 27) | sign-off `power`, goal |
-| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1 | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (run 27) | `make GRADE=1g2_lp check-leakage` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (run 27) | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (run 27) | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (run 27) | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (run 27) | `make check-vt` |
-| Starting utilisation | 53% | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (run 27) | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (run 27) | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (run 27) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (run 27) | sign-off `size` |
-| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (run 27) | `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (run 27) | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (run 27) | sign-off `mutants` |
-| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1 | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (run 27) | sign-off `frozen` |
+| Core clock, `func` | 889 ps; 833 ps for 2.0 and 2.1 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | sign-off `slack` |
+| Power at the peak workload, SS | at most 111.0 mW for 2.1 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | sign-off `power`, goal |
+| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1 | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | `make GRADE=1g2_lp check-leakage` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | `make check-vt` |
+| Starting utilisation | 53% | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | sign-off `size` |
+| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1 | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | sign-off `frozen` |
 | REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
@@ -108,6 +116,9 @@ Open items of release 2.1:
   much less ([integration notes](doc/integration.rst)).
 - Register skew at SS is 39.4 ps against the clock check's 41.6 ps, and the ingest unit's gates
   stay the earliest branches.
+- Cells were not sized down by slack on their own: the repair's power-weighted sizing was tried
+  (run 24, layout X1) and rejected at +24.4 ps of setup. In 2.0, 4,569 logic cells of x2 and larger
+  had over 100 ps of setup slack at SS (run 23).
 - Not run, as for 2.0: a metal-only change on 2.1's spares and revision inverters, and the stuck-at
   faults of the spare gates.
 
@@ -165,7 +176,7 @@ Open items of all releases, each with its figure and cause:
   arbiter's grant to a key store's address, and the leaves' third staged record (case F2)
   lengthened the refill paths; the hold fixes cost no setup (+60.8 ps on the earlier RTL, run 09).
 - Control mutant 106 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives,
-  in every release. A probe found no port-visible difference in 1,000 runs with resets in
+  in every release (number 108 in release 2.1's list, run 27). A probe found no port-visible difference in 1,000 runs with resets in
   mid-traffic, and `make check-ingest-hold` proves none within 40 cycles after reset; the unbounded
   proof did not close, so it is not listed as equivalent.
 - Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.479

@@ -80,24 +80,28 @@ Reference digests, for a later rebuild (sha256, first 16 hex digits)::
 CI
 --
 
-``.ci/run`` ran twice in fresh checkouts with an empty home folder, beside this run and at the
-lowest priority: on d129f98 (8 passed, 0 failed, 39.5 minutes) and on 3371fc2, whose script prints
-each step's time (8 passed, 0 failed, 37.5 minutes). Both took over 20 minutes, shared with the
-release run; alone they were not timed. The steps on 3371fc2:
+``.ci/run`` ran alone after this run, in a fresh checkout of cd96af7 (this record's parent commit,
+whose CI script installs pytest from the system's packages) with an empty home folder: 8 passed, 0
+failed in 1,115 seconds (18.6 minutes). The first try, on 0100fda, stopped before its steps on this
+machine: its Python is managed by the system, so pip would not install pytest, and cd96af7 fixed the
+script. The steps on cd96af7:
 
 ===============  ==========
 Step             Seconds
 ===============  ==========
-design           1,007
-eco              83
-place            100
-eq               25
-early            209
-check-floorplan  5
-grade            811
-model            11
+design           238
+eco              36
+place            79
+eq               14
+early            159
+check-floorplan  4
+grade            574
+model            6
 ===============  ==========
 
-``design`` is mostly sign-off's mutants, and ``grade`` now covers 2.0 and 2.1, each with its patched
-copy, lock, design and bench, its flow through placement, ``--early``, the equivalence check and
-the floorplan and scan checks.
+``design`` is mostly sign-off's mutants (237 s), and ``grade`` covers 2.0 and 2.1, each with its
+patched copy, lock, design and bench, its flow through placement, ``--early``, the equivalence
+check and the floorplan and scan checks. The checkout lay under a folder with no lock beside it, so
+CI's lock items were not applicable there. Beside the earlier attempt on d129f98, and sharing the
+machine with it at the lowest priority, CI passed on d129f98 (8 passed, 39.5 minutes) and on
+3371fc2 (8 passed, 37.5 minutes).

@@ -250,7 +250,8 @@ layout, simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge,
 Verilator, Yosys with SymbiYosys for the bounded proof on the ingest, and the ASAP7 platform of
 OpenROAD-flow-scripts. Python 3 with pytest runs the
-reference model's tests.
+reference model's tests; `.ci/run` installs pytest (the system's `python3-pytest`, else a virtual
+environment in `build/`) where it is missing.
 
 ## Layout of the repository
 

@@ -28,7 +28,8 @@ spu_1g2_lp`, with its goals on power, setup and hold), all four with their recor
 compared, and every own check passed on all four databases (run 28 in [runs/](runs/runs.rst),
 125 minutes). The databases of 1.0, 1.1 and 2.0 were byte-identical (sha256) to a build of
 release 2.0's commit d2e2263, and 2.1's to run 27's. The commits after 3371fc2 change only
-documents and run records, so a later checkout builds the same four releases.
+documents, run records and how CI installs pytest, so a later checkout builds the same four
+releases.
 
 Release 2.1 keeps release 2.0's RTL with 2.0's patches and adds its own in `lp/`: clock gates on
 the merge nodes' records, each counter and the counter snapshot, and REVISION 0x00000300. Its

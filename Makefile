@@ -146,7 +146,7 @@ SOURCES := $(if $(VARIANT),$(SOURCE_DIR)/design.json)
 source: $(SOURCES)
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
-	ci-design ci-eco ci-grade ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
+	ci-design ci-eco ci-grade ci-reach ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt check-lef check-views picture cell-classes power-split spare-table power-analysis leakage check-leakage
 
 # The release's views, then those of each metal-only change on it, then those of each grade.
@@ -581,6 +581,28 @@ check-ingest-hold: $(SOURCES)
 		|| { tail -n 20 sby.log; echo "FAIL ingest_hold $(HOLD_TASK) ($(HOLD_DIR)/sby.log)"; false; }
 	@grep -h "DONE (PASS" $(HOLD_DIR)/sby.log && echo "INGEST HOLD PASS ($(HOLD_TASK))"
 
+# The same cycle in simulation: the bench's tests, as sign-off runs them for the mutants, each with a
+# monitor that sorts the cycles in which the sorter is not ready by what keeps the ingest still and
+# counts those in which nothing does. A test fails if it fails, if the monitor prints no count, if a
+# cycle is unknown, or if such a cycle comes. REACH_SEEDS can name more bench seeds.
+.PHONY: ingest-hold-reach
+REACH_DIR := $(CHECK_DIR)/ingest_hold_reach
+REACH_SEEDS ?= 1
+REACH_TESTS := $(filter-out drain,$(SIM_TESTS))
+
+ingest-hold-reach: $(SOURCES)
+	@rm -rf $(REACH_DIR) && mkdir -p $(REACH_DIR)
+	@failed=0; for seed in $(REACH_SEEDS); do for test in $(REACH_TESTS); do \
+		log=$(REACH_DIR)/$${test}_seed$$seed.log; \
+		$(SIM_RUN) $(RTL) $(BENCH) checks/ingest_hold_reach.sv --top spu_tb --top spu_ingest_hold_reach --seed 1 \
+			+test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+		line=$$(grep -h '^INGEST HOLD REACH ' $$log || true); \
+		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && [ -n "$$line" ] \
+			&& echo "$$line" | grep -q ' unknown=0 difference=0$$'; then echo "PASS test=$$test seed=$$seed: $${line#INGEST HOLD REACH }"; \
+		else echo "FAIL test=$$test seed=$$seed: $${line:-no count} ($$log)"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "INGEST HOLD REACH FAIL: $$failed runs"; exit 1; fi; echo "INGEST HOLD REACH PASS"
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other.
@@ -625,6 +647,8 @@ ci-early: place
 	signoff run $(CONFIG) --early $(BUILD_DIR)/2_place.def --out build/signoff-early
 
 ci-check-floorplan: check-floorplan
+
+ci-reach: ingest-hold-reach
 
 # Each metal-only change's patched RTL and bench.
 ci-eco:

@@ -230,8 +230,11 @@ stated target, and moderate otherwise.
        stalls only while a tile's last run waits, the next beat is then the first of a new tile,
        and its slot is still held by the tile two before. A proof from reset, with resets in
        mid-traffic, finds no such cycle within 40 cycles. The unbounded proof did not close, so
-       the mutant is not listed as equivalent and stays a survivor.
-     - ``make check-ingest-hold`` (bounded); sign-off ``mutants`` (survivor)
+       the mutant is not listed as equivalent and stays a survivor. In the bench's twelve tests
+       at 50 seeds each, the sorter is not ready in about 16,000 cycles, each with no beat at the
+       head or a tile's first beat waiting for its slot, and never in the mutant's cycle (run 29).
+     - ``make check-ingest-hold`` (bounded); ``make ingest-hold-reach`` (run 29); sign-off
+       ``mutants`` (survivor)
    * - F11
      - At 90% ``par_ready`` duty and a parent every cycle, about 0.58 parents leave a cycle. One
        cycle with ``par_ready`` low fills the output stage, and the next parent starts a pass

@@ -434,7 +434,9 @@ Known limits
   lengthened.
 - Control mutant 106 (``u_ingest.record_held`` stuck at 1 in the ingest's pop condition) survives.
   No port-visible difference was found, a proof holds it to 40 cycles after reset, and the
-  unbounded proof did not close.
+  unbounded proof did not close. The one cycle in which it could differ never came in the bench's
+  tests at 50 seeds each, in release 1.0 or 2.1 (``make ingest-hold-reach``); that is a measurement,
+  not a proof.
 - Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.479
   and 0.586 parents a cycle at 50%, 75% and 90% ``par_ready`` duty (*Tarim-SPU specification*,
   section "Tile schedule", paragraph "Parent rate under back-pressure"). Tiles of eight children a parent lose nothing.

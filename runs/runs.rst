@@ -305,3 +305,14 @@ routing can fill.
      - 0
      - 54,761 (2.1)
      - 8,573 um2 (2.1)
+   * - 29 ingest mutant's cycle in the bench's tests
+     - dfe15d8 and working tree
+     - ``make ingest-hold-reach`` on 1.0 and 2.1, bench seeds 1 to 50: 1,200 runs pass, the
+       mutant's cycle never comes; the check fails on a sorter that stalls inside a tile
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -28,8 +28,9 @@ spu_1g2_lp`, with its goals on power, setup and hold), all four with their recor
 compared, and every own check passed on all four databases (run 28 in [runs/](runs/runs.rst),
 125 minutes). The databases of 1.0, 1.1 and 2.0 were byte-identical (sha256) to a build of
 release 2.0's commit d2e2263, and 2.1's to run 27's. The commits after 3371fc2 change only
-documents, run records and how CI installs pytest, so a later checkout builds the same four
-releases.
+documents, run records, how CI installs pytest, and a simulation check on the surviving ingest
+mutant with its CI step (run 29), which leaves the RTL, bench, constraints, flow and sign-off
+configuration of every release as they were, so a later checkout builds the same four releases.
 
 Release 2.1 keeps release 2.0's RTL with 2.0's patches and adds its own in `lp/`: clock gates on
 the merge nodes' records, each counter and the counter snapshot, and REVISION 0x00000300. Its
@@ -179,7 +180,10 @@ Open items of all releases, each with its figure and cause:
 - Control mutant 106 (`u_ingest.record_held` stuck at 1 in the ingest's pop condition) survives,
   in every release (number 108 in release 2.1's list, run 27). A probe found no port-visible difference in 1,000 runs with resets in
   mid-traffic, and `make check-ingest-hold` proves none within 40 cycles after reset; the unbounded
-  proof did not close, so it is not listed as equivalent.
+  proof did not close, so it is not listed as equivalent. `make ingest-hold-reach` watches for the
+  one cycle in which it could differ: in the bench's twelve tests at 50 seeds each, 600 runs for
+  each of 1.0 and 2.1, the sorter was not ready in 15,776 and 15,994 cycles, never in that one
+  (run 29).
 - Under back-pressure with a parent every cycle, the single-port output buffer passes 0.395, 0.479
   and 0.586 parents a cycle at 50%, 75% and 90% `par_ready` duty (`make drain`). Tiles of eight
   children a parent lose nothing. The specification states the bound.
@@ -220,6 +224,7 @@ simulation. `ECO_NAME=eco1` on make's command line points any target at release 
 | `make power-split` | splits sign-off's power into cell groups, the macros' Liberty power and their stated figures |
 | `make drain` | the parent rate against `par_ready` duty, on the peak workload and on tiles of eight children a parent |
 | `make check-ingest-hold` | the bounded proof on the surviving ingest mutant (40 cycles after reset) |
+| `make ingest-hold-reach` | the bench's tests with a monitor that fails on the one cycle in which the surviving ingest mutant could differ; `REACH_SEEDS` names the bench seeds |
 | `make ring-paths` | the setup and hold slack of the ring's paths and of the output flit register |
 | `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ |
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
@@ -242,6 +247,7 @@ which runs these steps and ends with a count of the steps passed and failed:
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on the placed design |
 | grade | for releases 2.0 and 2.1, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1), its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| reach | `make ingest-hold-reach`, the bench's tests at seed 1 with the surviving ingest mutant's monitor |
 | model | `python3 -m pytest -q tests` |
 
 ## Tools

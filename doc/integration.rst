@@ -202,7 +202,12 @@ SDC      2.0's constraints, unchanged (``constraints/spu_1g2_func.sdc`` and the 
 =======  ==========================================================================================
 
 REVISION reads 0x00000300: base layers 3 and metal revision 0, with bits [7:0] from the same eight
-inverters on tie-high nets as in 2.0, so a metal-only change sets them in the same way.
+inverters on tie-high nets as in 2.0, so a metal-only change sets them in the same way. One TIEHI
+cell drives all eight inputs. A trial of such a change on 2.1's database, made in a copy outside
+the project and not shipped (run 30), moved bit 0's input to the tie-low net of ``spare_1_0``, 4.7
+um away: two nets were routed again, on M1 to M5 and V1 to V4, so such a change renews those 9
+masks, and that copy's sign-off gave 2.1's timing, power and drop with no cell added, moved or
+resized.
 
 Power comes from the same workload as 2.0's (``test=workload``, seed 1, 833 ps, averaged from 293.6
 to 2466.9 ns, SS), with the same stated macro figures (run 27):

@@ -316,3 +316,14 @@ routing can fill.
      - n/a
      - n/a
      - n/a
+   * - 30 metal revision bit on 2.1, trial
+     - 1fdb46d, in a copy outside the project
+     - bit 0's inverter moved to a spare tie-low net on 2.1's database; 2 nets rerouted on M1 to M5;
+       that copy's sign-off 28 passed, record error (no row), frozen cells 0/0/0/0
+     - +27.6 ps
+     - 0
+     - +10.0 ps
+     - n/a
+     - 0 router violations
+     - 2.1's, none added, removed, moved or resized
+     - 2.1's

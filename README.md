@@ -121,8 +121,12 @@ Open items of release 2.1:
 - Cells were not sized down by slack on their own: the repair's power-weighted sizing was tried
   (run 24, layout X1) and rejected at +24.4 ps of setup. In 2.0, 4,569 logic cells of x2 and larger
   had over 100 ps of setup slack at SS (run 23).
-- Not run, as for 2.0: a metal-only change on 2.1's spares and revision inverters, and the stuck-at
-  faults of the spare gates.
+- A metal-only change on 2.1's revision inverters was tried once, in a copy of the repository
+  outside the project (run 30): bit 0's inverter input moved to the nearest spare tie-low net, 4.7
+  um away, rewired 2 nets on M1 to M5 and V1 to V4, and that copy's sign-off passed every check but
+  the record, which has no row for it, with cells added, removed, moved and resized 0 and the
+  figures of 2.1. It is no make target. Not run: a change on 2.0's inverters or on 2.1's spare
+  gates, and the stuck-at faults of the spare gates.
 
 ## Release 2.0
 

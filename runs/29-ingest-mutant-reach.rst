@@ -74,4 +74,6 @@ What it does not show
 
 This is a measurement over the bench's streams, not a proof: the mutant is still not listed as
 equivalent, and it stays a survivor. The unbounded proof (``make check-ingest-hold
-HOLD_TASK=unbounded``) was started again on the same commit; its outcome is below.
+HOLD_TASK=unbounded``) was started again on dfe15d8 with a limit of 150 minutes on one core, and
+was stopped at that limit without a result: the proof neither closed nor found a trace, so it
+counts as not proven.

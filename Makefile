@@ -31,8 +31,10 @@ RELEASE_DIR := build/$(DESIGN)
 # own constraints, flow settings and sign-off configuration. The release stays as it is.
 # GRADE=1g2_lp builds release 2.1, the same grade laid out again for power: 2.0's patches, then its
 # own from lp/, 2.0's sign-off constraints, and its own flow settings and sign-off configuration.
+# GRADE=1g2_compact builds release 3.0, release 2.1 laid out again in a smaller outline: 2.1's
+# patches, then its own from compact/, and its own flow settings and sign-off configuration.
 GRADE ?=
-GRADES := 1g2 1g2_lp
+GRADES := 1g2 1g2_lp 1g2_compact
 GRADE_ECOS_1g2 := eco1
 PERIOD_NS_1g2 := 0.833
 GRADE_RTL_1g2 := rtl/spu_revision_bit.sv
@@ -44,6 +46,13 @@ GRADE_RTL_1g2_lp := $(GRADE_RTL_1g2)
 GRADE_MODELS_1g2_lp := $(GRADE_MODELS_1g2)
 GRADE_PATCHES_1g2_lp := $(GRADE_PATCHES_1g2) $(sort $(wildcard lp/1g2_lp_*.patch))
 SDC_GRADE_1g2_lp := 1g2
+GRADE_ECOS_1g2_compact := $(GRADE_ECOS_1g2)
+PERIOD_NS_1g2_compact := $(PERIOD_NS_1g2)
+GRADE_RTL_1g2_compact := $(GRADE_RTL_1g2)
+GRADE_MODELS_1g2_compact := $(GRADE_MODELS_1g2)
+GRADE_PATCHES_1g2_compact := $(GRADE_PATCHES_1g2_lp) $(sort $(wildcard compact/1g2_compact_*.patch))
+SDC_GRADE_1g2_compact := 1g2
+SDC_SOURCED_1g2_compact := constraints/$(DESIGN)_1g2_lp_flow.sdc
 PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
 VARIANT := $(ECO_NAME)$(GRADE)
 
@@ -88,11 +97,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* DFFLQ*
 # CONSTRAINTS
 # A grade times the functional mode at its own period, in files of its own beside the release's, or
 # in those of the grade that SDC_GRADE_<grade> names. A flow-only constraint of its own goes in
-# constraints/<design>_<grade>_flow.sdc. Shift mode is the same for every grade.
+# constraints/<design>_<grade>_flow.sdc, and SDC_SOURCED_<grade> names another grade's file that it
+# sources. Shift mode is the same for every grade.
 SDC_GRADE := $(or $(SDC_GRADE_$(GRADE)),$(GRADE))
 GRADE_SDC := $(sort $(wildcard $(foreach grade,$(GRADES),constraints/$(DESIGN)_$(grade)_*.sdc)))
 GRADE_OWN_SDC := $(if $(GRADE),$(wildcard $(addprefix constraints/$(DESIGN)_$(SDC_GRADE)_,flow.sdc func.sdc views_func.sdc) \
-	$(if $(filter-out $(SDC_GRADE),$(GRADE)),constraints/$(DESIGN)_$(GRADE)_flow.sdc)))
+	$(if $(filter-out $(SDC_GRADE),$(GRADE)),constraints/$(DESIGN)_$(GRADE)_flow.sdc)) $(SDC_SOURCED_$(GRADE)))
 SDC_FILES := $(filter-out $(GRADE_SDC),$(sort $(wildcard constraints/*.sdc))) $(GRADE_OWN_SDC)
 SDC_PREFIX := constraints/$(DESIGN)$(if $(GRADE),_$(SDC_GRADE))
 SDC_FLOW := $(or $(filter constraints/$(DESIGN)_$(GRADE)_flow.sdc,$(GRADE_OWN_SDC)),$(SDC_PREFIX)_flow.sdc)
@@ -102,10 +112,17 @@ VIEW_SDC_func := $(SDC_PREFIX)_views_func.sdc
 VIEW_SDC_shift := constraints/$(DESIGN)_views_shift.sdc
 
 # FLOW SETTINGS
-# A grade's settings are read after the release's and change only what they name. A grade also
-# copies the release's pins, which the metal-only changes keep.
+# A grade's settings are read after the release's and change only what they name. A grade in the
+# release's outline copies the release's pins, which the metal-only changes keep. A grade in an
+# outline of its own places its pins again in the release's order on each edge.
 GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
-export PIN_SOURCE_DEF := $(if $(GRADE),$(RELEASE_DIR)/2_floorplan.def)
+OWN_OUTLINE_GRADES := 1g2_compact
+export PIN_SOURCE_DEF := $(if $(filter-out $(OWN_OUTLINE_GRADES),$(GRADE)),$(RELEASE_DIR)/2_floorplan.def)
+export PIN_ORDER_DEF := $(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),$(RELEASE_DIR)/2_floorplan.def)
+
+# The bump feed points of the grid, committed for sign-off, and their table in the notes.
+export POWER_SOURCES := flow/power_sources$(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),_$(GRADE)).toml
+BUMP_TABLE := doc/bump_table$(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),_$(GRADE)).rst
 
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
@@ -190,8 +207,8 @@ $(NETLIST): $(STAMP_DIR)/synth
 synth: $(NETLIST)
 
 # FLOORPLAN
-$(STAMP_DIR)/floorplan: $(NETLIST) $(PIN_SOURCE_DEF) FORCE
-	$(call stamp,$(NETLIST) $(PIN_SOURCE_DEF) $(call flow_inputs,flow/floorplan.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk,$(LIB_SLOW) $(LIB_FAST) $(DONT_USE))
+$(STAMP_DIR)/floorplan: $(NETLIST) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) FORCE
+	$(call stamp,$(NETLIST) $(PIN_SOURCE_DEF) $(PIN_ORDER_DEF) $(call flow_inputs,flow/floorplan.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk,$(LIB_SLOW) $(LIB_FAST) $(DONT_USE))
 
 $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan
 	$(call layout,floorplan,flow/floorplan.tcl)
@@ -200,7 +217,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # A grade's pins come from the release's floorplan, which the release's own rules bring up to date.
 ifneq ($(GRADE),)
-$(PIN_SOURCE_DEF): FORCE
+$(RELEASE_DIR)/2_floorplan.def: FORCE
 	@$(MAKE) --no-print-directory GRADE= floorplan
 endif
 
@@ -208,8 +225,8 @@ endif
 # integration notes' bump table is generated from the copy.
 power-sources:
 	@test -f $(BUILD_DIR)/power_sources.toml || { echo "no $(BUILD_DIR)/power_sources.toml: run make floorplan"; exit 1; }
-	cp $(BUILD_DIR)/power_sources.toml flow/power_sources.toml
-	python3 flow/bump_table.py flow/power_sources.toml > doc/bump_table.rst
+	cp $(BUILD_DIR)/power_sources.toml $(POWER_SOURCES)
+	python3 flow/bump_table.py $(POWER_SOURCES) > $(BUMP_TABLE)
 
 # PLACEMENT
 $(STAMP_DIR)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
@@ -298,13 +315,15 @@ views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 
 # COMMITTED VIEWS
 # The timing models are kept in views/ for the integrator, those of a metal-only change in a folder
-# of its name, and the pin table in the integration notes. A model's first line, the writer's
-# stamp, gives way to one that names this target.
+# of its name, and the pin table in the integration notes, one for each outline. A model's first
+# line, the writer's stamp, gives way to one that names this target.
 VIEW_COMMIT_DIR := views$(if $(VARIANT),/$(VARIANT))
 
+PIN_TABLE := doc/pin_table$(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),_$(GRADE)).rst
+
 views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
-	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst doc/pin_table.rst
-	@echo doc/pin_table.rst
+	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst $(PIN_TABLE)
+	@echo $(PIN_TABLE)
 	@mkdir -p $(VIEW_COMMIT_DIR)
 	@for lib in $(VIEW_LIBS); do \
 		{ echo "/* Written by make views-commit$(if $(ECO_NAME), ECO_NAME=$(ECO_NAME))$(if $(GRADE), GRADE=$(GRADE)) from $$lib, the model that make views builds. Do not edit. */"; \
@@ -423,7 +442,7 @@ PLACED_DIR := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))
 check-floorplan: $(PLACED_DIR)/2_place.odb $(PLACED_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan,CHECK_PLACED=$(PLACED_DIR)/2_place.odb \
 		CHECK_FLOORPLAN=$(PLACED_DIR)/2_floorplan.def)
-	@$(call check_summary,check_floorplan,^PASS first_utilisation|^PASS scan_balance|rules:)
+	@$(call check_summary,check_floorplan,^(PASS|INFO) first_utilisation|^PASS scan_balance|rules:)
 
 # The README's picture of the routed block, drawn from the final DEF.
 picture: $(BUILD_DIR)/5_final.def
@@ -464,8 +483,9 @@ power-analysis:
 	@echo "$(REPORT_DIR)/gate_ratios.rpt"
 
 # Leakage by threshold flavour at SS and FF on the final database. Release 2.1 may not leak more than
-# release 2.0 at either corner.
+# release 2.0 at either corner, nor release 3.0 more than 2.1.
 LEAKAGE_BASE_1g2_lp := build/$(DESIGN)_1g2
+LEAKAGE_BASE_1g2_compact := build/$(DESIGN)_1g2_lp
 LEAKAGE_REPORT := $(REPORT_DIR)/leakage.tsv
 
 $(LEAKAGE_REPORT): $(BUILD_DIR)/5_final.odb flow/leakage.tcl

@@ -33,7 +33,7 @@ set die_width [expr {$aspect_ratio * $die_height}]
 
 # The outline was frozen with the RTL, so a later netlist keeps it and the utilisation moves instead.
 if {[llength $frozen_die]} {
-  puts [format "outline for 53%%: die %.3f x %.3f um; frozen die used" $die_width $die_height]
+  puts [format "outline for %.0f%%: die %.3f x %.3f um; frozen die used" [expr {100 * $target_utilisation}] $die_width $die_height]
   lassign $frozen_die die_width die_height
   set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
 }

@@ -62,7 +62,7 @@ foreach role $centre_strap_roles {
   } elseif {[llength $needed] == 1} {
     set net [lindex $needed 0]
     set best ""
-    foreach side {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    foreach side {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
       set track [expr {[on_track $middle] + $side * $m5_track_pitch}]
       if {$track - $below >= $centre_strap_gap - 1e-6 && $above - $track >= $centre_strap_gap - 1e-6} {
         set best $track
@@ -74,7 +74,7 @@ foreach role $centre_strap_roles {
     }
     add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [format %.3f [expr {$best - $core_left}]] \
       -number_of_straps 1 -nets $net
-    puts [format "M5 %s strap over the middle of %s (%.3f um) at %.3f um" $net $role $middle $best]
+    puts [format "M5 %s strap over the middle of %s (%.3f um) at %.3f um, %.3f um from it" $net $role $middle $best [expr {abs($best - $middle)}]]
   }
 }
 
@@ -147,7 +147,7 @@ foreach net {VDD VSS} {
 close $toml
 
 # Sign-off reads the committed copy, so the flow stops when that differs from this grid's.
-set committed [file join [file dirname [info script]] power_sources.toml]
+set committed $::env(POWER_SOURCES)
 set built [open $build_dir/power_sources.toml]
 set reference [open $committed]
 set same [expr {[read $built] eq [read $reference]}]

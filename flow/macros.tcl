@@ -52,7 +52,6 @@ dict set macro_place slot0_high [list $high_east $slot_y R0]
 
 # OUTPUT BUFFERS AND MAP STORES
 # The buffers stand on the south edge beside their columns with their pins toward them.
-# The map stores abut the buffers' backs, and the record macros sit on top of the map stores.
 lassign [macro_size buffer_low] buffer_width buffer_height
 lassign [macro_size map0] map_width map_height
 lassign [macro_size record_low] record_width record_height
@@ -60,25 +59,41 @@ set centre_west [expr {$low_east + $slot_width}]
 set centre_east $high_west
 set buffer_low_x [expr {$centre_west + $buffer_gap}]
 set buffer_high_x [expr {$centre_east - $buffer_gap - $buffer_width}]
-set map0_x [expr {$buffer_low_x + $buffer_width}]
-set map1_x [expr {$buffer_high_x - $map_width}]
 dict set macro_place buffer_low  [list $buffer_low_x $core_bottom R0]
 dict set macro_place buffer_high [list $buffer_high_x $core_bottom MY]
-dict set macro_place map0        [list $map0_x $core_bottom MY]
-dict set macro_place map1        [list $map1_x $core_bottom R0]
-# The record macros stand two M4 pitches clear of the map stores. Abutted, their supply stripes
-# lie 0.048 um apart, and one pitch apart their M4 obstructions do, where 0.072 um is needed.
-set record_y [expr {$core_bottom + $map_height + 0.096}]
-dict set macro_place record_low  [list $map0_x $record_y MY]
-dict set macro_place record_high [list [expr {$map1_x + $map_width - $record_width}] $record_y R0]
 
-# KEY STORES
-# Both stores hang from the north edge in the middle of the centre, pins facing across the leaf channel.
+# Both key stores hang from the north edge in the middle of the centre, pins facing across the leaf channel.
 lassign [macro_size key0] key_width key_height
 set centre_middle [expr {($centre_west + $centre_east) / 2.0}]
 set key_y [below_core_top key0]
-dict set macro_place key0 [list [expr {$centre_middle - $key_channel / 2.0 - $key_width}] $key_y MY]
-dict set macro_place key1 [list [expr {$centre_middle + $key_channel / 2.0}] $key_y R0]
+set key0_x [expr {$centre_middle - $key_channel / 2.0 - $key_width}]
+set key1_x [expr {$centre_middle + $key_channel / 2.0}]
+
+# The record macros stand two M4 pitches clear of the macro below. Abutted, their supply stripes
+# lie 0.048 um apart, and one pitch apart their M4 obstructions do, where 0.072 um is needed.
+if {$map_stores eq "south"} {
+  # The map stores abut the buffers' backs, and the record macros sit on top of the map stores.
+  set map0_x [expr {$buffer_low_x + $buffer_width}]
+  set map1_x [expr {$buffer_high_x - $map_width}]
+  dict set macro_place map0        [list $map0_x $core_bottom MY]
+  dict set macro_place map1        [list $map1_x $core_bottom R0]
+  set record_y [expr {$core_bottom + $map_height + 0.096}]
+  dict set macro_place record_low  [list $map0_x $record_y MY]
+  dict set macro_place record_high [list [expr {$map1_x + $map_width - $record_width}] $record_y R0]
+} else {
+  # The map stores hang from the north edge against the key stores' backs, pins toward the columns,
+  # and the record macros sit on top of the buffers at their backs, pins toward the middle.
+  set map_y [below_core_top map0]
+  dict set macro_place map0        [list [expr {$key0_x - $map_width}] $map_y R0]
+  dict set macro_place map1        [list [expr {$key1_x + $key_width}] $map_y MY]
+  set record_y [expr {$core_bottom + $buffer_height + 0.096}]
+  dict set macro_place record_low  [list [expr {$buffer_low_x + $buffer_width - $record_width}] $record_y MY]
+  dict set macro_place record_high [list $buffer_high_x $record_y R0]
+}
+
+# KEY STORES
+dict set macro_place key0 [list $key0_x $key_y MY]
+dict set macro_place key1 [list $key1_x $key_y R0]
 
 # PLACE
 dict for {role where} $macro_place {

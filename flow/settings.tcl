@@ -40,6 +40,7 @@ set west_strip 16.2                   ;# ring node, crossings, counters and scan
 set column_channel 40.5               ;# between the pin edges of a column's two slot macros
 set buffer_gap 15.12                  ;# from a column's inner slot macro to its output buffer's pin edge
 set key_channel 30.24                 ;# between the pin edges of the two key stores
+set map_stores south                  ;# south: against the output buffers; north: against the key stores
 set hold_buffers_per_input 5
 set hold_buffer_area 0.0729           ;# BUFx2
 set hold_band_density 50              ;# percent of the band in front of a pin edge left to other cells

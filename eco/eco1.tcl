@@ -244,7 +244,11 @@ save_stage 4_route
 write_verilog $build_dir/4_route.v
 
 # TIMING
+# The extraction is read back from SPEF, since the timer sees no wires until then. Without it this
+# report timed pin loads alone and showed hold failing at the key stores.
 extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/4_route.spef
+read_spef $build_dir/4_route.spef
 report_setup eco1
 report_hold eco1
 report_run_time eco1 $stage_start

@@ -442,7 +442,7 @@ PLACED_DIR := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))
 check-floorplan: $(PLACED_DIR)/2_place.odb $(PLACED_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan,CHECK_PLACED=$(PLACED_DIR)/2_place.odb \
 		CHECK_FLOORPLAN=$(PLACED_DIR)/2_floorplan.def)
-	@$(call check_summary,check_floorplan,^(PASS|INFO) first_utilisation|^PASS scan_balance|rules:)
+	@$(call check_summary,check_floorplan,^PASS first_utilisation|^PASS scan_balance|rules:)
 
 # The README's picture of the routed block, drawn from the final DEF.
 picture: $(BUILD_DIR)/5_final.def

@@ -37,14 +37,14 @@ set required_chains 8
 set top_signal_layer M7
 set required_macros 12
 
-# Release 3.0's outline is set by a die area, so its utilisation is reported rather than held.
-set utilisation_reported_grades {1g2_compact}
-set utilisation_held [expr {[lsearch -exact $utilisation_reported_grades $::env(GRADE)] < 0}]
+# Release 3.0's outline is derived from its die area, which sets its utilisation instead of 53%.
+set grade_utilisation {1g2_compact 64.0}
+if {[dict exists $grade_utilisation $::env(GRADE)]} {
+  set required_utilisation [dict get $grade_utilisation $::env(GRADE)]
+}
 
 # SETTINGS
-if {$utilisation_held} {
-  rule settings_utilisation [expr {abs($::target_utilisation * 100 - $required_utilisation) < 1e-6}] "floorplan target $::target_utilisation"
-}
+rule settings_utilisation [expr {abs($::target_utilisation * 100 - $required_utilisation) < 1e-6}] "floorplan target $::target_utilisation"
 rule settings_chains [expr {$::scan_chains == $required_chains}] "$::scan_chains chains"
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
@@ -84,11 +84,7 @@ while {[gets $def line] >= 0} {
 }
 close $def
 set utilisation [expr {100 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-if {$utilisation_held} {
-  rule first_utilisation [expr {abs($utilisation - $required_utilisation) <= $utilisation_tolerance}] [format "%.2f %%" $utilisation]
-} else {
-  puts [format "%-4s %-28s %.2f %%, floorplan target %s, not held" INFO first_utilisation $utilisation $::target_utilisation]
-}
+rule first_utilisation [expr {abs($utilisation - $required_utilisation) <= $utilisation_tolerance}] [format "%.2f %%" $utilisation]
 
 # MACROS
 set macros {}

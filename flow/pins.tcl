@@ -143,7 +143,7 @@ if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
   set old_first [lindex $west_pins 0 0]
   set old_last [lindex $west_pins end 0]
   set scale [expr {double($new_height - 2 * $clearance - 256) / ($old_last - $old_first)}]
-  set previous -1
+  set previous [expr {$clearance - 1}]
   set previous_on {}
   foreach pin_data $west_pins {
     lassign $pin_data y name layer x0 y0 x1 y1 x

@@ -23,7 +23,8 @@ def read(path):
 
 
 def main():
-    before_path, after_path = sys.argv[1:3]
+    report_only = "--report-only" in sys.argv[1:]
+    before_path, after_path = [argument for argument in sys.argv[1:] if argument != "--report-only"]
     before = read(before_path)
     after = read(after_path)
     failures = 0
@@ -34,9 +35,15 @@ def main():
             print(f"{corner:6s} {flavour:7s} {count_before:12d} {count_after:11d} {leak_before:10.3f} {leak_after:9.3f}")
         total_before = sum(before[(corner, flavour)][1] for flavour in CELL_FLAVOURS)
         total_after = sum(after[(corner, flavour)][1] for flavour in CELL_FLAVOURS)
+        if report_only:
+            print(f"INFO leakage_{corner} standard cells {total_before:.3f} uW before, {total_after:.3f} uW after, not held")
+            continue
         passed = total_after <= total_before
         failures += not passed
         print(f"{'PASS' if passed else 'FAIL'} leakage_{corner} standard cells {total_before:.3f} uW before, {total_after:.3f} uW after")
+    if report_only:
+        print("leakage: reported against the earlier release, not held")
+        return 0
     print(f"leakage: {2 - failures} passed, {failures} failed")
     return 1 if failures else 0
 

@@ -1,11 +1,16 @@
 # PORT BUFFERS
-set input_port_buffer BUFx2_ASAP7_75t_L
+if {![info exists input_port_buffer]} {
+  set input_port_buffer BUFx2_ASAP7_75t_L
+}
 set output_port_buffer BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}           ;# further options of the tree builder, where a grade sets them
+}
 if {![info exists clock_skew_limit]} {
   set clock_skew_limit 30             ;# ps, the tree's own skew and a reserve for routing, unless a grade sets it
 }

@@ -20,7 +20,7 @@ detailed_placement
 # the tree keeps its skew alike at both corners, and leaves the SLVT share to the data paths.
 set clock_ports [lsort -unique [lmap clock [get_clocks *] { get_full_name [lindex [get_property $clock sources] 0] }]]
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew_limit
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew_limit {*}$clock_tree_options
 estimate_parasitics -placement
 repair_clock_nets
 

@@ -10,8 +10,11 @@ specification and the change, before its patch was written. Rows G1 to G11 come 
 1.2 GHz grade's plan in the specification, given only the requirements and the specification, while
 its layout was being closed. Rows H1 to H7 come from a reading of release 2.1's plan (the
 specification's section "Release 2.1, power", with its analysis and budget), given only the
-requirements, the specification and the plan, before any of its layouts was signed off. Severity is serious where the fault loses or corrupts data or misses a
-stated target, and moderate otherwise.
+requirements, the specification and the plan, before any of its layouts was signed off. Rows C1
+to C12 come from a reading of release 3.0's plan (the floorplan notes' section "Compact
+derivative"), given only the requirements, the specification with its floorplan notes and that
+plan, after the first floorplans had been placed. Severity is serious where the fault loses or
+corrupts data or misses a stated target, and moderate otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +471,90 @@ stated target, and moderate otherwise.
        says that 2.1 keeps the eight inverters under their names, on tie-high nets, so a metal-only
        change sets them as on 2.0. Such a change has not been run on 2.0 or 2.1.
      - bench of 2.1 (REVISION read in every run)
+   * - C1
+     - The specification's starting utilisation is 53% and no target may be relaxed, while the plan
+       starts at 64.41% and had the floorplan check only report the figure. At 53% the core would
+       need 46,086 um², a 3:1 die of about 48,260 um², so the area goal and 53% cannot both hold.
+     - serious
+     - The specification's section "Release 3.0, compact outline" states 3.0's starting target as
+       64%, set by the area goal, and the floorplan check holds 3.0's first floorplan to 64% within
+       half a point. The README lists the difference from the requirements' 53%.
+     - ``make GRADE=1g2_compact check-floorplan`` (CI step ``grade``)
+   * - C2
+     - The plan did not say what 3.0's sign-off holds. A ``frozen`` table inherited from 2.1 would
+       fail on every moved pin and on the outline.
+     - moderate
+     - 3.0 has its own configuration, whose ``frozen`` table keeps only ports and pin order against
+       2.1's routed DEF. The plan says so in its section "Pins".
+     - sign-off ``frozen`` (run 32)
+   * - C3
+     - The kept floorplan's global route after placement left 0.6% of the die above what detailed
+       routing can fill, where 2.1 had none, in a band under the columns that lost a third of its M4
+       tracks.
+     - moderate
+     - No change to the floorplan. The routing stage's global route had no gcell above what
+       detailed routing can fill, and detailed routing left no violation. The plan gives both.
+     - ``4_route`` report and sign-off ``drc`` (run 32)
+   * - C4
+     - The track count set 256 vertical wires against about 640 free tracks in a column channel, but
+       the reduced features leave the channel southward too, so one cut may carry 512 wires (80%).
+     - moderate
+     - The plan counts both buses and says that the slot macros' pins spread both over the channel's
+       84 um. Global and detailed routing closed without overflow or violation.
+     - sign-off ``routing``, ``drc`` (run 32)
+   * - C5
+     - By the plan's own strap positions the west record macro's middle (163.225) lies 0.877 um from
+       a VDD strap and 0.467 um from a VSS strap, so the rule asks for a pair, but the plan said it
+       needs none.
+     - moderate
+     - The plan was wrong and the flow right: the floorplan adds the pair (VSS at 163.212, VDD at
+       162.876). The plan now says so.
+     - floorplan log, sign-off ``ir`` (run 32)
+   * - C6
+     - The drop estimate was compared with the limit only, while VSS rose against 2.1's estimate
+       (2.01% against 1.97%) and 2.1's signed-off figures were not given.
+     - moderate
+     - The plan gives 2.1's sign-off figures (2.20% and 1.94%) beside the estimate. 3.0's are in the
+       README.
+     - sign-off ``ir`` (run 32)
+   * - C7
+     - The plan named no REVISION for 3.0, which is laid out again from synthesis, so it would read
+       as 2.1.
+     - serious
+     - REVISION is 0x00000400, set by 3.0's own patch on top of 2.1's (specification, "Revision
+       register", and *Tarim-SPU interface*), and 3.0's bench expects that value alone.
+     - sign-off ``bench`` of 3.0
+   * - C8
+     - Run 31 was cited for three different floorplans, so the comparison behind the choice could not
+       be traced.
+     - moderate
+     - Run 31 is the record of the floorplan comparison, with each floorplan as a lettered layout,
+       and the plan cites the layout with the run.
+     - run 31
+   * - C9
+     - The release's rule puts a macro hanging from the north edge 6 nm below the core edge, but 3.0's
+       gap is 42 nm (18 nm on 2.1).
+     - moderate
+     - The plan gives the gap as less than one M4 pitch; the floorplan check accepts a gap of up to
+       0.3 um as flush.
+     - ``make GRADE=1g2_compact check-floorplan``
+   * - C10
+     - By its formula and the plan's 43.7 um pin span a slot's hold band is 4.46 um deep, not 4.42.
+     - moderate
+     - The flow sizes the band from the span of the macro's pins in the LEF, which gives 4.42 um, and
+       the plan now says so.
+     - floorplan log
+   * - C11
+     - Several figures were off: the west pins' span (109.2 and 121.2 um), the bump-free strip on 2.1
+       (44.2 um), the high ``vox_feat`` group's overhang, and the place of the fullest gcell, which
+       lies at the back of the high column's inner slot macro.
+     - moderate
+     - Corrected in the plan. The first west pin also stood 12 nm inside the 3 um corner clearance,
+       which the pin script now keeps.
+     - floorplan DEF of run 32
+   * - C12
+     - The 64% was chosen, not derived: at 64% the formula gives 412 rows and 40,062 um².
+     - moderate
+     - The plan derives the outline from the area goal (at most 115.47 um high, so 411 rows), and
+       gives the utilisation that follows.
+     - floorplan log

@@ -439,3 +439,315 @@ The grade at 833 ps (release 2.0) is laid out by the same scripts with its own s
   control, the parent output and the map output (two each, 6 um east and west). A group whose point
   falls on a macro moves to the nearest free point. They are named ``spare_<unit>_<index>``, with
   the units ``ring``, ``ingest``, ``refill``, ``gather``, ``parent`` and ``map``.
+
+Compact derivative
+------------------
+
+Release 3.0 is release 2.1 laid out again from synthesis for a smaller place in the NPU floorplan.
+Function, clock, ports, pin sides and pin order, limits and margins are 2.1's. The outline, pin
+positions, macro placement, power grid and bump sites are its own, from the same scripts with the
+settings in ``flow/settings_1g2_compact.tcl``, which are read after 2.1's and change only what
+follows. The die area may not exceed 40,000 um², which sign-off holds as a goal.
+
+Outline
+~~~~~~~
+
+The outline is the largest 3:1 die of whole rows within the area goal: the goal allows a height
+of at most 115.47 um, which gives 411 rows. Derived as the release's was, from 2.1's synthesised
+cells after the scan swap and the macros at 64%, the outline would have 412 rows and exceed the
+goal by 62 um², so 64% is the nearest whole percentage that the goal allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, scan-swapped (2.1's floorplan; 3.0's own synthesis)
+     - 7,845.7 um²; 7,859.3 um²
+   * - macros
+     - 16,566.5 um²
+   * - core area at 64%
+     - 38,144 um²
+   * - die from (3h - 2m)(h - 2m) = core area, whole rows
+     - 412 rows, 346.680 x 115.560 um, 40,062 um², over the goal
+   * - die, one row fewer
+     - 411 rows, 345.870 x 115.290 um, 39,875 um², exactly 3 to 1
+   * - core
+     - (2.160, 2.160) to (343.710, 113.130), 411 rows of 6,325 sites, 37,901.8 um²
+   * - starting utilisation
+     - 64.41% with 2.1's cells, 64.44% with 3.0's
+
+The margin stays 2.16 um on every side. The specification's starting utilisation of 53% cannot
+hold in this outline, which would need a core of 46,062 um² at 53%, so 3.0's target is 64%
+(specification, section "Release 3.0"). The floorplan check holds 3.0's first floorplan to 64%
+within half a point, its aspect ratio and every other rule of the release.
+
+What moves
+~~~~~~~~~~
+
+The core is 35.64 um narrower and 11.88 um lower than 2.1's. On 2.1's die the slot columns stand
+147 um apart, and the south row between them (two output buffers 15.12 um off the columns, two map
+stores, the record macros above them) uses nearly all of it. 2.1's placement shows where the room
+is needed. Its centre holds 5,717 of the 8,251 um² of placed standard cells (69%: the leaves, the
+sorter, the merge tree and the repair around them) at 45% of its 12,663 um² of free core, while
+each 40.5 um column channel holds about 500 um² (the ingest buffer's half, the write data
+registers and the reduce column) at about 10% of its area.
+
+So the centre keeps its width, 146.99 um, and every macro in it keeps its place relative to the
+centre's west edge, and the two column channels give up the 35.64 um, from 40.50 to 22.68 um each.
+The centre loses only the die's height, which leaves it 10,917 um² of free core, 52% of it filled
+at 2.1's cells. The band under the columns becomes 26.93 um deep instead of 38.83 um.
+
+A channel of 22.68 um keeps two halos of 2 um and two hold bands of 4.42 um (the flow sizes a band
+from the span of the macro's input pins), which leaves 9.84 um for cells plus the bands at half
+density, about 1,200 um² beside each column's slot macros for its 500 um² of cells.
+
+We also tried keeping the column channels and moving the map stores to the north edge against the
+key stores' backs, with the record macros on top of the buffers (run 31, layout A). That centre of 111.35 um
+left 6,962 um² of free core for 5,717 um² of cells, and placement put the sorter in the low column
+channel and part of the leaves and the merge tree in the high one, more than 150 um apart. The
+refill paths to the key stores missed by 20.9 ps at placement.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Master
+     - x, y
+     - Orientation
+     - Against 2.1
+   * - slot 0, low half
+     - fakeram7_256x256
+     - 18.360, 29.088
+     - MY
+     - same x
+   * - slot 1, low half
+     - fakeram7_256x256
+     - 74.290, 29.088
+     - R0
+     - 17.82 um west
+   * - slot 1, high half
+     - fakeram7_256x256
+     - 254.530, 29.088
+     - MY
+     - 17.82 um west
+   * - slot 0, high half
+     - fakeram7_256x256
+     - 310.460, 29.088
+     - R0
+     - 35.64 um west
+   * - output buffer, low features
+     - fakeram7_64x256
+     - 122.660, 2.160
+     - R0
+     - 17.82 um west
+   * - output buffer, high features
+     - fakeram7_64x256
+     - 206.160, 2.160
+     - MY
+     - 17.82 um west
+   * - map store 0
+     - fakeram7_256x32
+     - 155.910, 2.160
+     - MY
+     - 17.82 um west
+   * - map store 1
+     - fakeram7_256x32
+     - 197.800, 2.160
+     - R0
+     - 17.82 um west
+   * - output buffer, records
+     - fakeram7_64x28
+     - 155.910, 44.256
+     - MY
+     - 17.82 um west
+   * - output buffer, records
+     - fakeram7_64x28
+     - 191.530, 44.256
+     - R0
+     - 17.82 um west
+   * - key store 0
+     - fakeram_256x64
+     - 149.195, 71.088
+     - MY
+     - 17.82 um west
+   * - key store 1
+     - fakeram_256x64
+     - 196.155, 71.088
+     - R0
+     - 17.82 um west
+
+Every macro that hangs from the north edge moves down by 11.904 um with it, to the highest y on
+the M4 track grid, which now leaves it 42 nm below the core edge (18 nm on 2.1), less than one M4
+pitch. The spacing and tap rules are those of the release: a macro is flush with the
+core edge or at least 14 um from it, two macros abut (the record macros stand 0.096 um above the
+map stores) or stand at least 14 um apart, and the halos and hold bands are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - From, to
+     - Width
+     - On 2.1
+   * - west strip
+     - 2.16, 18.36
+     - 16.20
+     - 16.20
+   * - low column channel
+     - 51.61, 74.29
+     - 22.68
+     - 40.50
+   * - high column channel
+     - 287.78, 310.46
+     - 22.68
+     - 40.50
+   * - column to output buffer
+     - 107.54, 122.66 and 239.41, 254.53
+     - 15.12
+     - 15.12
+   * - key channel
+     - 165.915, 196.155
+     - 30.24
+     - 30.24
+   * - key store to slot macro
+     - 107.54, 149.195
+     - 41.655
+     - 41.655
+   * - between record macros and key stores
+     - 50.256, 71.088 in y
+     - 20.83
+     - 32.74
+   * - band under the columns
+     - 2.16, 29.088 in y
+     - 26.93
+     - 38.83
+
+Tracks
+~~~~~~
+
+The 512-bit buses cross three kinds of channel. Straps leave about 79% of the M5 tracks and 76% of
+the M6 and M7 tracks. M4 carries no strap, but the via stacks from the rails to every M5 strap cut
+it every 1.344 um along the rows.
+
+- Column channel, vertical. Each half of ``vox_feat`` (256 bits) comes down from the north pins
+  over the channel to the write registers, and the read data of both slots (2 x 256) leave the
+  macros on M4 into it, and the reduced features (256) leave it southward. At 22.68 um the channel
+  has 472 M5 and 354 M7 tracks, about 640 of them free, against 512 wires where both buses cross
+  the same cut (80%; 45% of about 1,150 free tracks on 2.1's channel). The pins of both slot
+  macros run along the channel's whole height, so the write data fan out and the read data gather
+  over 84 um, and no single cut needs all 512 on M5 and M7.
+- Band under a column, horizontal. The reduced features (256) run from the channel to the output
+  buffer's pins, and the buffer's read data (256) back to the ``par_feat`` pins under the column.
+  The macros block M1 to M4 only, so both may cross the slot macro on M6 as well as the band's
+  M4. The band has 561 M4 tracks and about 320 free M6 tracks below the slot macro, and the slot
+  macro's 84 um give about 1,000 free M6 tracks more.
+- Column to output buffer, vertical. The buffer's 265 inputs and 256 outputs leave its west edge on
+  M4 into 15.12 um, as on 2.1.
+
+After the first placement of the kept floorplan the global route used 23% of M4, 7% of M5, 14% of
+M6 and 8% of M7, with 0.6% of the die above what detailed routing can fill (run 31, layout B at 0.70), most of it at
+the south-west corner of the high column's inner slot macro, the macro's back, where the reduced
+features turn north to the output buffer's pins. The global route of the routing stage had no gcell
+above what detailed routing can fill, and detailed routing left no violation (run 32).
+
+Pins
+~~~~
+
+Every port keeps its edge, its layer and its place in 2.1's order. The pins are taken from the
+release's floorplan, which 2.1 copies, and the slot macros' edges cut both floorplans into the
+same spans. The pins over a span move with the span's middle by a whole number of 0.192 um, where
+the M5 and M7 tracks meet again, so their shapes, layers and spacing stay those of 2.1, and a span's
+pins stay inside it wherever they fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+     - Moved
+     - x range
+   * - ``vox_feat[255:0]``
+     - north
+     - low column channel
+     - -8.832
+     - 49.932 to 74.412
+   * - ``vox_feat[511:256]``
+     - north
+     - high column channel
+     - -26.688
+     - 287.340 to 311.820
+   * - ``clk``, ``rst_n``, ``vox_*`` stream, ``vox_coord``
+     - north
+     - centre
+     - -17.856
+     - 151.020 to 161.580
+   * - ``par_feat[255:0]``
+     - south
+     - slot 1, low half
+     - -17.856
+     - 82.956 to 107.436
+   * - ``par_feat[511:256]``
+     - south
+     - slot 1, high half
+     - -17.664
+     - 254.700 to 279.180
+   * - ``par_*`` stream and ``map_*``
+     - south
+     - centre
+     - -17.856
+     - 151.020 to 194.028
+   * - ``ring_*``, ``scan_*``
+     - west
+     - whole edge
+     - scaled
+     - 3.0 to 112.2 in y
+
+The feature groups keep 2.1's pitch, 0.096 um between pins on one layer with M5 and M7
+interleaved, 256 pins in 24.48 um. Each ``vox_feat`` group is 1.8 um wider than its channel and
+overhangs the slot macros (1.68 and 0.12 um on the low column, 0.44 and 1.36 um on the high one),
+which block no layer above M4. The 53 west pins are spread over 109.2 um instead of 121.2 um, 2.1
+um apart on average, each on the nearest free track of its layer at or after the one before.
+3.0's sign-off holds each port to its edge and to 2.1's order against 2.1's routed DEF, and the
+floorplan check holds the feature groups over their columns and the others over the centre.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The package rule gives the same feeding bumps as on 2.1: a bump feeds the block only if its 16 um
+landing lies wholly inside the die, which again leaves the rows at y = 25 and 75 and the columns at
+x = 25 to 325. The sites at x = 375 and y = 125 lie wholly off the die. The 14 bumps, their nets and
+their 16 VDD and 20 VSS strap crossings are those of 2.1 (``doc/bump_table_1g2_compact.rst``).
+The north 32.3 um of the die lies beyond the upper row's landings, against 44.2 um on 2.1.
+
+Straps, widths and pitches per layer are 2.1's. The record macros keep their M5 straps over their
+middles where a net's nearest core strap is more than 0.336 um away: the west record macro gets a
+pair, VSS at x = 163.212 and VDD at 162.876, 0.013 and 0.349 um from its middle, and the east one a
+VDD strap at x = 199.116, 0.271 um from its middle.
+
+The flow's drop estimate after placement, at 126 mW with each macro at its stated figure at 833 ps
+plus its Liberty power, gives VDD 1.92% and VSS 2.01% (2.1: 2.12% and 1.97%). 2.1 signed off at
+2.20% and 1.94% at 110.7 mW (run 28), so VSS may end near 2.0% at sign-off, under the limit of 2.4%
+and the 3% at 1.25 times peak that the specification asks for.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The chains follow the release's rules on the new core: eight chains in horizontal bands of the 411
+rows, the ring flops leading chain 7 through the lockup latch, and the reordering by clock tree
+leaf after the tree. The spare groups follow 2.0's rule: the 20 by 5 grid over the new core, less
+the points on macros, and the groups around the ring node and the control units. The ring node
+stays in the west strip, so at least seven groups are expected within 25 um of it.
+
+Placement
+~~~~~~~~~
+
+The centre's cells sit at about 52% of its free core, so global placement runs at a target
+density of 0.70 instead of 0.62. At 0.62 the sorter spread west into the low column channel and
+under its inner slot macro (269 of its 813 um²), and the worst path from the merge tree to a key
+store's address missed by 3.1 ps at placement. At 0.70 the centre keeps 5,703 um² of cells, as on
+2.1, and the same floorplan left 27.9 ps at placement (run 31, layout B at 0.70).

@@ -182,6 +182,7 @@ Release  Layout          REVISION    Content
 1.1      1.125 GHz       0x00000101  base layers 1, metal change 1
 2.0      1.2 GHz grade   0x00000200  base layers 2, no metal change
 2.1      1.2 GHz grade   0x00000300  base layers 3, no metal change
+3.0      1.2 GHz grade   0x00000400  base layers 4, no metal change
 =======  ==============  ==========  =====================================
 
 The counters live in the core. Each is 32 bits wide, wraps from 0xFFFFFFFF to 0, and clears on a

@@ -516,6 +516,13 @@ Release 2.1 is laid out again from synthesis as well, so it reads 0x00000300, ba
 metal change. Bits [7:0] come from the same eight inverters under the same names, with their inputs
 on tie-high nets, and a metal-only change on 2.1 sets them as on 2.0.
 
+Release 3.0
+^^^^^^^^^^^
+
+Release 3.0 is 2.1 laid out again from synthesis in a smaller outline, so it reads 0x00000400, base
+layers 4 and no metal change, set by a patch of its own on top of 2.1's. Bits [7:0] come from the
+same eight inverters as on 2.0 and 2.1.
+
 Floorplan and clocking
 ----------------------
 
@@ -870,6 +877,36 @@ cycle. After trial synthesis, 32 to 64 lanes are accepted, at one child per 64 /
 cycles, and the RTL takes 32 or 64. At 32 lanes each column reduces 16 channels a cycle over two cycles a child, the memories and
 most registers are unchanged, and the setting moves the cell count by only about 550 cells. The
 throughput goal holds ``tile_cycles`` x ``REDUCE_LANES`` / 64 to 272.
+
+Release 3.0, compact outline
+----------------------------
+
+A smaller NPU floorplan leaves the unit a channel about 18% smaller, so release 3.0 is release 2.1
+laid out again from synthesis in a 3:1 outline of at most 40,000 um². Function, clock, ports, pin
+sides and pin order, limits and margins are 2.1's. The outline, the pin positions, the macro
+placement, the power grid and the bump sites are its own, and REVISION reads 0x00000400 (section
+"Revision register"). The floorplan notes, section "Compact derivative", derive the outline and place
+the macros and pins.
+
+==========================================  ==============================  ==============================
+Item                                        Release 2.1                     Release 3.0
+==========================================  ==============================  ==============================
+die                                         381.510 x 127.170 um            345.870 x 115.290 um
+die area                                    48,516 um²                      39,875 um², at most 40,000
+starting utilisation                        53%                             64%
+ports, pin sides, pin order                 2.0's                           2.1's
+pin positions                               2.0's                           moved with the floorplan
+feeding bumps                               14                              the same 14 sites and nets
+limits (periods, port budgets, drop,        2.0's                           2.0's
+layers, SLVT, throughput, cells)
+power at the peak workload, SS              at most 111.0 mW                at most 111.0 mW
+setup at SS, hold at FF                     at least +25 ps and +5 ps       at least +25 ps and +5 ps
+register skew                               within 5% of the period         within 5% of the period
+standard-cell leakage, SS and FF            no more than 2.0's              reported against 2.1's
+==========================================  ==============================  ==============================
+
+The specification's starting utilisation of 53% cannot hold in an outline of 40,000 um², which at
+53% would need 46,062 um² of core, so 3.0 starts at 64%. Every other target is unchanged.
 
 Status
 ------

@@ -327,3 +327,36 @@ routing can fill.
      - 0 router violations
      - 2.1's, none added, removed, moved or resized
      - 2.1's
+   * - 31 release 3.0 floorplans
+     - d8fdaa6, with 3.0's files in the working tree
+     - placement of four floorplans; layout B at 0.70 through the flow: +26.1 ps setup and +9.3 ps
+       hold at the end of the flow
+     - -20.9 to +27.9 ps at placement
+     - 0 for B at 0.70
+     - n/a
+     - 0.3% to 2.5% of the die above 100% after placement; none on the routing stage's global route
+     - n/a
+     - 46,021 synthesised
+     - n/a
+   * - 32 release 3.0 layout and sign-off
+     - f508f69
+     - six layouts from synthesis, two signed off in full; the last SIGNOFF PASS with its goals
+       (110.94 mW, die 39,875 um²)
+     - +31.4 ps
+     - 0
+     - +9.3 ps
+     - none above 100% on the routing stage's global route
+     - 0 router violations, 0 DRC
+     - 55,519
+     - 8,617.9 um²
+   * - 33 change script's timing report
+     - f9abfc9
+     - release 1.1's change script read back its extraction before its report; 1.1's databases
+       byte-identical
+     - +38.5 ps (report as finish's)
+     - 0
+     - +10.1 ps (was -39.0 ps)
+     - n/a
+     - unchanged
+     - 1.1's
+     - 1.1's

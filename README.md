@@ -7,17 +7,25 @@ the per-channel maximum of their 64 INT8 features, and emits one record per pare
 child-to-parent record per child. A register ring on its own clock sets the strides and reads the
 counters. The block is one flat ASAP7 layout with about 49,000 synthesised cells and 12 SRAM
 macros, in two speed grades with the same outline and pins: 1.125 GHz (889 ps, releases 1.0 and
-1.1) and 1.2 GHz (833 ps, release 2.0, and release 2.1 laid out again for power). The NPU places
-four copies.
+1.1) and 1.2 GHz (833 ps, release 2.0, and release 2.1 laid out again for power). Release 3.0 is
+2.1 laid out again in a smaller outline, 345.9 x 115.3 um against 381.5 x 127.2 um, with 2.1's
+ports and pin order. The NPU places four copies.
 
-![Routed block, 381.5 x 127.2 um](doc/images/spu_layout.png)
+![Routed block, 345.9 x 115.3 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make GRADE=1g2_lp picture` from release 2.1's routed database (run 27,
-supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends, each with its
-two slot macros; the sorter, merge tree and map logic fill the centre, with the key stores on the
-north edge and the output buffers and map stores on the south edge.
+The picture is drawn by `make GRADE=1g2_compact picture` from release 3.0's routed database (run
+32, supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
+each with its two slot macros; the sorter, merge tree and map logic fill the centre, with the key
+stores on the north edge and the output buffers and map stores on the south edge.
 
 ## Status
+
+Release 3.0, release 2.1 in the compact outline, is laid out and passes its own sign-off:
+`signoff run signoff/spu_1g2_compact.toml` on the database of commit f508f69 gave `SIGNOFF PASS
+spu_1g2_compact` with its goals on power (110.94 mW), setup (+31.4 ps), hold (+9.3 ps) and die
+area (39,875 um²), and every own check passed on that database (run 32). `make signoff` on all
+five configurations from a clean checkout, which names the release, has not finished yet (see
+"Release 3.0" below).
 
 Release 2.1, the 1.2 GHz grade laid out again for power, is signed off. Release 2.1 is commit
 3371fc2, as signed off: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt
@@ -63,28 +71,74 @@ and IR drop are at SS. Paths through the SRAMs rest on their typical-only views 
 and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
-| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Source |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps; 833 ps for 2.0 and 2.1 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | sign-off `slack` |
-| Power at the peak workload, SS | at most 111.0 mW for 2.1 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | sign-off `power`, goal |
-| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1 | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | `make GRADE=1g2_lp check-leakage` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | `make check-vt` |
-| Starting utilisation | 53% | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | sign-off `size` |
-| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | sign-off `mutants` |
-| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1 | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | sign-off `frozen` |
-| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | bench, in each configuration |
+| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, `func` | 889 ps; 833 ps for 2.0, 2.1 and 3.0 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | sign-off `slack` |
+| Power at the peak workload, SS | at most 111.0 mW for 2.1 and 3.0 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | sign-off `power`, goal |
+| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | `make GRADE=1g2_lp check-leakage` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | `make check-vt` |
+| Starting utilisation | 53%; 64% for 3.0 (its die area sets it) | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups (run 32) | sign-off `size` |
+| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | sign-off `frozen` |
+| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
+
+## Release 3.0
+
+Release 3.0 is release 2.1 laid out again from synthesis in a 3:1 outline of at most 40,000 um²,
+for a smaller place in the NPU floorplan: 2.1's patches and its own in `compact/` (REVISION
+0x00000400), a flow-only constraint that takes 2.1's (`constraints/spu_1g2_compact_flow.sdc`), flow
+settings (`flow/settings_1g2_compact.tcl`), its sign-off configuration
+(`signoff/spu_1g2_compact.toml`, with a `[frozen]` table on 2.1's routed DEF for the ports and their
+order, and goals on power, setup, hold and die area), its bump feed points
+(`flow/power_sources_1g2_compact.toml`) and its timing models in `views/1g2_compact/`. The
+[floorplan notes](doc/floorplan.rst), section "Compact derivative", derive the outline and place the
+macros and pins, and the [integration notes](doc/integration.rst) give its views, pins, bumps,
+power, drop and leakage.
+
+- The die is 345.870 x 115.290 um (39,875 um²), the largest 3:1 die of whole rows within the
+  goal. 2.1's centre held 69% of its cells, and its column channels about 10% of their area, so the
+  centre keeps its width and arrangement and the column channels narrow from 40.5 to 22.68 um. A
+  floorplan that kept the channels and moved the map stores to the north edge failed by 20.9 ps at
+  placement (run 31).
+- Placement runs at a density of 0.70, which keeps the sort logic around the key stores. The tree
+  builder's skew limit is 52 ps, which it asked for, and its leaves aim at 50 ps of slew, which
+  takes the tree from seven levels to six: register skew 47.9 to 40.8 ps and power 111.4 to 110.94
+  mW (run 32).
+- Every port keeps its edge, layer and place in 2.1's order. The pins over each span between the
+  slot macros' edges moved with the span, and the west pins spread over the shorter edge.
+- The feeding bumps are 2.1's 14 sites with the same nets.
+- A review of the plan gave rows C1 to C12 of the [design review](doc/design_review.rst).
+- The change script of release 1.1 now reads its extraction back before its own timing report,
+  which had shown hold at -39.0 ps where finish and sign-off give +10.1 ps; 1.1's databases are
+  unchanged (run 33).
+
+Open items of release 3.0:
+
+- `make signoff` on all five configurations from a clean checkout, which names the release, had
+  not finished when this was written.
+- The starting utilisation is 64.44%, against the requirements' 53%: the die area sets it, and at
+  53% the core alone would need 46,062 um². The floorplan check holds 3.0 to 64%.
+- Several figures stand close to their bars: the VDD drop is 2.36% against 2.4% (0.2 mV under), at
+  the west record macro, whose VDD strap stands 0.349 um from its middle; register skew is 40.8 ps
+  against 41.6 ps; power is 110.94 against 111.0 mW.
+- Leakage is higher than 2.1's, 224.0 against 185.1 uW at SS and 16.9 against 12.5 uW at FF, with
+  1,486 SLVT cells against 930. 3.0 reports it against 2.1's and does not hold it.
+- The slower clock edges took the hold cells from 3,075 to 4,137 (0.92 mW).
+- Setup at SS is +31.4 ps, 6.4 ps above the +25 ps kept. Down-sizing by slack was not tried.
+- Still not run, as for 2.1: a metal-only change on the spare gates as a project target, the
+  stuck-at faults of the spare gates, and a proof of the surviving control mutant.
 
 ## Release 2.1
 
@@ -209,13 +263,14 @@ floorplan, placement with scan, clock trees, routing and the hand-off views), th
 `build/spu_eco1/` (the patched copy of the RTL and bench, its synthesis, the metal-only change on
 the 1.0 database, finish and the views), then release 2.0 in `build/spu_1g2/` (its patched copy,
 synthesis at 833 ps and the whole layout flow with the grade's settings), then release 2.1 in
-`build/spu_1g2_lp/` (the same with its own patches and settings). A stage is redone only
+`build/spu_1g2_lp/` (the same with its own patches and settings), then release 3.0 in
+`build/spu_1g2_compact/` (the same with its own outline). A stage is redone only
 when the content of its inputs changes. `make signoff` runs the whole sign-off and then the
-project's own checks, on 1.0, then 1.1, then 2.0, then 2.1, where the own checks add the
-leakage comparison with 2.0. `make sim` runs the testbench in four-state
+project's own checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, where the own checks add
+the leakage comparison with 2.0 on 2.1 and report 3.0's against 2.1's. `make sim` runs the testbench in four-state
 simulation. `ECO_NAME=eco1` on make's command line points any target at release 1.1,
 `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`, `views-commit`), and
-`GRADE=1g2_lp` at release 2.1.
+`GRADE=1g2_lp` at release 2.1 and `GRADE=1g2_compact` at release 3.0.
 
 | Target | What it does |
 | --- | --- |
@@ -250,7 +305,7 @@ which runs these steps and ends with a count of the steps passed and failed:
 | eq | the equivalence check of the placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on the placed design |
-| grade | for releases 2.0 and 2.1, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1), its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| grade | for releases 2.0, 2.1 and 3.0, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0), its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
 | reach | `make ingest-hold-reach`, the bench's tests at seed 1 with the surviving ingest mutant's monitor |
 | model | `python3 -m pytest -q tests` |
 
@@ -274,9 +329,9 @@ environment in `build/`) where it is missing.
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes; the 1.2 GHz grade's functional mode in `spu_1g2_*.sdc` |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and the 1.2 GHz grade's (`settings_1g2.tcl`) |
 | `eco/` | metal-only changes on a release: RTL and bench patches, the change's script and its reports |
-| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches |
+| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/` and release 3.0's in `compact/` |
 | `checks/` | the project's own checks |
-| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/` |
+| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/` and 3.0's in `views/1g2_compact/` |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |

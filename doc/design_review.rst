@@ -492,8 +492,9 @@ corrupts data or misses a stated target, and moderate otherwise.
        routing can fill, where 2.1 had none, in a band under the columns that lost a third of its M4
        tracks.
      - moderate
-     - No change to the floorplan. The routing stage's global route had no gcell above what
-       detailed routing can fill, and detailed routing left no violation. The plan gives both.
+     - No change to the floorplan. On the routing stage's global route 0.0% of the die lay above
+       what detailed routing can fill, the fullest gcell at 102%, and detailed routing left no
+       violation. The plan gives both.
      - ``4_route`` report and sign-off ``drc`` (run 32)
    * - C4
      - The track count set 256 vertical wires against about 640 free tracks in a column channel, but

@@ -649,10 +649,11 @@ it every 1.344 um along the rows.
   M4 into 15.12 um, as on 2.1.
 
 After the first placement of the kept floorplan the global route used 23% of M4, 7% of M5, 14% of
-M6 and 8% of M7, with 0.6% of the die above what detailed routing can fill (run 31, layout B at 0.70), most of it at
-the south-west corner of the high column's inner slot macro, the macro's back, where the reduced
-features turn north to the output buffer's pins. The global route of the routing stage had no gcell
-above what detailed routing can fill, and detailed routing left no violation (run 32).
+M6 and 8% of M7, with 0.6% of the die above what detailed routing can fill (run 31, layout B at
+0.70), most of it at the south-west corner of the high column's inner slot macro, the macro's back,
+where the reduced features turn north to the output buffer's pins. On the routing stage's global
+route 0.0% of the die lay above what detailed routing can fill (fullest gcell 102%), and detailed
+routing left no violation (run 32).
 
 Pins
 ~~~~
@@ -741,7 +742,7 @@ The chains follow the release's rules on the new core: eight chains in horizonta
 rows, the ring flops leading chain 7 through the lockup latch, and the reordering by clock tree
 leaf after the tree. The spare groups follow 2.0's rule: the 20 by 5 grid over the new core, less
 the points on macros, and the groups around the ring node and the control units. The ring node
-stays in the west strip, so at least seven groups are expected within 25 um of it.
+stays in the west strip, and seven of the 62 groups lie within 25 um of it (run 32).
 
 Placement
 ~~~~~~~~~

@@ -334,7 +334,7 @@ routing can fill.
      - -20.9 to +27.9 ps at placement
      - 0 for B at 0.70
      - n/a
-     - 0.3% to 2.5% of the die above 100% after placement; none on the routing stage's global route
+     - 0.3% to 2.5% of the die above 100% after placement; 0.0% on the routing stage's global route (fullest gcell 102%)
      - n/a
      - 46,021 synthesised
      - n/a
@@ -345,7 +345,7 @@ routing can fill.
      - +31.4 ps
      - 0
      - +9.3 ps
-     - none above 100% on the routing stage's global route
+     - 0.0% of the die above 100% on the routing stage's global route (fullest gcell 102%)
      - 0 router violations, 0 DRC
      - 55,519
      - 8,617.9 um²

@@ -513,7 +513,7 @@ corrupts data or misses a stated target, and moderate otherwise.
      - floorplan log, sign-off ``ir`` (run 32)
    * - C6
      - The drop estimate was compared with the limit only, while VSS rose against 2.1's estimate
-       (2.01% against 1.97%) and 2.1's signed-off figures were not given.
+       (2.02% against 1.97%) and 2.1's signed-off figures were not given.
      - moderate
      - The plan gives 2.1's sign-off figures (2.20% and 1.94%) beside the estimate. 3.0's are in the
        README.
@@ -546,7 +546,7 @@ corrupts data or misses a stated target, and moderate otherwise.
        the plan now says so.
      - floorplan log
    * - C11
-     - Several figures were off: the west pins' span (109.2 and 121.2 um), the bump-free strip on 2.1
+     - Several figures were off: the west pins' span (109.1 and 121.0 um), the bump-free strip on 2.1
        (44.2 um), the high ``vox_feat`` group's overhang, and the place of the fullest gcell, which
        lies at the back of the high column's inner slot macro.
      - moderate

@@ -455,7 +455,7 @@ Outline
 The outline is the largest 3:1 die of whole rows within the area goal: the goal allows a height
 of at most 115.47 um, which gives 411 rows. Derived as the release's was, from 2.1's synthesised
 cells after the scan swap and the macros at 64%, the outline would have 412 rows and exceed the
-goal by 62 um², so 64% is the nearest whole percentage that the goal allows.
+goal by 62 um². The 411 rows that the goal allows give 64.41%, so 3.0's target is 64%.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +478,7 @@ goal by 62 um², so 64% is the nearest whole percentage that the goal allows.
      - 64.41% with 2.1's cells, 64.44% with 3.0's
 
 The margin stays 2.16 um on every side. The specification's starting utilisation of 53% cannot
-hold in this outline, which would need a core of 46,062 um² at 53%, so 3.0's target is 64%
+hold in this outline, which would need a core of 46,086 um² at 53%, so 3.0's target is 64%
 (specification, section "Release 3.0"). The floorplan check holds 3.0's first floorplan to 64%
 within half a point, its aspect ratio and every other rule of the release.
 
@@ -706,12 +706,12 @@ pins stay inside it wherever they fit.
      - west
      - whole edge
      - scaled
-     - 3.0 to 112.2 in y
+     - 3.04 to 112.14 in y
 
 The feature groups keep 2.1's pitch, 0.096 um between pins on one layer with M5 and M7
 interleaved, 256 pins in 24.48 um. Each ``vox_feat`` group is 1.8 um wider than its channel and
 overhangs the slot macros (1.68 and 0.12 um on the low column, 0.44 and 1.36 um on the high one),
-which block no layer above M4. The 53 west pins are spread over 109.2 um instead of 121.2 um, 2.1
+which block no layer above M4. The 53 west pins are spread over 109.1 um instead of 121.0 um, 2.1
 um apart on average, each on the nearest free track of its layer at or after the one before.
 3.0's sign-off holds each port to its edge and to 2.1's order against 2.1's routed DEF, and the
 floorplan check holds the feature groups over their columns and the others over the centre.
@@ -731,7 +731,7 @@ pair, VSS at x = 163.212 and VDD at 162.876, 0.013 and 0.349 um from its middle,
 VDD strap at x = 199.116, 0.271 um from its middle.
 
 The flow's drop estimate after placement, at 126 mW with each macro at its stated figure at 833 ps
-plus its Liberty power, gives VDD 1.92% and VSS 2.01% (2.1: 2.12% and 1.97%). 2.1 signed off at
+plus its Liberty power, gives VDD 1.95% and VSS 2.02% (2.1: 2.12% and 1.97%). 2.1 signed off at
 2.20% and 1.94% at 110.7 mW (run 28), so VSS may end near 2.0% at sign-off, under the limit of 2.4%
 and the 3% at 1.25 times peak that the specification asks for.
 

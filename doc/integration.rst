@@ -266,8 +266,8 @@ GDS      a new outline, 35.64 um narrower and 11.88 um lower, with every cell, m
          placed again. M8 and M9 keep their widths and pitches from the die's origin.
 LEF      the new outline and obstructions. Every pin keeps its edge, layer, box and place in the
          order of 2.1. The pins over each span between the slot macros' edges moved with it, by
-         -8.832 to -26.688 um on the north and south edges, and the west pins spread over 109.2 um
-         instead of 121.2 um (table below).
+         -8.832 to -26.688 um on the north and south edges, and the west pins spread over 109.1 um
+         instead of 121.0 um (table below).
 Liberty  ``clk``'s minimum period at SS moves from 810.1 to 812.2 ps, and ``ring_clk``'s from 831.3
          to 922.1 ps. At SS the input setup arcs move by -64 to +97 ps and the output arcs by
          -149 to +58 ps, most of the outputs earlier on the shorter wires to the south edge. The

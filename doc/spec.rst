@@ -892,7 +892,7 @@ the macros and pins.
 Item                                        Release 2.1                     Release 3.0
 ==========================================  ==============================  ==============================
 die                                         381.510 x 127.170 um            345.870 x 115.290 um
-die area                                    48,516 um²                      39,875 um², at most 40,000
+die area                                    48,517 um²                      39,875 um², at most 40,000
 starting utilisation                        53%                             64%
 ports, pin sides, pin order                 2.0's                           2.1's
 pin positions                               2.0's                           moved with the floorplan
@@ -906,7 +906,7 @@ standard-cell leakage, SS and FF            no more than 2.0's              repo
 ==========================================  ==============================  ==============================
 
 The specification's starting utilisation of 53% cannot hold in an outline of 40,000 um², which at
-53% would need 46,062 um² of core, so 3.0 starts at 64%. Every other target is unchanged.
+53% would need 46,086 um² of core, so 3.0 starts at 64%. Every other target is unchanged.
 
 Status
 ------

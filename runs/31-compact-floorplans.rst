@@ -24,7 +24,7 @@ Floorplan         West   Slot 0  Channel  Slot 1  Centre  Slot 1  Channel  Slot 
 A, maps north     455    124     2,148    488     2,695   492     1,956    1
 B at 0.62         254    213     1,013    514     5,124   503     738      1
 B at 0.70, kept   284    181     546      532     5,703   492     490      1
-C at 0.70         458    2       518      465     5,914   409     437      1
+C at 0.70         458    2       518      465     5,903   416     441      1
 ================  =====  ======  =======  ======  ======  ======  =======  ======
 
 2.1's placement sets the need. Its centre holds 69% of the cells at 45% of its free core, and
@@ -68,7 +68,7 @@ at the end of the flow.
   the worst placement path has 27.9 ps. This floorplan was taken through the flow: +14.0 ps on the
   global routes before their repair and +23.3 ps after it, then +26.1 ps of setup and +9.3 ps of
   hold at the end of the flow, against 2.1's +23.2 and +8.1 ps.
-- C. Narrowing the column channels to 18.36 um widened the centre by 8.64 um and moved 211 um² more
+- C. Narrowing the column channels to 18.36 um widened the centre by 8.64 um and moved 200 um² more
   into it, but the refill grant register of A's worst path stood under key store 1, at x = 201 um,
   and that path failed again by 19.9 ps. The narrower channel gained nothing that B at 0.70 lacked.
 

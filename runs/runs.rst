@@ -334,13 +334,13 @@ routing can fill.
      - -20.9 to +27.9 ps at placement
      - 0 for B at 0.70
      - n/a
-     - 0.3% to 2.5% of the die above 100% after placement; 0.0% on the routing stage's global route (fullest gcell 102%)
+     - 0.3% to 2.5% of the die above 100% after placement; 0.0% on the routing stage's global route (fullest gcell 101%)
      - n/a
      - 46,021 synthesised
      - n/a
    * - 32 release 3.0 layout and sign-off
      - f508f69
-     - six layouts from synthesis, two signed off in full; the last SIGNOFF PASS with its goals
+     - six layouts from synthesis, five routed, two signed off in full; the last SIGNOFF PASS with its goals
        (110.94 mW, die 39,875 um²)
      - +31.4 ps
      - 0

@@ -23,7 +23,8 @@ stores on the north edge and the output buffers and map stores on the south edge
 Release 3.0, release 2.1 in the compact outline, is laid out and passes its own sign-off:
 `signoff run signoff/spu_1g2_compact.toml` on the database of commit f508f69 gave `SIGNOFF PASS
 spu_1g2_compact` with its goals on power (110.94 mW), setup (+31.4 ps), hold (+9.3 ps) and die
-area (39,875 um²), and every own check passed on that database (run 32). `make signoff` on all
+area (39,875 um²), and every own check passed on that database, the leakage comparison reporting 3.0's
+against 2.1's (run 32). `make signoff` on all
 five configurations from a clean checkout, which names the release, has not finished yet (see
 "Release 3.0" below).
 
@@ -85,7 +86,7 @@ are estimates.
 | Starting utilisation | 53%; 64% for 3.0 (its die area sets it) | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | `make check-floorplan` |
 | Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | sign-off `routing` |
 | DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups (run 32) | sign-off `size` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | sign-off `size` |
 | Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | `make check-clocks` |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | sign-off `coverage` |
 | Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | sign-off `mutants` |
@@ -114,14 +115,14 @@ power, drop and leakage.
   placement (run 31).
 - Placement runs at a density of 0.70, which keeps the sort logic around the key stores. The tree
   builder's skew limit is 52 ps, which it asked for, and its leaves aim at 50 ps of slew, which
-  takes the tree from seven levels to six: register skew 47.9 to 40.8 ps and power 111.4 to 110.94
+  takes the tree from eight levels to six: register skew 47.9 to 40.8 ps and power 111.4 to 110.94
   mW (run 32).
 - Every port keeps its edge, layer and place in 2.1's order. The pins over each span between the
   slot macros' edges moved with the span, and the west pins spread over the shorter edge.
 - The feeding bumps are 2.1's 14 sites with the same nets.
 - A review of the plan gave rows C1 to C12 of the [design review](doc/design_review.rst).
 - The change script of release 1.1 now reads its extraction back before its own timing report,
-  which had shown hold at -39.0 ps where finish and sign-off give +10.1 ps; 1.1's databases are
+  which had shown hold at -39.0 ps where finish gives +10.1 ps and sign-off +9.5 ps; 1.1's databases are
   unchanged (run 33).
 
 Open items of release 3.0:
@@ -129,7 +130,7 @@ Open items of release 3.0:
 - `make signoff` on all five configurations from a clean checkout, which names the release, had
   not finished when this was written.
 - The starting utilisation is 64.44%, against the requirements' 53%: the die area sets it, and at
-  53% the core alone would need 46,062 um². The floorplan check holds 3.0 to 64%.
+  53% the core alone would need 46,086 um². The floorplan check holds 3.0 to 64%.
 - Several figures stand close to their bars: the VDD drop is 2.36% against 2.4% (0.2 mV under), at
   the west record macro, whose VDD strap stands 0.349 um from its middle; register skew is 40.8 ps
   against 41.6 ps; power is 110.94 against 111.0 mW.
@@ -289,7 +290,7 @@ simulation. `ECO_NAME=eco1` on make's command line points any target at release 
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
 | `make GRADE=1g2 spare-table` | the grade's spare groups by their distance from the ring node, for the integration notes |
 | `make GRADE=1g2_lp power-analysis` | sign-off's power by group, the registers behind each clock gate with its enable ratio, and the hold cells by the paths that they pad |
-| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's |
+| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's; with `GRADE=1g2_compact`, release 3.0's reported against 2.1's |
 
 The test command, run by CI, is
 

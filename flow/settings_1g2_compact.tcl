@@ -24,9 +24,9 @@ set place_density 0.70
 # At 2.1's 30 ps it had no room left, and the routed registers spread over 47.9 ps at SS, beyond the
 # clock check's 41.6 ps. At 52 ps the tree after the clock tree stage spreads over 34.7 ps.
 set clock_skew_limit 52
-# The leaves aimed at the libraries' 37.5 ps of slew at the registers, which took the tree to seven
-# levels and 611 buffers against 2.1's six and 506, 0.23 mW more at the peak workload. At 50 ps it
-# has six levels and 552 buffers.
+# The leaves aimed at the libraries' 37.5 ps of slew at the registers, which at the limit above took
+# the tree to eight levels and 611 buffers against 2.1's six and 506. At 50 ps it has six levels and
+# 552 buffers, and draws 0.45 mW less at the peak workload.
 set clock_tree_options {-max_slew 50}
 
 # The ingest unit's gates stay where the tree builder puts them, 7 ps ahead of the registers' mean,

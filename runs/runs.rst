@@ -360,3 +360,14 @@ routing can fill.
      - unchanged
      - 1.1's
      - 1.1's
+   * - 34 release 3.0 sign-off
+     - 3d1885e
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS on 1.0, 1.1, 2.0, 2.1 and 3.0, records
+       compared; own checks passed on all five; earlier releases byte-identical to run 28
+     - +31.4 ps (3.0)
+     - 0
+     - +9.3 ps (3.0)
+     - 0.0% of the die above 100% on 3.0's global route
+     - 0 router violations, 0 DRC
+     - 55,519 (3.0)
+     - 8,617.9 um² (3.0)

@@ -20,16 +20,16 @@ stores on the north edge and the output buffers and map stores on the south edge
 
 ## Status
 
-Release 3.0, release 2.1 in the compact outline, is laid out and passes its own sign-off:
-`signoff run signoff/spu_1g2_compact.toml` on the database of commit f508f69 gave `SIGNOFF PASS
-spu_1g2_compact` with its goals on power (110.94 mW), setup (+31.4 ps), hold (+9.3 ps) and die
-area (39,875 um²), and every own check passed on that database, the leakage comparison reporting 3.0's
-against 2.1's (run 32). `make signoff` on all
-five configurations from a clean checkout, which names the release, has not finished yet (see
-"Release 3.0" below).
+Release 3.0, release 2.1 laid out again in the compact outline, is signed off. Release 3.0 is
+commit 3d1885e: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt and
+signed off releases 1.0, 1.1, 2.0 and 2.1 as before and built release 3.0 from synthesis and signed
+it off (`SIGNOFF PASS spu_1g2_compact`, with its goals on power, setup, hold and die area), all five
+with their recorded figures compared, and every own check passed on all five databases (run 34,
+131 minutes). The databases of 1.0 to 2.1 were byte-identical (sha256) to run 28's, and 3.0's to run
+32's. The commits after 3d1885e change documents and run records, and one comment in
+`flow/settings_1g2_compact.tcl`; no setting, script, constraint or RTL changed.
 
-Release 2.1, the 1.2 GHz grade laid out again for power, is signed off. Release 2.1 is commit
-3371fc2, as signed off: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt
+Release 2.1, the 1.2 GHz grade laid out again for power, is commit 3371fc2: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt
 release 1.0 from synthesis and signed it off (`SIGNOFF PASS spu`), applied release 1.1's change and
 signed it off (`SIGNOFF PASS spu_eco1`), built release 2.0 from synthesis and signed it off
 (`SIGNOFF PASS spu_1g2`), and built release 2.1 from synthesis and signed it off (`SIGNOFF PASS
@@ -37,9 +37,9 @@ spu_1g2_lp`, with its goals on power, setup and hold), all four with their recor
 compared, and every own check passed on all four databases (run 28 in [runs/](runs/runs.rst),
 125 minutes). The databases of 1.0, 1.1 and 2.0 were byte-identical (sha256) to a build of
 release 2.0's commit d2e2263, and 2.1's to run 27's. The commits after 3371fc2 change only
-documents, run records, how CI installs pytest, and a simulation check on the surviving ingest
-mutant with its CI step (run 29), which leaves the RTL, bench, constraints, flow and sign-off
-configuration of every release as they were, so a later checkout builds the same four releases.
+documents, run records, how CI installs pytest, a simulation check on the surviving ingest mutant
+with its CI step (run 29), and then release 3.0, whose changes to shared flow scripts leave the
+earlier releases' databases byte-identical (run 34).
 
 Release 2.1 keeps release 2.0's RTL with 2.0's patches and adds its own in `lp/`: clock gates on
 the merge nodes' records, each counter and the counter snapshot, and REVISION 0x00000300. Its
@@ -123,12 +123,10 @@ power, drop and leakage.
 - A review of the plan gave rows C1 to C12 of the [design review](doc/design_review.rst).
 - The change script of release 1.1 now reads its extraction back before its own timing report,
   which had shown hold at -39.0 ps where finish gives +10.1 ps and sign-off +9.5 ps; 1.1's databases are
-  unchanged (run 33).
+  unchanged (runs 33 and 34).
 
 Open items of release 3.0:
 
-- `make signoff` on all five configurations from a clean checkout, which names the release, had
-  not finished when this was written.
 - The starting utilisation is 64.44%, against the requirements' 53%: the die area sets it, and at
   53% the core alone would need 46,086 um². The floorplan check holds 3.0 to 64%.
 - Several figures stand close to their bars: the VDD drop is 2.36% against 2.4% (0.2 mV under), at

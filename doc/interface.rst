@@ -183,6 +183,7 @@ Release  Layout          REVISION    Content
 2.0      1.2 GHz grade   0x00000200  base layers 2, no metal change
 2.1      1.2 GHz grade   0x00000300  base layers 3, no metal change
 3.0      1.2 GHz grade   0x00000400  base layers 4, no metal change
+3.1      1.2 GHz grade   0x00000401  base layers 4, metal change 1
 =======  ==============  ==========  =====================================
 
 The counters live in the core. Each is 32 bits wide, wraps from 0xFFFFFFFF to 0, and clears on a
@@ -193,10 +194,39 @@ core reset only. An event is counted three core cycles after it happens.
   not be counted yet.
 - PARENTS and MAP_RECORDS count transfers on their ports.
 - INPUT_STALLS counts ``clk`` cycles with ``vox_valid`` high and ``vox_ready`` low outside the core
-  reset, including the cycles after a core reset in which the core waits for its strides.
+  reset. Which cycles after a core reset count depends on the release, as below.
 - OUTPUT_STALLS counts ``clk`` cycles in which ``par_valid`` is high with ``par_ready`` low, or
   ``map_valid`` high with ``map_ready`` low. A cycle with both counts once.
 - ERRORS counts tiles closed at their 256th beat without ``vox_last``.
+
+INPUT_STALLS is meant to measure back-pressure from the unit's own input. Releases 1.0 to 3.0 also
+count the cycles after a core reset in which the core waits for its strides, which measure the
+ring's stride latency instead. Release 3.1 counts a cycle only once the core holds its strides:
+
+========  =====================================================================================
+Release   A cycle counts in INPUT_STALLS when
+========  =====================================================================================
+1.0-3.0   ``vox_valid`` is high and ``vox_ready`` low, outside the core reset
+3.1       ``vox_valid`` is high and ``vox_ready`` low, outside the core reset, and the core holds
+          its strides
+========  =====================================================================================
+
+The core holds its strides from the cycle after it takes its first stride transfer following a
+core reset (section "Crossings"). This state is cleared by a core reset only, so it never falls
+outside one. In release 3.1 the cases around it count as follows:
+
+- **The cycle in which the strides arrive.** ``vox_ready`` is registered and rises one cycle after
+  the core first holds its strides. That first cycle has ``vox_ready`` low, so it counts once when
+  ``vox_valid`` is high. A unit that holds ``vox_valid`` high through a core reset and the whole
+  wait therefore counts exactly one cycle for the wait, where 3.0 counts every cycle of it.
+- **During a core reset.** No cycle counts, and the counter clears, as in every release.
+- **After a core reset.** Cycles in the wait for strides do not count, however long the ring takes.
+  From the arrival cycle on, every cycle with ``vox_valid`` high and ``vox_ready`` low counts.
+- **During a ring reset.** The core keeps its strides, so counting goes on as before. A core reset
+  within a ring reset leaves the core without strides until the ring reset ends and a transfer
+  arrives, and nothing counts until then.
+- **A stride write in mid-traffic.** The core keeps holding its old strides until the new ones
+  arrive, so counting does not pause, and the write itself adds no cycle.
 
 The core copies all seven counters at one edge into a snapshot register, and the ring copies the
 snapshot as a whole into its own registers. A counter read returns the ring's copy. So the values of

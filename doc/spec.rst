@@ -523,6 +523,14 @@ Release 3.0 is 2.1 laid out again from synthesis in a smaller outline, so it rea
 layers 4 and no metal change, set by a patch of its own on top of 2.1's. Bits [7:0] come from the
 same eight inverters as on 2.0 and 2.1.
 
+Release 3.1
+^^^^^^^^^^^
+
+Release 3.1 is a metal-only change on 3.0's routed database (section "Release 3.1, input stalls"),
+so it reads 0x00000401, base layers 4 and metal change 1. Bit 0's inverter input moves from the
+shared tie-high net to the tie-low net of the spare group nearest to the inverter, as described
+for 2.0 above. The other seven inverters keep their inputs on the tie-high net.
+
 Floorplan and clocking
 ----------------------
 
@@ -907,6 +915,63 @@ standard-cell leakage, SS and FF            no more than 2.0's              repo
 
 The specification's starting utilisation of 53% cannot hold in an outline of 40,000 um², which at
 53% would need 46,086 um² of core, so 3.0 starts at 64%. Every other target is unchanged.
+
+Release 3.1, input stalls
+-------------------------
+
+Release 3.1 is release 3.0 with one change of function, made on 3.0's routed database from spare
+gates and wires alone, so that 3.0's base-layer masks are kept. INPUT_STALLS no longer counts the
+cycles after a core reset in which the core waits for its strides (*Tarim-SPU interface*, section
+"Register map"), and REVISION reads 0x00000401. Limits, margins, ports and pins are 3.0's.
+
+The RTL change is one term in the ingest's event register, ``event_input_stall``, which now takes
+``vox_valid & ~vox_ready & stride_valid``. ``stride_valid`` is the register of the stride crossing
+that a core reset clears and the core's first stride transfer sets. In the layout it is made as
+follows:
+
+- Every flip-flop in the netlist keeps only its QN output, so the stride crossing's register gives
+  ``~stride_valid`` on its QN net. The event register's D net carries the old event, with the core
+  reset already folded in.
+- One spare group gives both gates. Its inverter takes the old D net, and its NOR2 takes the
+  inverter's output and ``~stride_valid``, so the NOR2 output is the old event AND ``stride_valid``.
+  The event register's D input moves to the NOR2 output. The group's NAND2 and second inverter stay
+  on its tie cell.
+- The group is the free one whose tie cell stands nearest to the event register, by measured
+  distance, so that the new wires stay short. On 3.0 the event register and the stride crossing's
+  register sit side by side on the same clock leaf.
+- Bit 0 of REVISION's metal byte is set by moving its revision inverter's input to the tie-low net
+  of the spare group whose tie cell stands nearest to that inverter (section "Revision register").
+
+On 3.0's routed database the change finds these cells and nets (queried by name and measured from
+the placement):
+
+=====================================  ===================================================================
+Item                                   On release 3.0
+=====================================  ===================================================================
+event register                         ``u_ingest.event_input_stall``, at (65.77, 27.54) um
+its D net                              from a buffer at (119.61, 27.54) um, wired on M1 to M5
+stride crossing's register             ``u_stride_crossing.stride_valid``, at (66.26, 26.19) um, QN net on
+                                       M1 to M4, same clock leaf as the event register
+spare group for the gates              ``spare_1_3``, tie cell 8.9 um from the event register (next:
+                                       ``spare_0_3`` at 14.9 um)
+revision inverter                      ``u_ring_node.u_revision_bit0.u_revision_inverter``, at
+                                       (5.89, 27.81) um, input on the TIEHI net of all eight inverters
+tie-low net for bit 0                  that of ``spare_1_0``, tie cell 8.8 um from the inverter
+nets whose pins change                 7: the old D net, the two new nets, ``~stride_valid``, the
+                                       group's tie net, the tie-high net and ``spare_1_0``'s tie-low net
+=====================================  ===================================================================
+
+The inverter and NOR2 add a little delay at the event register's D input, on a path from the
+``vox_`` ports and the input buffer's ready register, and the new path from the stride crossing's
+register to the event register is a one-gate path on one clock leaf, which hold must still meet.
+Both margins of 3.0 are held, setup at least +25 ps at SS and hold at least +5 ps at FF.
+
+Only the wires of the nets whose pins change are drawn again. A net that only gains a pin keeps its
+wires, and the router adds a branch. A net that loses a pin has all of its wires drawn again, since
+the old wire still reaches the pin that left it. The new wires are held to the layers of the wires
+that are removed, so that no layer above them changes. On 3.0 the event register's old D net reaches
+M5, so the change renews the masks of M1 to M5 and V1 to V4 and keeps V5 to M9 and the base layers.
+Release 1.1's change renewed 13 masks, because the router then used every signal layer.
 
 Status
 ------

@@ -54,7 +54,16 @@ GRADE_PATCHES_1g2_compact := $(GRADE_PATCHES_1g2_lp) $(sort $(wildcard compact/1
 SDC_GRADE_1g2_compact := 1g2
 SDC_SOURCED_1g2_compact := constraints/$(DESIGN)_1g2_lp_flow.sdc
 PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
-VARIANT := $(ECO_NAME)$(GRADE)
+
+# METAL-ONLY CHANGES ON A GRADE
+# GRADE=1g2_compact ECO_NAME=eco2 builds release 3.1, a change on release 3.0's routed database: 3.0's
+# patches, then the change's own, with 3.0's flow settings, in build/spu_1g2_compact_eco2. The
+# grade's build stays as it is.
+CHANGES_ON_1g2_compact := eco2
+VARIANT := $(if $(GRADE),$(GRADE)$(if $(ECO_NAME),_$(ECO_NAME)),$(ECO_NAME))
+
+# The routed database that a metal-only change starts from: the release's, or its grade's.
+ECO_BASE_DIR := build/$(DESIGN)$(if $(GRADE),_$(GRADE))
 
 # THREADS
 SYNTH_THREADS := 4
@@ -137,12 +146,13 @@ export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SEED := 1
 
 # PATCHED COPY
-# A grade takes the patches of the metal-only changes that it carries, then its own.
+# A grade takes the patches of the metal-only changes that it carries, then its own, and a metal-only
+# change on a grade takes the grade's patches, then its own.
 ifneq ($(VARIANT),)
 SOURCE_DIR := $(BUILD_DIR)/source
-ECO_PATCHES := $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
-ECO_PATCHES += $(if $(GRADE),$(foreach eco,$(GRADE_ECOS_$(GRADE)),$(sort $(wildcard eco/$(eco)_*.patch))) \
+ECO_PATCHES := $(if $(GRADE),$(foreach eco,$(GRADE_ECOS_$(GRADE)),$(sort $(wildcard eco/$(eco)_*.patch))) \
 	$(GRADE_PATCHES_$(GRADE)))
+ECO_PATCHES += $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
 RELEASE_RTL := $(RTL)
 RELEASE_BENCH := $(BENCH)
 RTL := $(addprefix $(SOURCE_DIR)/,$(RTL) $(GRADE_RTL_$(GRADE)))
@@ -166,14 +176,23 @@ source: $(SOURCES)
 	ci-design ci-eco ci-grade ci-reach ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
 	check-clocks check-vt check-lef check-views picture cell-classes power-split spare-table power-analysis leakage check-leakage
 
-# The release's views, then those of each metal-only change on it, then those of each grade.
-all: views $(if $(VARIANT),,$(addprefix views-,$(ECOS) $(GRADES)))
+# The release's views, then those of each metal-only change on it, then those of each grade, then
+# those of each change on a grade.
+GRADE_CHANGES := $(foreach grade,$(GRADES),$(addprefix $(grade)_,$(CHANGES_ON_$(grade))))
+
+all: views $(if $(VARIANT),,$(addprefix views-,$(ECOS) $(GRADES) $(GRADE_CHANGES)))
 
 $(addprefix views-,$(ECOS)): views-%: views
 	@$(MAKE) --no-print-directory ECO_NAME=$* views
 
 $(addprefix views-,$(GRADES)): views-%: $(addprefix views-,$(ECOS))
 	@$(MAKE) --no-print-directory GRADE=$* views
+
+define grade_change_views
+views-$(1)_$(2): $(addprefix views-,$(GRADES))
+	@$$(MAKE) --no-print-directory GRADE=$(1) ECO_NAME=$(2) views
+endef
+$(foreach grade,$(GRADES),$(foreach eco,$(CHANGES_ON_$(grade)),$(eval $(call grade_change_views,$(grade),$(eco)))))
 
 # STAMPS
 # A stamp holds the sums of a stage's inputs and changes only when they do, so a stage is redone
@@ -258,15 +277,18 @@ route: $(BUILD_DIR)/4_route.odb
 
 else
 # THE CHANGE ON THE ROUTED RELEASE
-# The script rewires spare cells in the release's final database and routes the nets it touched.
-# Its routed database takes the release's name for this stage, so that finish and the views run
-# on it as they do on the release.
-$(STAMP_DIR)/route: $(RELEASE_DIR)/5_final.odb FORCE
-	$(call stamp,$(RELEASE_DIR)/5_final.odb eco/$(ECO_NAME).tcl \
+# The script rewires spare cells in the final database that the change starts from and routes the
+# nets it touched. Its routed database takes the flow's name for this stage, so that finish and the
+# views run on it as they do on the release. That database is brought up to date by its own rules.
+$(ECO_BASE_DIR)/5_final.odb: FORCE
+	@$(MAKE) --no-print-directory ECO_NAME= finish
+
+$(STAMP_DIR)/route: $(ECO_BASE_DIR)/5_final.odb FORCE
+	$(call stamp,$(ECO_BASE_DIR)/5_final.odb eco/$(ECO_NAME).tcl \
 		$(call flow_inputs,flow/setup.tcl flow/reports.tcl flow/figures.tcl flow/closing.tcl) $(SDC_FILES) tools/pnr_stage.tcl tools/tools.mk)
 
 $(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(STAMP_DIR)/route
-	$(call layout,eco,eco/$(ECO_NAME).tcl,$(ECO_NAME),RELEASE_DIR=$(RELEASE_DIR))
+	$(call layout,eco,eco/$(ECO_NAME).tcl,$(ECO_NAME),RELEASE_DIR=$(ECO_BASE_DIR))
 	@grep -h "spare groups within\|nets rewired\|ring paths\|violations" $(REPORT_DIR)/$(ECO_NAME).rpt | cut -c1-160
 
 route: $(BUILD_DIR)/4_route.odb
@@ -274,7 +296,7 @@ route: $(BUILD_DIR)/4_route.odb
 # The nets whose wiring differs from the release's, and the layers of the wires that differ.
 .PHONY: route-diff
 route-diff: $(BUILD_DIR)/5_final.def
-	@python3 eco/route_diff.py $(RELEASE_DIR)/5_final.def $< > $(REPORT_DIR)/route_diff.rpt
+	@python3 eco/route_diff.py $(ECO_BASE_DIR)/5_final.def $< > $(REPORT_DIR)/route_diff.rpt
 	@head -n 2 $(REPORT_DIR)/route_diff.rpt
 endif
 
@@ -437,7 +459,7 @@ check_summary = grep -h -E '$(2)|^FAIL' $(LOG_DIR)/$(1).log; \
 	echo "$(1): $$(grep -c '^PASS' $(LOG_DIR)/$(1).log) passed, $$(grep -c '^FAIL' $(LOG_DIR)/$(1).log) failed"
 
 # A metal-only change moves no cell, so its floorplan is the release's.
-PLACED_DIR := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))
+PLACED_DIR := $(if $(ECO_NAME),$(ECO_BASE_DIR),$(BUILD_DIR))
 
 check-floorplan: $(PLACED_DIR)/2_place.odb $(PLACED_DIR)/2_floorplan.def
 	$(call layout,place,checks/floorplan_check.tcl,check_floorplan,CHECK_PLACED=$(PLACED_DIR)/2_place.odb \
@@ -512,7 +534,7 @@ check-vt: $(BUILD_DIR)/5_final.odb
 CHECK_DIR := build/checks$(if $(VARIANT),_$(VARIANT))
 SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/5_final.v) $(BUILD_DIR)/2_place.v)
 # A metal-only change keeps the release's chains.
-SCAN_REPORT := $(if $(ECO_NAME),$(RELEASE_DIR),$(BUILD_DIR))/reports/scan_chains.rpt
+SCAN_REPORT := $(if $(ECO_NAME),$(ECO_BASE_DIR),$(BUILD_DIR))/reports/scan_chains.rpt
 XRESET_NETLIST := $(NETLIST)
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
@@ -636,12 +658,14 @@ SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 
-# The release comes first, since each metal-only change starts from its database, and each grade
-# last, since it keeps the pins of the last metal change.
+# The release comes first, since each metal-only change starts from its database, then each grade,
+# since it keeps the pins of the last metal change, and each change on a grade after the grades.
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
 	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO_NAME=$$eco signoff-one || status=1; done; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-one || status=1; done; \
+	$(foreach grade,$(GRADES),for eco in $(CHANGES_ON_$(grade)); do \
+		$(MAKE) --no-print-directory GRADE=$(grade) ECO_NAME=$$eco signoff-one || status=1; done;) \
 	exit $$status
 
 .PHONY: signoff-one
@@ -698,5 +722,5 @@ ci-model:
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff build/signoff-ci build/signoff-early build/signoff-design \
-		$(foreach variant,$(ECOS) $(GRADES),build/$(DESIGN)_$(variant) build/signoff-ci-$(variant) build/checks_$(variant)) \
+		$(foreach variant,$(ECOS) $(GRADES) $(GRADE_CHANGES),build/$(DESIGN)_$(variant) build/signoff-ci-$(variant) build/checks_$(variant)) \
 		$(foreach grade,$(GRADES),build/signoff-early-$(grade))

@@ -13,8 +13,8 @@ REDUCE_LANES ?= 64
 RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := tb/spu_tb.sv $(sort $(wildcard tb/spu_tb_*.sv)) $(MODELS)
-SIM_TESTS := workload strides sizes par_backpressure map_backpressure mixed core_reset ring_reset \
-	boot_order duplicates latency random
+SIM_TESTS = workload strides sizes par_backpressure map_backpressure mixed core_reset ring_reset \
+	boot_order duplicates latency random $(if $(filter eco2,$(ECO_NAME)),input_stalls)
 CONFIG := signoff/$(DESIGN).toml
 
 # METAL-ONLY CHANGES
@@ -290,6 +290,7 @@ $(STAMP_DIR)/route: $(ECO_BASE_DIR)/5_final.odb FORCE
 $(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(STAMP_DIR)/route
 	$(call layout,eco,eco/$(ECO_NAME).tcl,$(ECO_NAME),RELEASE_DIR=$(ECO_BASE_DIR))
 	@grep -h "spare groups within\|nets rewired\|ring paths\|violations" $(REPORT_DIR)/$(ECO_NAME).rpt | cut -c1-160
+	@python3 eco/route_diff.py $(ECO_BASE_DIR)/5_final.def $(BUILD_DIR)/4_route.def | head -n 2
 
 route: $(BUILD_DIR)/4_route.odb
 

@@ -63,3 +63,8 @@ SIM_NETLIST_OPTIONS := -nospecify
 EQCHECK := eqcheck
 EQUIV_JOB := tools/eqcheck_job.yaml
 EQUIV_RUN = $(EQCHECK) --config job.yaml
+
+# The verdict line of a run's log, and a test that passes only on a verdict of not equivalent (exit 1):
+# $(call EQUIV_VERDICT,LOG), $(call EQUIV_DIFFERS,EXIT STATUS,LOG)
+EQUIV_VERDICT = grep -h "Verdict" $(1) | tail -n 1
+EQUIV_DIFFERS = test $(1) -eq 1 && grep -q "Verdict: .*(exit 1)" $(2)

@@ -380,22 +380,43 @@ EQ_LIBS := $(subst ' ','$(comma) ',$(foreach lib,$(LIB_SLOW),'$(lib)'))
 $(STAMP_DIR)/eq-%: $$(EQ_NETLIST_$$*) $(NETLIST) $(SOURCES) FORCE
 	$(call stamp,$(EQ_NETLIST_$*) $(NETLIST) $(RTL) $(EQUIV_JOB) tools/eq_strip_ports.py tools/tools.mk,REDUCE_LANES=$(REDUCE_LANES))
 
+# $(call eq_prepare,RUN) fills the run's folder with the reference, the netlist and the job.
+define eq_prepare
+@rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
+@echo "equivalence: $(EQ_NETLIST_$(1)) against the RTL"
+@$(call SYNTH_REFERENCE,$(EQ_DIR)/$(1)/in/ref.v,$(EQ_DIR)/$(1)/in/ref.found) > $(EQ_DIR)/$(1)/reference.log 2>&1
+@python3 tools/eq_strip_ports.py $(EQ_NETLIST_$(1)) $(EQ_DIR)/$(1)/in/net.v $(DESIGN) scan_out
+@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$(1)/in/stages
+@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
+	$(EQUIV_JOB) > $(EQ_DIR)/$(1)/job.yaml
+endef
+
 $(EQ_DIR)/%/passed: $(STAMP_DIR)/eq-%
-	@rm -rf $(EQ_DIR)/$* && mkdir -p $(EQ_DIR)/$*/in
-	@echo "equivalence: $(EQ_NETLIST_$*) against the RTL"
-	@$(call SYNTH_REFERENCE,$(EQ_DIR)/$*/in/ref.v,$(EQ_DIR)/$*/in/ref.found) > $(EQ_DIR)/$*/reference.log 2>&1
-	@python3 tools/eq_strip_ports.py $(EQ_NETLIST_$*) $(EQ_DIR)/$*/in/net.v $(DESIGN) scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/$*/in/stages
-	@sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@THREADS@|$(SYNTH_THREADS)|" \
-		$(EQUIV_JOB) > $(EQ_DIR)/$*/job.yaml
+	$(call eq_prepare,$*)
 	@cd "$$(realpath $(EQ_DIR)/$*)" && $(EQUIV_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
-	@grep -h "Verdict" $(EQ_DIR)/$*/run.log | tail -n 1
+	@$(call EQUIV_VERDICT,$(EQ_DIR)/$*/run.log)
 	@touch $@
 
 # A metal-only change has no placed netlist of its own: its synthesis is proved against its RTL,
-# and sign-off proves its layout against that synthesis.
+# and sign-off proves its layout against that synthesis. Its final netlist can be proved against
+# its RTL directly, and the final netlist that it started from must be found to differ from it: a
+# verdict of not equivalent passes, and an equivalent one or no answer fails.
+EQ_NETLIST_final := $(BUILD_DIR)/5_final.v
+EQ_NETLIST_base := $(ECO_BASE_DIR)/5_final.v
+
 eq: $(EQ_DIR)/$(if $(ECO_NAME),synth,place)/passed
 eq-synth: $(EQ_DIR)/synth/passed
+eq-final: $(EQ_DIR)/final/passed
+
+.PHONY: eq-final eq-base-differs
+eq-base-differs: $(EQ_DIR)/base/differs
+
+$(EQ_DIR)/base/differs: $(STAMP_DIR)/eq-base
+	$(call eq_prepare,base)
+	@cd "$$(realpath $(EQ_DIR)/base)" && { status=0; $(EQUIV_RUN) > run.log 2>&1 || status=$$?; echo "exit $$status"; \
+		$(call EQUIV_VERDICT,run.log); $(call EQUIV_DIFFERS,$$status,run.log); } \
+		|| { tail -n 20 $(EQ_DIR)/base/run.log; echo "FAIL: $(EQ_NETLIST_base) was not found to differ from the RTL"; exit 1; }
+	@touch $@
 
 # SIMULATION
 sim: $(SOURCES)
@@ -676,8 +697,15 @@ signoff-one: views eq
 	for check in $(OWN_CHECKS) $(SIGNOFF_REPORTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# CI runs each step on its own (.ci/run), so that one failure does not hide the others.
-CI_SIGNOFF := lock,design,bench,coverage,mutants
+# CI runs each step on its own (.ci/run), so that one failure does not hide the others. Every
+# configuration gets lock, design and bench. Mutants and coverage run on the configuration under
+# work, and the flow through global placement with the early sign-off, equivalence and the floorplan
+# check on the release and on the newest layout. The placements of the other released grades are
+# left out: make signoff rebuilds them and compares their databases with the release's digests.
+CI_SIGNOFF := lock,design,bench
+CI_WORK_SIGNOFF := $(CI_SIGNOFF),coverage,mutants
+CI_WORK := 1g2_compact_eco2
+CI_LAYOUT_GRADES := 1g2_compact
 
 ci:
 	@bash .ci/run
@@ -696,21 +724,29 @@ ci-check-floorplan: check-floorplan
 
 ci-reach: ingest-hold-reach
 
-# Each metal-only change's patched RTL and bench.
+# Each metal-only change's patched RTL and bench, those on a grade after the grades' own.
 ci-eco:
-	@status=0; for eco in $(ECOS); do \
-		$(MAKE) --no-print-directory ECO_NAME=$$eco source \
-		&& signoff run signoff/$(DESIGN)_$$eco.toml --only lock,design,bench --out build/signoff-ci-$$eco -j $(SIM_THREADS) \
-		|| status=1; \
-	done; exit $$status
+	@status=0; \
+	$(foreach eco,$(ECOS),$(MAKE) --no-print-directory ECO_NAME=$(eco) source \
+		&& signoff run signoff/$(DESIGN)_$(eco).toml --only $(if $(filter $(eco),$(CI_WORK)),$(CI_WORK_SIGNOFF),$(CI_SIGNOFF)) \
+			--out build/signoff-ci-$(eco) -j $(SIM_THREADS) \
+		|| status=1;) \
+	$(foreach grade,$(GRADES),$(foreach eco,$(CHANGES_ON_$(grade)),$(MAKE) --no-print-directory GRADE=$(grade) ECO_NAME=$(eco) source \
+		&& signoff run signoff/$(DESIGN)_$(grade)_$(eco).toml \
+			--only $(if $(filter $(grade)_$(eco),$(CI_WORK)),$(CI_WORK_SIGNOFF),$(CI_SIGNOFF)) \
+			--out build/signoff-ci-$(grade)_$(eco) -j $(SIM_THREADS) \
+		|| status=1;)) \
+	exit $$status
 
-# Each grade's patched RTL and bench, its flow through global placement with the early sign-off, the
-# equivalence of its placed netlist, and its floorplan and scan check.
+# Each grade's patched RTL and bench, and for the newest layout its flow through global placement
+# with the early sign-off, the equivalence of its placed netlist, and its floorplan and scan check.
 ci-grade:
 	@status=0; for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade source \
-		&& signoff run signoff/$(DESIGN)_$$grade.toml --only lock,design,bench --out build/signoff-ci-$$grade -j $(SIM_THREADS) \
+		&& signoff run signoff/$(DESIGN)_$$grade.toml --only $(CI_SIGNOFF) --out build/signoff-ci-$$grade -j $(SIM_THREADS) \
 		|| status=1; \
+	done; \
+	for grade in $(CI_LAYOUT_GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade place \
 		&& signoff run signoff/$(DESIGN)_$$grade.toml --early build/$(DESIGN)_$$grade/2_place.def --out build/signoff-early-$$grade \
 		|| status=1; \

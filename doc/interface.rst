@@ -223,8 +223,8 @@ outside one. In release 3.1 the cases around it count as follows:
 - **After a core reset.** Cycles in the wait for strides do not count, however long the ring takes.
   From the arrival cycle on, every cycle with ``vox_valid`` high and ``vox_ready`` low counts.
 - **During a ring reset.** The core keeps its strides, so counting goes on as before. A core reset
-  within a ring reset leaves the core without strides until the ring reset ends and a transfer
-  arrives, and nothing counts until then.
+  within a ring reset leaves the core without strides until the ring reset ends. The core then drops
+  the first transfer and takes the second, and nothing counts until then.
 - **A stride write in mid-traffic.** The core keeps holding its old strides until the new ones
   arrive, so counting does not pause, and the write itself adds no cycle.
 

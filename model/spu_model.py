@@ -223,6 +223,55 @@ def run_stream(beats, strides=(2, 2, 2), sequence=0):
     return tiles, stream
 
 
+# INPUT STALLS
+# Release 3.1 leaves the wait for strides after a core reset out of INPUT_STALLS, all but the cycle
+# in which the core takes them. Earlier releases count the whole wait.
+
+RELEASES = ("1.0", "1.1", "2.0", "2.1", "3.0", "3.1")
+
+
+@dataclass(frozen=True)
+class PortCycle:
+    core_reset: bool     # the core's own reset, after its synchroniser
+    vox_valid: bool
+    vox_ready: bool
+    strides_held: bool
+
+
+def input_stalls(trace, release):
+    """INPUT_STALLS at the end of a trace of core cycles, each a PortCycle or a tuple in its order."""
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release!r}, expected one of {', '.join(RELEASES)}")
+    wait_counts = RELEASES.index(release) < RELEASES.index("3.1")
+
+    count = 0
+    previous = None
+    for number, cycle in enumerate(trace):
+        if not isinstance(cycle, PortCycle):
+            cycle = PortCycle(*cycle)
+        if previous is not None:
+            check_port_cycle(number, previous, cycle)
+
+        if cycle.core_reset:
+            count = 0
+        elif cycle.vox_valid and not cycle.vox_ready and (cycle.strides_held or wait_counts):
+            count += 1
+        previous = cycle
+    return count
+
+
+def check_port_cycle(number, previous, cycle):
+    """Reject a cycle that can't follow the one before it in the RTL."""
+    # The synchroniser's early output clears vox_ready a cycle ahead of the core reset, so vox_ready
+    # is low in every reset cycle as well as in the cycle after one.
+    if cycle.vox_ready and (cycle.core_reset or previous.core_reset or not previous.strides_held):
+        raise ValueError(f"cycle {number}: vox_ready high without the strides held out of reset in the cycle before")
+    if previous.strides_held and not cycle.strides_held and not previous.core_reset:
+        raise ValueError(f"cycle {number}: the strides dropped outside a core reset")
+    if cycle.strides_held and not previous.strides_held and previous.core_reset:
+        raise ValueError(f"cycle {number}: the strides taken during a core reset")
+
+
 # RANDOM TILES
 
 def random_tile(rng, children, strides=(2, 2, 2), span=8, distinct_parents=False):

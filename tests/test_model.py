@@ -164,6 +164,92 @@ def test_random_tile_against_brute_force():
                 assert (fields.parent, fields.child, fields.offset) == (number, index, offset)
 
 
+# INPUT STALLS
+
+def cycles(count, core_reset=False, vox_valid=False, vox_ready=False, strides_held=False):
+    return [model.PortCycle(core_reset, vox_valid, vox_ready, strides_held)] * count
+
+
+def core_reset_and_wait(offered, wait=20):
+    """Traffic, a core reset, the wait for strides, the cycle that takes them and one transfer."""
+    return (cycles(3, vox_valid=True, vox_ready=True, strides_held=True)
+            + cycles(1, core_reset=True, vox_valid=offered, strides_held=True)
+            + cycles(4, core_reset=True, vox_valid=offered)
+            + cycles(wait, vox_valid=offered)
+            + cycles(1, vox_valid=offered, strides_held=True)
+            + cycles(1, vox_valid=offered, vox_ready=True, strides_held=True))
+
+
+def test_wait_after_core_reset():
+    trace = core_reset_and_wait(offered=True)
+    for release in model.RELEASES[:-1]:
+        assert model.input_stalls(trace, release) == 21, release
+    assert model.input_stalls(trace, "3.1") == 1
+
+
+def test_wait_without_a_beat_on_offer():
+    trace = core_reset_and_wait(offered=False)
+    assert model.input_stalls(trace, "3.0") == 0
+    assert model.input_stalls(trace, "3.1") == 0
+
+
+def test_back_pressure_after_the_strides():
+    pressure = (cycles(30, vox_valid=True, strides_held=True)
+                + cycles(5, vox_valid=True, vox_ready=True, strides_held=True))
+    assert model.input_stalls(core_reset_and_wait(offered=False) + pressure, "3.0") == 30
+    assert model.input_stalls(core_reset_and_wait(offered=False) + pressure, "3.1") == 30
+    assert model.input_stalls(core_reset_and_wait(offered=True) + pressure, "3.0") == 51
+    assert model.input_stalls(core_reset_and_wait(offered=True) + pressure, "3.1") == 31
+
+
+def test_core_reset_clears_the_count():
+    trace = (core_reset_and_wait(offered=False)
+             + cycles(12, vox_valid=True, strides_held=True)
+             + core_reset_and_wait(offered=False, wait=8))
+    for release in model.RELEASES:
+        assert model.input_stalls(trace, release) == 0, release
+
+
+# The core keeps its strides through a ring reset, so stalls count on as in 3.0. A core reset
+# within the ring reset waits for the ring, however long, and only the arrival cycle counts.
+def test_ring_reset_in_traffic():
+    traffic = (cycles(6, vox_valid=True, vox_ready=True, strides_held=True)
+               + cycles(9, vox_valid=True, strides_held=True)
+               + cycles(40, strides_held=True)
+               + cycles(4, vox_valid=True, strides_held=True)
+               + cycles(1, vox_valid=True, vox_ready=True, strides_held=True))
+    trace = core_reset_and_wait(offered=False) + traffic
+    assert model.input_stalls(trace, "3.0") == 13
+    assert model.input_stalls(trace, "3.1") == 13
+
+    within = core_reset_and_wait(offered=True, wait=200)
+    assert model.input_stalls(within, "3.0") == 201
+    assert model.input_stalls(within, "3.1") == 1
+
+
+def test_stride_write_in_mid_traffic():
+    trace = (core_reset_and_wait(offered=False)
+             + cycles(5, vox_valid=True, vox_ready=True, strides_held=True)
+             + cycles(60, vox_ready=True, strides_held=True)
+             + cycles(7, vox_valid=True, strides_held=True)
+             + cycles(3, vox_valid=True, vox_ready=True, strides_held=True))
+    assert model.input_stalls(trace, "3.0") == 7
+    assert model.input_stalls(trace, "3.1") == 7
+
+
+def test_traces_the_rtl_cannot_give():
+    wait = core_reset_and_wait(offered=True)
+    ready_early = wait[:-2] + cycles(1, vox_valid=True, vox_ready=True, strides_held=True)
+    with pytest.raises(ValueError, match="vox_ready"):
+        model.input_stalls(ready_early, "3.1")
+    with pytest.raises(ValueError, match="outside a core reset"):
+        model.input_stalls(wait + cycles(2, vox_valid=True), "3.1")
+    with pytest.raises(ValueError, match="during a core reset"):
+        model.input_stalls(cycles(3, core_reset=True) + cycles(1, strides_held=True), "3.1")
+    with pytest.raises(ValueError, match="unknown release"):
+        model.input_stalls(wait, "3.2")
+
+
 # CYCLE MODEL
 
 def test_full_tile_period_meets_target():

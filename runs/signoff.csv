@@ -80,6 +80,33 @@ spu_1g2_compact,synth_cells,46021
 spu_1g2_compact,tile_cycles_full_width,261
 spu_1g2_compact,timed_endpoints,56372
 spu_1g2_compact,wire_length_um,432195
+spu_1g2_compact_eco2,bench_beat_to_parent_cycles,16
+spu_1g2_compact_eco2,bench_blocky_tile_cycles,265.75
+spu_1g2_compact_eco2,bench_children_per_cycle_full_and_tile20,0.529
+spu_1g2_compact_eco2,bench_children_per_cycle_tile1,0.196
+spu_1g2_compact_eco2,bench_children_per_cycle_tile20,0.645
+spu_1g2_compact_eco2,bench_children_per_cycle_tile64,0.928
+spu_1g2_compact_eco2,bench_parent_latency_floor_cycles,3
+spu_1g2_compact_eco2,bench_peak_end_ns,2466.93
+spu_1g2_compact_eco2,bench_peak_start_ns,293.633
+spu_1g2_compact_eco2,bench_reduce_lanes,64
+spu_1g2_compact_eco2,bench_stall_cycles_tile20_after_full,246
+spu_1g2_compact_eco2,bench_tile_cycles,261
+spu_1g2_compact_eco2,bench_tile_drain_cycles,271
+spu_1g2_compact_eco2,cell_area_um2,8623.12
+spu_1g2_compact_eco2,core_area_um2,37901.8
+spu_1g2_compact_eco2,die_area_um2,39875.4
+spu_1g2_compact_eco2,excepted_endpoints,696
+spu_1g2_compact_eco2,exceptions,9
+spu_1g2_compact_eco2,hold_slack_ns,0.009262
+spu_1g2_compact_eco2,max_delays_ns,0.833
+spu_1g2_compact_eco2,period_ns,0.833
+spu_1g2_compact_eco2,power_mw,110.944
+spu_1g2_compact_eco2,setup_slack_ns,0.03142
+spu_1g2_compact_eco2,synth_cells,46243
+spu_1g2_compact_eco2,tile_cycles_full_width,261
+spu_1g2_compact_eco2,timed_endpoints,56372
+spu_1g2_compact_eco2,wire_length_um,432244
 spu_1g2_lp,bench_beat_to_parent_cycles,16
 spu_1g2_lp,bench_blocky_tile_cycles,265.75
 spu_1g2_lp,bench_children_per_cycle_full_and_tile20,0.529

@@ -13,8 +13,11 @@ specification's section "Release 2.1, power", with its analysis and budget), giv
 requirements, the specification and the plan, before any of its layouts was signed off. Rows C1
 to C12 come from a reading of release 3.0's plan (the floorplan notes' section "Compact
 derivative"), given only the requirements, the specification with its floorplan notes and that
-plan, after the first floorplans had been placed. Severity is serious where the fault loses or
-corrupts data or misses a stated target, and moderate otherwise.
+plan, after the first floorplans had been placed. Rows S1 to S8 come from a reading of release 3.1's
+plan (the specification's section "Release 3.1, input stalls", with the interface's counting rule),
+given only the requirements, the specification and that plan, after the RTL patch's three lines
+and before the bench patch and the change script were written. Severity is serious where the fault
+loses or corrupts data or misses a stated target, and moderate otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +562,79 @@ corrupts data or misses a stated target, and moderate otherwise.
      - The plan derives the outline from the area goal (at most 115.47 um high, so 411 rows), and
        gives the utilisation that follows.
      - floorplan log
+   * - S1
+     - The inverter and NOR2 compute the RTL term only if the event register's D net carries the
+       event and the stride register's QN net its complement. With either register holding its
+       complement the counter goes wrong, for example counting every wait cycle with ``vox_valid``
+       low, or every cycle after the strides arrive (about 261 a tile).
+     - serious
+     - Synthesis keeps every register's polarity, so D carries the register's value and QN its
+       complement, and the plan now says so. The final netlist is proved against the patched RTL,
+       and the 3.1 bench runs on it.
+     - ``make GRADE=1g2_compact ECO_NAME=eco2 eq-final`` and sign-off ``equiv``, ``gatesim`` (runs 35
+       and 36)
+   * - S2
+     - The setup slack of the event register's D input, on a path from the ``vox_`` ports with
+       450 ps inside the block, and the hold slack of the new one-gate path from the stride
+       register on the same clock leaf were not given, and a metal-only change cannot repair them.
+     - moderate
+     - Measured on the routed change with its SPEF read back: setup +65.9 ps at SS from
+       ``vox_valid`` and hold +55.1 ps at FF from the stride register (+57.5 ps setup in the trial
+       that drew the D net whole). The new path lies inside the core clock and no crossing constraint
+       covers it.
+     - change script report and sign-off ``slack`` (runs 35 and 36)
+   * - S3
+     - Three nets lose a pin, but the plan gave layers for the old D net alone, and drawing those
+       nets whole could use more layers than the change needs.
+     - moderate
+     - The script reports the layers of all three (M1 to M5, M1 to M3, M1 to M3). The incremental
+       session keeps the wires of a net that loses a pin but those that reach the pin that left
+       (57 of the D net's 59 pieces stay), and the global route keeps to M2 to M5. Drawn whole, the
+       D net went to M6 and M7. The masks follow from a net-by-net wire comparison with 3.0's
+       routed DEF.
+     - ``make route-diff`` and the trials of run 35; sign-off ``frozen`` (run 36)
+   * - S4
+     - Nothing in the plan held that only the seven nets change, that no other net is rerouted, or
+       that the 3.0 database the change starts from is the one that was signed off.
+     - moderate
+     - 3.1's configuration has a ``frozen`` table on 3.0's routed DEF that keeps ports, pins, pin
+       order, outline, placement, base layers, the clock tree and V5 to M9, with goals of no cell
+       added, removed, moved or resized and at most 7 nets rerouted. The release run compares the
+       rebuilt 3.0 with the released digests.
+     - sign-off ``frozen`` and goals (run 36), digests (run 37)
+   * - S5
+     - The RTL change was given as one term, so the patched RTL would still read 0x00000400 while
+       the layout reads 0x00000401, and nothing showed that bit 0's inverter output reaches the read
+       multiplexer.
+     - moderate
+     - The RTL patch also ties bit 0's inverter input low. The inverter's output net on 3.0 has a
+       load in the read multiplexer, and the bench reads 0x00000401 on the RTL and the final
+       netlist.
+     - bench on RTL and sign-off ``gatesim`` (run 36); ``eq-final`` (run 35)
+   * - S6
+     - No bench change was planned, and the usual tests cannot tell 3.1 from 3.0, so a mutant that
+       drops the stride term would survive.
+     - moderate
+     - The 3.1 bench keeps INPUT_STALLS by 3.1's rule in every counter read, and the core reset test
+       ends with an exact read after a wait through a core reset and back-pressure (``test=input_stalls``
+       runs it alone). On 3.0's RTL that test fails with "INPUT_STALLS read 441, expected exactly
+       411". The reviewer's other cases (a ring reset, a core reset within a ring reset, stride
+       writes) are held by the bench's counter reads in the ring reset, boot order and stride tests,
+       not by exact reads of their own, and by the model's cases.
+     - bench ``test=core_reset``, ``test=input_stalls``; mutants (run 36)
+   * - S7
+     - The views that change and the figures to measure again on 3.1's database were not listed.
+     - moderate
+     - The integration notes' section "Release 3.1" lists the views and their differences from
+       3.0. 3.1's Liberty is rebuilt and held under sign-off's ``rebuilt`` check, and power and drop
+       are measured again on 3.1's database.
+     - sign-off ``rebuilt``, ``power``, ``ir`` (run 36)
+   * - S8
+     - "Free" spare group was not defined, and the gates that 3.1 takes are not recorded for a
+       later change, which may pick a half-used group or not know which tie-low net carries bit 0.
+     - moderate
+     - A group counts as free while every gate input is on its tie net and no output is connected,
+       as for 1.1. The integration notes record that ``spare_1_3``'s first inverter and NOR2 are
+       taken and its NAND2 and second inverter are left, and that ``spare_1_0``'s tie-low net
+       carries bit 0.
+     - integration notes, section "Release 3.1"

@@ -350,6 +350,78 @@ Release 3.0's pins, generated from its abstract as for the earlier releases:
 
 .. include:: pin_table_1g2_compact.rst
 
+Release 3.1, input stalls by metal change
+-----------------------------------------
+
+Release 3.1 is release 3.0 with one change of function made on 3.0's routed database by rewiring
+spare gates, so that 3.0's base-layer masks are kept (*Tarim-SPU specification*, section "Release
+3.1, input stalls"). INPUT_STALLS no longer counts the cycles after a core reset in which the core
+waits for its strides, and REVISION reads 0x00000401 (*Tarim-SPU interface*, section "Register
+map"). A driver that reads INPUT_STALLS across a core reset sees 1 for a wait with ``vox_valid``
+held high, where 3.0 counts every cycle of the wait. ``make GRADE=1g2_compact ECO_NAME=eco2 views``
+builds its views into ``build/spu_1g2_compact_eco2`` from 3.0's routed database, and ``make
+GRADE=1g2_compact ECO_NAME=eco2 views-commit`` keeps its timing models in ``views/1g2_compact_eco2/``.
+
+The change script (``eco/eco2.tcl``) finds every cell and net by query and reports each choice
+(run 35):
+
+================================  ================================================================
+Item                              Taken
+================================  ================================================================
+event register                    ``u_ingest.event_input_stall``, D input moved to the NOR2 output
+gates                             ``spare_1_3_inverter`` on the old D net and ``spare_1_3_nor`` of
+                                  its output and the stride register's QN net, 8.8 and 8.5 um from
+                                  the event register
+why ``spare_1_3``                 the free group whose tie cell stands nearest to the event
+                                  register, 8.9 um (next ``spare_0_3``, 14.9 um)
+left in ``spare_1_3``             its NAND2 and second inverter, still on its tie net
+revision inverter                 ``u_ring_node.u_revision_bit0.u_revision_inverter``, input moved
+                                  from the tie-high net of all eight inverters to ``spare_1_0_low``
+why ``spare_1_0``                 the free group whose tie cell stands nearest to the inverter,
+                                  8.8 um (next ``spare_0_0``, 15.1 um); its gates stay free
+================================  ================================================================
+
+Seven nets are rewired. The event register's old D net and the group's tie net lose pins, and the
+router's incremental session takes off only the wires that reached them (57 of the D net's 59
+pieces stay). The stride register's QN net and ``spare_1_0_low`` gain a branch, and two nets are
+new:
+
+=======================  ========================================  =============================
+Net                      Change                                    Wires after the change
+=======================  ========================================  =============================
+``net1387``              old D net, now to the spare inverter      M1 to M5, as on 3.0
+``eco2_event_n``         new, inverter to NOR2                     M1 to M3
+``eco2_event``           new, NOR2 to the event register           M1 to M5
+``_012823_``             stride register's QN, gains the NOR2      M1 to M4, as on 3.0
+``spare_1_3_low``        group's tie net, loses three inputs       M1 to M3, as on 3.0
+``_047224_``             tie-high net, loses bit 0's inverter      M1 to M3, as on 3.0
+``spare_1_0_low``        tie-low net, gains bit 0's inverter       M1 to M5 (3.0: M1 to M3)
+=======================  ========================================  =============================
+
+The changed wires and vias lie on M1 to M5 and V1 to V4, so 3.1 renews those 9 masks and keeps V5
+to M9 and every base layer, which sign-off's ``frozen`` check holds against 3.0's routed database.
+Drawn whole on the release's layers, as release 1.1's change was, the same seven nets took M6 and
+M7 and renewed 13 masks (run 35).
+
+=======  ==========================================================================================
+View     Difference from release 3.0
+=======  ==========================================================================================
+GDS      wires and vias of the seven nets on M1 to M5 and V1 to V4. The cells, their places, V5 to
+         M9 and the base layers are the same.
+LEF      none (the abstract is byte-identical)
+Liberty  every arc within 0.02 ps of 3.0's in both modes at both corners. The event register's
+         path from ``vox_valid`` keeps +65.9 ps at SS and is not the worst of that input.
+netlist  ``spare_1_3_inverter`` and ``spare_1_3_nor`` connected, the event register's D input and
+         bit 0's inverter input moved
+SPEF     the seven nets
+SDC      3.0's constraints. The written SDC's port delays refer to another register near the mean
+         clock arrival, which moved by a fraction of a picosecond.
+=======  ==========================================================================================
+
+A later metal-only change on 3.1 finds ``spare_1_3`` no longer free by the same rule, though its
+NAND2 and second inverter can still be taken by name. For metal change 2 (0x00000402) it moves bit
+0's inverter input back to a tie-high net and bit 1's to a tie-low net.
+
 Pins
 ----
 

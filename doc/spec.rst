@@ -929,9 +929,9 @@ The RTL change is one term in the ingest's event register, ``event_input_stall``
 that a core reset clears and the core's first stride transfer sets. In the layout it is made as
 follows:
 
-- Every flip-flop in the netlist keeps only its QN output, so the stride crossing's register gives
-  ``~stride_valid`` on its QN net. The event register's D net carries the old event, with the core
-  reset already folded in.
+- Every flip-flop in the netlist keeps only its QN output, and synthesis keeps each register's
+  polarity, so the event register's D net carries the old event, with the core reset already folded
+  in, and the stride crossing's register gives ``~stride_valid`` on its QN net.
 - One spare group gives both gates. Its inverter takes the old D net, and its NOR2 takes the
   inverter's output and ``~stride_valid``, so the NOR2 output is the old event AND ``stride_valid``.
   The event register's D input moves to the NOR2 output. The group's NAND2 and second inverter stay
@@ -967,10 +967,14 @@ register to the event register is a one-gate path on one clock leaf, which hold 
 Both margins of 3.0 are held, setup at least +25 ps at SS and hold at least +5 ps at FF.
 
 Only the wires of the nets whose pins change are drawn again. A net that only gains a pin keeps its
-wires, and the router adds a branch. A net that loses a pin has all of its wires drawn again, since
-the old wire still reaches the pin that left it. The new wires are held to the layers of the wires
-that are removed, so that no layer above them changes. On 3.0 the event register's old D net reaches
-M5, so the change renews the masks of M1 to M5 and V1 to V4 and keeps V5 to M9 and the base layers.
+wires, and the router adds a branch. Of a net that loses a pin, the router's incremental session
+takes off the wires that reach the pin that left and keeps the rest, which the detailed router then
+goes on from. The global route of the change is held to the highest layer of the wires of the nets
+that lose a pin (M5, on the event register's old D net; the group's tie net and the tie-high net
+reach M3). Drawing those nets again whole instead let the detailed router put the long D net on M6
+and M7 whatever its global route's layers, since its layer range holds for every net. The change
+renews the masks of M1 to M5 and V1 to V4 and keeps V5 to M9 and the base layers (run 35), which
+sign-off's ``frozen`` check holds against 3.0's routed database.
 Release 1.1's change renewed 13 masks, because the router then used every signal layer.
 
 Status

@@ -298,15 +298,20 @@ which runs these steps and ends with a count of the steps passed and failed:
 
 | Step | What it runs |
 | --- | --- |
-| design | `signoff run signoff/spu.toml --only lock,design,bench,coverage,mutants` |
-| eco | the patched copy of release 1.1, then `signoff run signoff/spu_eco1.toml --only lock,design,bench` |
-| place | the flow through global placement and placement repair, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
-| eq | the equivalence check of the placed netlist against the RTL |
+| design | `signoff run signoff/spu.toml --only lock,design,bench` |
+| eco | the patched copy of release 1.1, then `signoff run signoff/spu_eco1.toml --only lock,design,bench`; the patched copy of release 3.1, then `signoff run signoff/spu_1g2_compact_eco2.toml --only lock,design,bench,coverage,mutants` |
+| place | release 1.0's flow through global placement and placement repair, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
+| eq | the equivalence check of 1.0's placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
-| check-floorplan | the floorplan and scan checks on the placed design |
-| grade | for releases 2.0, 2.1 and 3.0, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0), its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| check-floorplan | the floorplan and scan checks on 1.0's placed design |
+| grade | for releases 2.0, 2.1 and 3.0, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0); for 3.0, the newest layout, also its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
 | reach | `make ingest-hold-reach`, the bench's tests at seed 1 with the surviving ingest mutant's monitor |
 | model | `python3 -m pytest -q tests` |
+
+Mutants and coverage run on the configuration under work, release 3.1. The placements of releases
+2.0 and 2.1 are left out of CI: `make signoff` rebuilds both from synthesis and compares their
+databases with the released digests, which holds more than a placement would. Release 3.1's change
+script needs 3.0's routed database, so it runs in `make signoff` and not in CI.
 
 ## Tools
 

@@ -415,7 +415,7 @@ $(EQ_DIR)/base/differs: $(STAMP_DIR)/eq-base
 	$(call eq_prepare,base)
 	@cd "$$(realpath $(EQ_DIR)/base)" && { status=0; $(EQUIV_RUN) > run.log 2>&1 || status=$$?; echo "exit $$status"; \
 		$(call EQUIV_VERDICT,run.log); $(call EQUIV_DIFFERS,$$status,run.log); } \
-		|| { tail -n 20 $(EQ_DIR)/base/run.log; echo "FAIL: $(EQ_NETLIST_base) was not found to differ from the RTL"; exit 1; }
+		|| { tail -n 20 run.log; echo "FAIL: $(EQ_NETLIST_base) was not found to differ from the RTL"; exit 1; }
 	@touch $@
 
 # SIMULATION
@@ -670,9 +670,10 @@ ingest-hold-reach: $(SOURCES)
 
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
-# whatever failed before it, so that one failure hides no other.
+# whatever failed before it, so that one failure hides no other. A metal-only change also proves its
+# final netlist against its RTL and finds its starting database different from that RTL.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views \
-	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage)
+	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage) $(if $(ECO_NAME),eq-final eq-base-differs)
 
 # Reports for the run records: the ring's slack, and what a metal-only change rerouted.
 SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)

@@ -418,6 +418,12 @@ SDC      3.0's constraints. The written SDC's port delays refer to another regis
          clock arrival, which moved by a fraction of a picosecond.
 =======  ==========================================================================================
 
+Sign-off measured 3.1's database again with 3.0's workload and figures (run 36): 110.94 mW at the
+peak workload at SS, as 3.0, a drop of 2.36% on VDD and 2.05% on VSS at the same macro pins as 3.0
+(2.95% and 2.56% at 1.25 times the peak), setup +31.4 ps at SS and hold +9.3 ps at FF, register skew
+40.8 ps, and standard-cell leakage of 224.0 uW at SS and 16.9 uW at FF, 3.0's cells. The input hold
+arcs are 3.0's.
+
 A later metal-only change on 3.1 finds ``spare_1_3`` no longer free by the same rule, though its
 NAND2 and second inverter can still be taken by name. For metal change 2 (0x00000402) it moves bit
 0's inverter input back to a tie-high net and bit 1's to a tie-low net.

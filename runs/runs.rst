@@ -371,3 +371,25 @@ routing can fill.
      - 0 router violations, 0 DRC
      - 55,519 (3.0)
      - 8,617.9 um² (3.0)
+   * - 35 release 3.1's change script
+     - deada59
+     - change on 3.0's routed database in four routing trials (13, 13, 11 and 9 masks), the last
+       kept; equivalence of the final netlist; 3.1's bench failing on 3.0's RTL
+     - +65.9 ps at the event register
+     - 0
+     - +55.1 ps at the event register
+     - n/a (incremental)
+     - 0 router violations
+     - 3.0's
+     - 3.0's
+   * - 36 release 3.1 sign-off
+     - 1304aaa
+     - SIGNOFF PASS spu_1g2_compact_eco2 with ``--record``; own checks passed; frozen 15 of 15, 7
+       nets rerouted
+     - +31.4 ps
+     - 0
+     - +9.3 ps
+     - n/a (3.0's routes and 7 nets)
+     - 0 router violations, 0 DRC
+     - 3.0's, none added or removed
+     - 3.0's

@@ -9,7 +9,8 @@ counters. The block is one flat ASAP7 layout with about 49,000 synthesised cells
 macros, in two speed grades with the same outline and pins: 1.125 GHz (889 ps, releases 1.0 and
 1.1) and 1.2 GHz (833 ps, release 2.0, and release 2.1 laid out again for power). Release 3.0 is
 2.1 laid out again in a smaller outline, 345.9 x 115.3 um against 381.5 x 127.2 um, with 2.1's
-ports and pin order. The NPU places four copies.
+ports and pin order. Release 3.1 is 3.0 with a change of function made in metal alone: INPUT_STALLS
+no longer counts the wait for strides after a core reset. The NPU places four copies.
 
 ![Routed block, 345.9 x 115.3 um](doc/images/spu_layout.png)
 
@@ -72,28 +73,76 @@ and IR drop are at SS. Paths through the SRAMs rest on their typical-only views 
 and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
-| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Source |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps; 833 ps for 2.0, 2.1 and 3.0 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | sign-off `slack` |
-| Power at the peak workload, SS | at most 111.0 mW for 2.1 and 3.0 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | sign-off `power`, goal |
-| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | `make GRADE=1g2_lp check-leakage` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | `make check-vt` |
-| Starting utilisation | 53%; 64% for 3.0 (its die area sets it) | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | sign-off `size` |
-| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | sign-off `mutants` |
-| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | sign-off `frozen` |
-| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | bench, in each configuration |
+| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Release 3.1, metal change on 3.0 | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, `func` | 889 ps; 833 ps for 2.0 to 3.1 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 36 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 36) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | setup +4.32 ns, hold +9.3 ps (run 36) | sign-off `slack` |
+| Power at the peak workload, SS | at most 111.0 mW for 2.1, 3.0 and 3.1 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | 110.94 mW (run 36) | sign-off `power`, goal |
+| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | 224.0 uW and 16.9 uW, 3.0's cells, reported (run 36) | `make GRADE=1g2_lp check-leakage` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | 261 cycles random, 265.75 blocky (run 36) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | 4 cycles (run 36) | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 36) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | 2.7% (run 36) | `make check-vt` |
+| Starting utilisation | 53%; 64% for 3.0 (its die area sets it) | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | 3.0's floorplan, no cell moved (run 36) | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | the same; the change's wires on M1 to M5 (runs 35 and 36) | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | the same (run 36) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | 3.0's cells, none added, removed, moved or resized; 7 nets rerouted (run 36) | sign-off `size` |
+| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | registers 40.8 ps at SS, 29.7 ps at FF (run 36) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | 100% and 100% (run 36) | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | 30 of 30, 19 of 20 (run 36) | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | 3.0's ports, pins, outline, placement, base layers, clock tree and V5 to M9 (run 36) | sign-off `frozen` |
+| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | 0x00000401, bit 0 from its inverter moved to a tie-low net | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
+
+## Release 3.1
+
+Release 3.1 is release 3.0 with one change of function, made on 3.0's routed database from spare
+gates and wires alone, so that 3.0's base-layer masks are kept. INPUT_STALLS counts a stall only
+once the core holds its strides, so the cycles after a core reset in which the core waits for them
+no longer count but for the one in which they arrive, and REVISION reads 0x00000401 (base layers 4,
+metal change 1). The [interface](doc/interface.rst), section "Register map", gives the rule per
+release with the cases around resets and stride writes, and the specification's section "Release
+3.1, input stalls" gives the plan. Its files are `eco/eco2_rtl.patch` and `eco/eco2_bench.patch`
+on top of 3.0's patches, the change script `eco/eco2.tcl`, the sign-off configuration
+`signoff/spu_1g2_compact_eco2.toml` (3.0's limits and bump feed points, a `[frozen]` table on 3.0's
+routed DEF and goals on cells, nets rerouted, power, setup and hold) and the timing models in
+`views/1g2_compact_eco2/`. `make GRADE=1g2_compact ECO_NAME=eco2 views` builds it into
+`build/spu_1g2_compact_eco2`.
+
+- The event register's D input now takes a spare NOR2 of the old event, through a spare inverter,
+  and the stride register's QN: both gates from `spare_1_3`, the free group nearest to the event
+  register (8.9 um). Bit 0's revision inverter takes the tie-low net of `spare_1_0`, 8.8 um away.
+  Seven nets are rewired (run 35).
+- The change renews 9 masks, M1 to M5 and V1 to V4, against 13 for release 1.1's change. The
+  router's incremental session keeps the wires of a net that loses a pin but those that reach the
+  pin, and the global route is held to M5, the highest layer of the wires that go. Drawing the
+  nets whole took the long D net to M6 and M7 in two trials, whatever its global route's layers
+  (run 35).
+- The 3.1 bench keeps INPUT_STALLS by 3.1's rule in every counter read, and the core reset test
+  ends with an exact read after a wait through a core reset and back-pressure (`test=input_stalls`
+  runs it alone). On 3.0's RTL it fails: "INPUT_STALLS read 441, expected exactly 411" (run 35).
+- 3.1's final netlist is proved equal to its RTL, and 3.0's final netlist is found not equal to it
+  (`make GRADE=1g2_compact ECO_NAME=eco2 eq-final eq-base-differs`, run 35). Sign-off's `frozen`
+  check holds ports, pins, pin order, outline, placement, base layers, the clock tree and V5 to M9
+  unchanged, with no cell added, removed, moved or resized and 7 nets rerouted (run 36).
+- A review of the plan gave rows S1 to S8 of the [design review](doc/design_review.rst).
+
+Open items of release 3.1:
+
+- 3.0's open items hold, since a metal-only change cannot move them: the starting utilisation of
+  64.44% against the requirements' 53%, leakage above 2.1's (224.0 against 185.1 uW at SS, 1,486
+  SLVT cells against 930) reported and not held, 4,137 hold cells (0.92 mW), and the VDD drop
+  (2.36% against 2.4%), register skew (40.8 against 41.6 ps) and power (110.94 against 111.0 mW)
+  close to their bars.
+- The arrival cycle counts once by design: `vox_ready` is registered and rises one cycle after the
+  core takes its strides, and a spare group holds no flip-flop that could delay the term.
+- Not run: stuck-at faults of the spare gates (the two now in use are in the event register's scan
+  capture path, but no fault run was made), the unbounded proof of control mutant 108 (it survives
+  again on 3.1, and `make ingest-hold-reach` still finds no cycle in which it could differ), the
+  routing stage's re-read of its constraints after an extraction (read, not measured), a
+  per-layer comparison of the GDS files, and the change script with seeds other than 1.
 
 ## Release 3.0
 
@@ -263,13 +312,17 @@ floorplan, placement with scan, clock trees, routing and the hand-off views), th
 the 1.0 database, finish and the views), then release 2.0 in `build/spu_1g2/` (its patched copy,
 synthesis at 833 ps and the whole layout flow with the grade's settings), then release 2.1 in
 `build/spu_1g2_lp/` (the same with its own patches and settings), then release 3.0 in
-`build/spu_1g2_compact/` (the same with its own outline). A stage is redone only
-when the content of its inputs changes. `make signoff` runs the whole sign-off and then the
-project's own checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, where the own checks add
-the leakage comparison with 2.0 on 2.1 and report 3.0's against 2.1's. `make sim` runs the testbench in four-state
-simulation. `ECO_NAME=eco1` on make's command line points any target at release 1.1,
-`GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`, `views-commit`), and
-`GRADE=1g2_lp` at release 2.1 and `GRADE=1g2_compact` at release 3.0.
+`build/spu_1g2_compact/` (the same with its own outline), then release 3.1 in
+`build/spu_1g2_compact_eco2/` (its patched copy, synthesis for the equivalence check, the
+metal-only change on the 3.0 database, finish and the views). A stage is redone only when the
+content of its inputs changes. `make signoff` runs the whole sign-off and then the project's own
+checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, then 3.1, where the own checks add the
+leakage comparison with 2.0 on 2.1, report 3.0's and 3.1's against 2.1's, and prove each metal-only
+change's final netlist against its RTL and its starting database different from it. `make sim`
+runs the testbench in four-state simulation. `ECO_NAME=eco1` on make's command line points any
+target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`,
+`views-commit`), `GRADE=1g2_lp` at release 2.1, `GRADE=1g2_compact` at release 3.0, and
+`GRADE=1g2_compact ECO_NAME=eco2` at release 3.1.
 
 | Target | What it does |
 | --- | --- |
@@ -284,7 +337,8 @@ simulation. `ECO_NAME=eco1` on make's command line points any target at release 
 | `make check-ingest-hold` | the bounded proof on the surviving ingest mutant (40 cycles after reset) |
 | `make ingest-hold-reach` | the bench's tests with a monitor that fails on the one cycle in which the surviving ingest mutant could differ; `REACH_SEEDS` names the bench seeds |
 | `make ring-paths` | the setup and hold slack of the ring's paths and of the output flit register |
-| `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ |
+| `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ; with `GRADE=1g2_compact ECO_NAME=eco2`, from release 3.0 |
+| `make GRADE=1g2_compact ECO_NAME=eco2 eq-final`, `eq-base-differs` | a metal-only change's final netlist proved against its RTL, and the database it started from found not equal to that RTL (passes only on a verdict of not equivalent) |
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
 | `make GRADE=1g2 spare-table` | the grade's spare groups by their distance from the ring node, for the integration notes |
 | `make GRADE=1g2_lp power-analysis` | sign-off's power by group, the registers behind each clock gate with its enable ratio, and the hold cells by the paths that they pad |
@@ -332,10 +386,10 @@ environment in `build/`) where it is missing.
 | `model/` | tile-level reference model and the cycle model of the sorter, tree and slots |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes; the 1.2 GHz grade's functional mode in `spu_1g2_*.sdc` |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and the 1.2 GHz grade's (`settings_1g2.tcl`) |
-| `eco/` | metal-only changes on a release: RTL and bench patches, the change's script and its reports |
+| `eco/` | metal-only changes: RTL and bench patches and the change's script, `eco1` on release 1.0 and `eco2` on release 3.0 |
 | `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/` and release 3.0's in `compact/` |
 | `checks/` | the project's own checks |
-| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/` and 3.0's in `views/1g2_compact/` |
+| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/`, 3.0's in `views/1g2_compact/` and 3.1's in `views/1g2_compact_eco2/` |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |

@@ -14,8 +14,8 @@ no longer counts the wait for strides after a core reset. The NPU places four co
 
 ![Routed block, 345.9 x 115.3 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make GRADE=1g2_compact picture` from release 3.0's routed database (run
-32, supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
+The picture is drawn by `make GRADE=1g2_compact ECO_NAME=eco2 picture` from release 3.1's routed
+database (run 36, supplies hidden), which is 3.0's but for the wires of seven nets. Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
 each with its two slot macros; the sorter, merge tree and map logic fill the centre, with the key
 stores on the north edge and the output buffers and map stores on the south edge.
 

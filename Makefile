@@ -290,7 +290,8 @@ $(STAMP_DIR)/route: $(ECO_BASE_DIR)/5_final.odb FORCE
 $(BUILD_DIR)/4_route.odb $(BUILD_DIR)/4_route.def $(BUILD_DIR)/4_route.v &: $(STAMP_DIR)/route
 	$(call layout,eco,eco/$(ECO_NAME).tcl,$(ECO_NAME),RELEASE_DIR=$(ECO_BASE_DIR))
 	@grep -h "spare groups within\|nets rewired\|ring paths\|violations" $(REPORT_DIR)/$(ECO_NAME).rpt | cut -c1-160
-	@python3 eco/route_diff.py $(ECO_BASE_DIR)/5_final.def $(BUILD_DIR)/4_route.def | head -n 2
+	@python3 eco/route_diff.py $(ECO_BASE_DIR)/5_final.def $(BUILD_DIR)/4_route.def > $(REPORT_DIR)/route_diff_$(ECO_NAME).rpt
+	@head -n 2 $(REPORT_DIR)/route_diff_$(ECO_NAME).rpt
 
 route: $(BUILD_DIR)/4_route.odb
 

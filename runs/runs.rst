@@ -393,3 +393,15 @@ routing can fill.
      - 0 router violations, 0 DRC
      - 3.0's, none added or removed
      - 3.0's
+   * - 37 release 3.1 sign-off
+     - 62ebe9e
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS on 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1,
+       records compared; own checks passed on all six; 1.0 to 3.0 byte-identical to run 34 (a first
+       attempt on b546a63 failed at 1.1's change stage)
+     - +31.4 ps (3.1)
+     - 0
+     - +9.3 ps (3.1)
+     - n/a (3.0's routes and 7 nets)
+     - 0 router violations, 0 DRC
+     - 3.0's (3.1)
+     - 3.0's (3.1)

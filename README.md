@@ -21,6 +21,16 @@ stores on the north edge and the output buffers and map stores on the south edge
 
 ## Status
 
+Release 3.1, release 3.0 with INPUT_STALLS changed by a metal-only change, is signed off. Release
+3.1 is commit 62ebe9e: `make signoff` on it, in a clean checkout with an empty build folder,
+rebuilt and signed off releases 1.0 to 3.0 as before, applied 3.1's change to the rebuilt 3.0
+database and signed it off (`SIGNOFF PASS spu_1g2_compact_eco2`, with its `frozen` table on 3.0's
+routed DEF and its goals on cells, nets rerouted, power, setup and hold), all six with their
+recorded figures compared, and every own check passed on all six databases (run 37, 135 minutes).
+The databases of 1.0 to 3.0 were byte-identical (sha256) to run 34's, and 3.1's to run 36's. The
+commits after 62ebe9e change only run records and the README. CI (`.ci/run` in a fresh clone of 62ebe9e with an empty HOME, nothing else running) passed
+9 of 9 steps in 10.5 minutes, under the 20 minutes aimed at (run 37).
+
 Release 3.0, release 2.1 laid out again in the compact outline, is signed off. Release 3.0 is
 commit 3d1885e: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt and
 signed off releases 1.0, 1.1, 2.0 and 2.1 as before and built release 3.0 from synthesis and signed

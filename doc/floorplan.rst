@@ -752,3 +752,105 @@ density of 0.70 instead of 0.62. At 0.62 the sorter spread west into the low col
 under its inner slot macro (269 of its 813 um²), and the worst path from the merge tree to a key
 store's address missed by 3.1 ps at placement. At 0.70 the centre keeps 5,703 um² of cells, as on
 2.1, and the same floorplan left 27.9 ps at placement (run 31, layout B at 0.70).
+
+Slot banks
+----------
+
+Release 4.0 keeps 3.0's die, core, pins, bumps and grid, and stores each slot in four 256x128
+macros of 16 channels (specification, section "Release 4.0, slot banks"), so 16 macros stand in the
+core instead of 12. Its settings are in ``flow/settings_1g2_slot128.tcl``, read after 3.0's. The
+pins are copied from 3.0's floorplan, which 3.1 kept, and sign-off holds ports, pin shapes, pin
+order and outline against 3.1's routed DEF.
+
+Arrangement
+~~~~~~~~~~~
+
+A reduce column works on 32 channels, and channels 0 to 15 never meet channels 16 to 31, so each
+column splits cleanly into two halves of 16 channels. Each half reads bank b of slot 0 or slot 1,
+so those two macros face each other across a channel of their own, pins inward, and the half's
+read multiplexer and registers stand in that channel. The same channel takes the bank's 128 write
+data bits from the ``vox_feat`` pins above it. With two such bank pairs in a column, the pin-less
+backs of the inner two macros meet, and they stand back to back. From west to east a column is
+therefore macro (MY), bank channel, macro (R0), macro (MY), bank channel, macro (R0), and the
+high column mirrors the low one up to the core's east edge, as 3.0's columns do.
+
+The channel is the narrowest that keeps taps in its rows, 14.04 um (260 sites). A pair is then
+2 x 16.72 + 14.04 = 47.48 um wide and a column 94.96 um, 5.78 um wider than 3.0's column of two
+256x256 macros and its 22.68 um channel. The centre gives up the 11.56 um and keeps its middle,
+x = 181.035, so the key stores stay where 3.0 has them and every other centre macro keeps its place
+relative to the centre's edges. The slot macros hang from the north edge at y = 29.088, as on 3.0.
+
+========================  ================  ===================  ===========  ===================
+Role                      Master            x, y                 Orientation  3.0
+========================  ================  ===================  ===========  ===================
+slot 0, bank 0            fakeram_256x128   18.360, 29.088       MY           slot 0 low, 18.360
+slot 1, bank 0            fakeram_256x128   49.120, 29.088       R0
+slot 0, bank 1            fakeram_256x128   65.840, 29.088       MY
+slot 1, bank 1            fakeram_256x128   96.600, 29.088       R0           slot 1 low, 74.290
+slot 1, bank 2            fakeram_256x128   248.750, 29.088      MY           slot 1 high, 254.530
+slot 0, bank 2            fakeram_256x128   279.510, 29.088      R0
+slot 1, bank 3            fakeram_256x128   296.230, 29.088      MY
+slot 0, bank 3            fakeram_256x128   326.990, 29.088      R0           slot 0 high, 310.460
+output buffer, low        fakeram7_64x256   128.440, 2.160       R0           122.660
+output buffer, high       fakeram7_64x256   200.380, 2.160       MY           206.160
+map store 0               fakeram7_256x32   161.690, 2.160       MY           155.910
+map store 1               fakeram7_256x32   192.020, 2.160       R0           197.800
+record macro, low         fakeram7_64x28    161.690, 44.256      MY           155.910
+record macro, high        fakeram7_64x28    185.750, 44.256      R0           191.530
+key store 0               fakeram_256x64    149.195, 71.088      MY           same
+key store 1               fakeram_256x64    196.155, 71.088      R0           same
+========================  ================  ===================  ===========  ===================
+
+========================  =========================================  ======  ============
+Channel                   From, to                                   Width   3.0
+========================  =========================================  ======  ============
+west strip                2.16, 18.36                                16.20   16.20
+bank channels, low        35.08, 49.12 and 82.56, 96.60              14.04   22.68 (one)
+bank channels, high       265.47, 279.51 and 312.95, 326.99          14.04   22.68 (one)
+column to output buffer   113.32, 128.44 and 233.63, 248.75          15.12   15.12
+key store to slot macro   113.32, 149.195                            35.875  41.655
+map channel               170.05, 192.02                             21.97   33.53
+band under the columns    2.16, 29.088 in y                          26.93   26.93
+========================  =========================================  ======  ============
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+Each slot macro has 267 signal pins on M4 along its 84 um pin edge, 128 read data (y 0.05 to
+36.6 from its origin), 128 write data (39.2 to 75.8), 8 address bits, the write and chip enables
+and the clock, all at 0.288 um. A bank channel faces two such edges, 534 pins, against 1,046 on
+3.0's column channel, where the pitch was 0.144 um. Across a bank channel's width run the bank's
+128 write data bits, coming down from the ``vox_feat`` pins, and its 128 reduced bits, leaving south
+for the output buffer, 256 wires against 512 in 3.0's channel. At 14.04 um the channel has about
+290 M5 and 220 M7 tracks, of which straps leave about 79% and 76%, so the two buses take about 64%
+of the free vertical tracks (3.0: 80%). The ``vox_feat`` pins of a column stand over the column's
+inner macros (49.9 to 74.4 and 287.3 to 311.8), so the write data of each bank turn east or west by
+up to 35 um over the macros, on M6, before they come down into their channel.
+
+Keep-outs
+~~~~~~~~~
+
+The halo stays 2 um around every macro, and two macros stand back to back with no gap and no row
+between them. The hold band of a slot macro is sized as before from its 139 inputs over the 44.4 um
+span of its input pins, 2.28 um deep (3.0's slot macros: 4.42 um). A bank channel then has 14.04 -
+2 x 2 - 2 x 2.28 = 5.48 um of rows at full density and the two bands at half.
+
+Power grid
+~~~~~~~~~~
+
+Grid, straps, bumps and feed points are 3.0's, drawn by the same script over the new macros: the
+M5 to M9 straps run across the whole core and the M5 straps land on every macro's M4 supply
+stripes, so each 16.72 um slot macro is crossed by six M5 straps of each net, as 3.0's 33.25 um
+macros were by twelve. The record macros keep their M5 straps over their middles, which move with
+them. The 14 bumps, their nets and strap crossings are those of
+``doc/bump_table_1g2_compact.rst``, and the grid stage stops if the feed points that it writes
+differ from that table's source.
+
+Utilisation
+~~~~~~~~~~~
+
+The first floorplan holds 4.0's synthesis, 7,861.6 um² of standard cells after the scan swap, and
+16,630.3 um² of macros (8 x 1,404.5 for the slot macros against 4 x 2,793.0), 64.62% of the
+37,901.8 um² core (3.0: 64.44%). The floorplan check holds 4.0's first floorplan to 64.5% within half
+a point. The specification's 53% would need a core of 46,210 um² at these cells and macros, which
+3.0's outline does not have.

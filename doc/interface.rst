@@ -184,6 +184,7 @@ Release  Layout          REVISION    Content
 2.1      1.2 GHz grade   0x00000300  base layers 3, no metal change
 3.0      1.2 GHz grade   0x00000400  base layers 4, no metal change
 3.1      1.2 GHz grade   0x00000401  base layers 4, metal change 1
+4.0      1.2 GHz grade   0x00000500  base layers 5, no metal change
 =======  ==============  ==========  =====================================
 
 The counters live in the core. Each is 32 bits wide, wraps from 0xFFFFFFFF to 0, and clears on a
@@ -207,13 +208,13 @@ ring's stride latency instead. Release 3.1 counts a cycle only once the core hol
 Release   A cycle counts in INPUT_STALLS when
 ========  =====================================================================================
 1.0-3.0   ``vox_valid`` is high and ``vox_ready`` low, outside the core reset
-3.1       ``vox_valid`` is high and ``vox_ready`` low, outside the core reset, and the core holds
+3.1, 4.0  ``vox_valid`` is high and ``vox_ready`` low, outside the core reset, and the core holds
           its strides
 ========  =====================================================================================
 
 The core holds its strides from the cycle after it takes its first stride transfer following a
 core reset (section "Crossings"). This state is cleared by a core reset only, so it never falls
-outside one. In release 3.1 the cases around it count as follows:
+outside one. In releases 3.1 and 4.0 the cases around it count as follows:
 
 - **The cycle in which the strides arrive.** ``vox_ready`` is registered and rises one cycle after
   the core first holds its strides. That first cycle has ``vox_ready`` low, so it counts once when

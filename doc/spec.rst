@@ -531,6 +531,13 @@ so it reads 0x00000401, base layers 4 and metal change 1. Bit 0's inverter input
 shared tie-high net to the tie-low net of the spare group nearest to the inverter, as described
 for 2.0 above. The other seven inverters keep their inputs on the tie-high net.
 
+Release 4.0
+^^^^^^^^^^^
+
+Release 4.0 is laid out again from synthesis (section "Release 4.0, slot banks"), so it reads
+0x00000500, base layers 5 and no metal change. Bit 0's inverter input is back on the tie-high net
+with the other seven, so a metal-only change on 4.0 sets the bits as on 2.0.
+
 Floorplan and clocking
 ----------------------
 
@@ -976,6 +983,90 @@ and M7 whatever its global route's layers, since its layer range holds for every
 renews the masks of M1 to M5 and V1 to V4 and keeps V5 to M9 and the base layers (run 35), which
 sign-off's ``frozen`` check holds against 3.0's routed database.
 Release 1.1's change renewed 13 masks, because the router then used every signal layer.
+
+Release 4.0, slot banks
+-----------------------
+
+Release 4.0 is release 3.1's function, INPUT_STALLS included, with the feature slots in eight
+256x128 macros (``fakeram_256x128``, the family of the key stores' 256x64) in place of the four
+256x256. It is built from synthesis in 3.0's outline, with 3.1's ports, pins and pin order, 3.0's
+bumps and the 1.2 GHz grade's limits and constraints, and REVISION reads 0x00000500.
+
+Why banks
+~~~~~~~~~
+
+Each reduce column reads 256 bits a cycle, from one of its two slot macros. A 256x256 macro carries
+its 256 read and 256 write data pins on one 84 um edge at a pitch of 0.144 um, and 3.0 faces two
+such edges across each column's 22.68 um channel, so the reducer's 1,024 read bits come out of four
+edges that are 84 um long, two of them into each channel (the specification's first known risk).
+A 256x128 macro is 16.72 x 84 um, with 128 read and 128 write data pins on its 84 um edge at 0.288
+um. In 4.0 each reduce column is split by channel into two halves of 16 channels, and each half
+reads the two macros that face its own channel, so eight edges at half the pin density feed four
+channels. Release 4.0 measures whether that eases the paths from the slot macros to the reduce
+columns, the leakage and the hold repair against 3.0, and reports it either way.
+
+Banks
+~~~~~
+
+Bank b of a slot holds channels 16b to 16b + 15, bits [128b + 127 : 128b] of a beat's
+``vox_feat``, at the child's index. Banks 0 and 1 make the low half that ``u_column_low`` reduces,
+banks 2 and 3 the high half that ``u_column_high`` reduces.
+
+===================  ====  ========  =============  ===============================
+Instance             Slot  Channels  Feature bits   Read into
+===================  ====  ========  =============  ===============================
+``u_slot0_bank0``    0     0-15      127:0          ``read_data_low[127:0]``
+``u_slot0_bank1``    0     16-31     255:128        ``read_data_low[255:128]``
+``u_slot0_bank2``    0     32-47     383:256        ``read_data_high[127:0]``
+``u_slot0_bank3``    0     48-63     511:384        ``read_data_high[255:128]``
+``u_slot1_bank0``    1     0-15      127:0          ``read_data_low[127:0]``
+``u_slot1_bank1``    1     16-31     255:128        ``read_data_low[255:128]``
+``u_slot1_bank2``    1     32-47     383:256        ``read_data_high[127:0]``
+``u_slot1_bank3``    1     48-63     511:384        ``read_data_high[255:128]``
+===================  ====  ========  =============  ===============================
+
+The instances are those of ``u_feature_slots``. The four banks of a slot share its chip enable, write enable and address, which the port steering
+sets as before: a write of slot s enables its banks with the write address, and a read of slot s
+with the read address. The registered read-slot bit then selects, for each half, the read data of
+slot 0's or slot 1's two banks. On the peak workload ingest writes one slot while the gather reads
+the other, so all eight slot macros are enabled in every cycle, four written and four read.
+
+Power
+~~~~~
+
+The limits state 3.21 mW for each 256x128 macro, half of a 256x256 macro's 6.41 mW rounded up, so
+the slots' stated figures come to 25.68 mW against 3.0's 25.64 mW. Sign-off adds each macro
+instance's Liberty power to its stated figure. The kit's views give every macro of these families
+the same clock pin energy, 1.345 pJ per edge, which at 833 ps is 3.23 mW, and 0.13 mW of leakage,
+whatever its size (3.0's sign-off power: 3.36 to 3.47 mW for each of its 12 macros, run 37). Four
+more macro instances therefore add about 13.4 mW, and 4.0's power at the peak workload comes to
+about 124 mW against 3.0's 110.94 mW, whatever the standard cells draw. The goal of at most
+111.0 mW would need the standard cells at 10 mW, while 3.0's registers alone draw 9.8 mW and its
+clock tree 3.15 mW. We expect 4.0 to miss that goal by about 13 mW and report its figure. The
+drop estimate of the grid takes each slot macro at 6.76 mW and the block at 137 mW (floorplan
+notes, section "Slot banks").
+
+Targets
+~~~~~~~
+
+==========================================  ==============================  ==============================
+Item                                        Release 3.0                     Release 4.0
+==========================================  ==============================  ==============================
+die, ports, pins, pin order, bumps          its own                         3.0's (3.1's routed database)
+slot macros                                 4 x fakeram7_256x256            8 x fakeram_256x128
+macros in all                               12                              16
+limits                                      2.0's                           3.0's, 256x128 at 3.21 mW
+power at the peak workload, SS              at most 111.0 mW                at most 111.0 mW
+setup at SS, hold at FF                     at least +25 ps and +5 ps       at least +25 ps and +5 ps
+IR drop at SS                               at most 2.4%                    at most 2.4%
+register skew                               within 41.6 ps                  within 41.6 ps
+standard-cell leakage at SS                 224.0 uW                        at most 3.0's 224.0 uW
+starting utilisation                        64.44%                          reported against 53%
+==========================================  ==============================  ==============================
+
+Release 4.0 also reports against 3.0 its SLVT count, its hold cells, the worst path from a slot
+macro to a reduce column at SS and the fullest gcell of the global route over the slot macros and
+their channels.
 
 Status
 ------

@@ -33,8 +33,11 @@ RELEASE_DIR := build/$(DESIGN)
 # own from lp/, 2.0's sign-off constraints, and its own flow settings and sign-off configuration.
 # GRADE=1g2_compact builds release 3.0, release 2.1 laid out again in a smaller outline: 2.1's
 # patches, then its own from compact/, and its own flow settings and sign-off configuration.
+# GRADE=1g2_slot128 builds release 4.0, release 3.1's function with the feature slots in eight
+# 256x128 macros, from synthesis in 3.0's outline and pins: 3.0's patches, 3.1's change, then its own
+# from slot128/, 3.0's sign-off constraints, and its own flow settings and sign-off configuration.
 GRADE ?=
-GRADES := 1g2 1g2_lp 1g2_compact
+GRADES := 1g2 1g2_lp 1g2_compact 1g2_slot128
 GRADE_ECOS_1g2 := eco1
 PERIOD_NS_1g2 := 0.833
 GRADE_RTL_1g2 := rtl/spu_revision_bit.sv
@@ -53,7 +56,21 @@ GRADE_MODELS_1g2_compact := $(GRADE_MODELS_1g2)
 GRADE_PATCHES_1g2_compact := $(GRADE_PATCHES_1g2_lp) $(sort $(wildcard compact/1g2_compact_*.patch))
 SDC_GRADE_1g2_compact := 1g2
 SDC_SOURCED_1g2_compact := constraints/$(DESIGN)_1g2_lp_flow.sdc
+GRADE_ECOS_1g2_slot128 := $(GRADE_ECOS_1g2)
+PERIOD_NS_1g2_slot128 := $(PERIOD_NS_1g2)
+GRADE_RTL_1g2_slot128 := $(GRADE_RTL_1g2) rtl/spu_sram_256x128.sv
+GRADE_MODELS_1g2_slot128 := $(GRADE_MODELS_1g2) tb/models/fakeram_256x128.v
+GRADE_DROPPED_1g2_slot128 := rtl/spu_sram_256x256.sv tb/models/fakeram7_256x256.v
+GRADE_PATCHES_1g2_slot128 := $(GRADE_PATCHES_1g2_compact) $(sort $(wildcard eco/eco2_*.patch)) \
+	$(sort $(wildcard slot128/1g2_slot128_*.patch))
+SDC_GRADE_1g2_slot128 := 1g2
+SDC_FLOW_GRADE_1g2_slot128 := 1g2_compact
+SDC_SOURCED_1g2_slot128 := constraints/$(DESIGN)_1g2_compact_flow.sdc $(SDC_SOURCED_1g2_compact)
+MACROS_1g2_slot128 := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28
 PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
+
+# A grade that follows a metal-only change on another grade is signed off after that change.
+LATE_GRADES := 1g2_slot128
 
 # METAL-ONLY CHANGES ON A GRADE
 # GRADE=1g2_compact ECO_NAME=eco2 builds release 3.1, a change on release 3.0's routed database: 3.0's
@@ -86,7 +103,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28
+MACROS := $(or $(MACROS_$(GRADE)),fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
@@ -107,14 +124,15 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* DFFLQ*
 # A grade times the functional mode at its own period, in files of its own beside the release's, or
 # in those of the grade that SDC_GRADE_<grade> names. A flow-only constraint of its own goes in
 # constraints/<design>_<grade>_flow.sdc, and SDC_SOURCED_<grade> names another grade's file that it
-# sources. Shift mode is the same for every grade.
+# sources. SDC_FLOW_GRADE_<grade> names the grade whose flow-only constraint it takes whole. Shift mode
+# is the same for every grade.
 SDC_GRADE := $(or $(SDC_GRADE_$(GRADE)),$(GRADE))
 GRADE_SDC := $(sort $(wildcard $(foreach grade,$(GRADES),constraints/$(DESIGN)_$(grade)_*.sdc)))
 GRADE_OWN_SDC := $(if $(GRADE),$(wildcard $(addprefix constraints/$(DESIGN)_$(SDC_GRADE)_,flow.sdc func.sdc views_func.sdc) \
 	$(if $(filter-out $(SDC_GRADE),$(GRADE)),constraints/$(DESIGN)_$(GRADE)_flow.sdc)) $(SDC_SOURCED_$(GRADE)))
 SDC_FILES := $(filter-out $(GRADE_SDC),$(sort $(wildcard constraints/*.sdc))) $(GRADE_OWN_SDC)
 SDC_PREFIX := constraints/$(DESIGN)$(if $(GRADE),_$(SDC_GRADE))
-SDC_FLOW := $(or $(filter constraints/$(DESIGN)_$(GRADE)_flow.sdc,$(GRADE_OWN_SDC)),$(SDC_PREFIX)_flow.sdc)
+SDC_FLOW := $(or $(filter constraints/$(DESIGN)_$(or $(SDC_FLOW_GRADE_$(GRADE)),$(GRADE))_flow.sdc,$(GRADE_OWN_SDC)),$(SDC_PREFIX)_flow.sdc)
 SDC_FUNC := $(SDC_PREFIX)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 VIEW_SDC_func := $(SDC_PREFIX)_views_func.sdc
@@ -125,13 +143,17 @@ VIEW_SDC_shift := constraints/$(DESIGN)_views_shift.sdc
 # release's outline copies the release's pins, which the metal-only changes keep. A grade in an
 # outline of its own places its pins again in the release's order on each edge.
 GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
+# A grade in another grade's outline copies that grade's pins and shares its bumps and tables.
 OWN_OUTLINE_GRADES := 1g2_compact
-export PIN_SOURCE_DEF := $(if $(filter-out $(OWN_OUTLINE_GRADES),$(GRADE)),$(RELEASE_DIR)/2_floorplan.def)
+OUTLINE_OF_1g2_slot128 := 1g2_compact
+OUTLINE_GRADE := $(or $(OUTLINE_OF_$(GRADE)),$(filter $(OWN_OUTLINE_GRADES),$(GRADE)))
+PIN_SOURCE_DIR := $(if $(OUTLINE_OF_$(GRADE)),build/$(DESIGN)_$(OUTLINE_OF_$(GRADE)),$(RELEASE_DIR))
+export PIN_SOURCE_DEF := $(if $(filter-out $(OWN_OUTLINE_GRADES),$(GRADE)),$(PIN_SOURCE_DIR)/2_floorplan.def)
 export PIN_ORDER_DEF := $(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),$(RELEASE_DIR)/2_floorplan.def)
 
 # The bump feed points of the grid, committed for sign-off, and their table in the notes.
-export POWER_SOURCES := flow/power_sources$(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),_$(GRADE)).toml
-BUMP_TABLE := doc/bump_table$(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),_$(GRADE)).rst
+export POWER_SOURCES := flow/power_sources$(if $(OUTLINE_GRADE),_$(OUTLINE_GRADE)).toml
+BUMP_TABLE := doc/bump_table$(if $(OUTLINE_GRADE),_$(OUTLINE_GRADE)).rst
 
 # LAYOUT SCRIPTS
 # A stage reads its own script, every script that it sources from flow/, and the picture script
@@ -155,9 +177,9 @@ ECO_PATCHES := $(if $(GRADE),$(foreach eco,$(GRADE_ECOS_$(GRADE)),$(sort $(wildc
 ECO_PATCHES += $(if $(ECO_NAME),$(sort $(wildcard eco/$(ECO_NAME)_*.patch)))
 RELEASE_RTL := $(RTL)
 RELEASE_BENCH := $(BENCH)
-RTL := $(addprefix $(SOURCE_DIR)/,$(RTL) $(GRADE_RTL_$(GRADE)))
-MODELS := $(addprefix $(SOURCE_DIR)/,$(MODELS) $(GRADE_MODELS_$(GRADE)))
-BENCH := $(addprefix $(SOURCE_DIR)/,$(BENCH) $(GRADE_MODELS_$(GRADE)))
+RTL := $(addprefix $(SOURCE_DIR)/,$(filter-out $(GRADE_DROPPED_$(GRADE)),$(RTL)) $(GRADE_RTL_$(GRADE)))
+MODELS := $(addprefix $(SOURCE_DIR)/,$(filter-out $(GRADE_DROPPED_$(GRADE)),$(MODELS)) $(GRADE_MODELS_$(GRADE)))
+BENCH := $(addprefix $(SOURCE_DIR)/,$(filter-out $(GRADE_DROPPED_$(GRADE)),$(BENCH)) $(GRADE_MODELS_$(GRADE)))
 CONFIG := signoff/$(DESIGN)_$(VARIANT).toml
 
 # The copy's design file names the copy's sources.
@@ -234,10 +256,15 @@ $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorp
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
-# A grade's pins come from the release's floorplan, which the release's own rules bring up to date.
+# A grade's pins come from the release's floorplan, or from that of the grade whose outline it takes,
+# which their own rules bring up to date.
 ifneq ($(GRADE),)
 $(RELEASE_DIR)/2_floorplan.def: FORCE
 	@$(MAKE) --no-print-directory GRADE= floorplan
+endif
+ifneq ($(OUTLINE_OF_$(GRADE)),)
+$(PIN_SOURCE_DIR)/2_floorplan.def: FORCE
+	@$(MAKE) --no-print-directory GRADE=$(OUTLINE_OF_$(GRADE)) ECO_NAME= floorplan
 endif
 
 # The grid stage writes the bump feed points and stops when the committed copy differs. The
@@ -343,7 +370,7 @@ views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 # line, the writer's stamp, gives way to one that names this target.
 VIEW_COMMIT_DIR := views$(if $(VARIANT),/$(VARIANT))
 
-PIN_TABLE := doc/pin_table$(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),_$(GRADE)).rst
+PIN_TABLE := doc/pin_table$(if $(OUTLINE_GRADE),_$(OUTLINE_GRADE)).rst
 
 views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst $(PIN_TABLE)
@@ -475,6 +502,18 @@ class-slack-run:
 		MODE=$(MODE) CLASS_SDC=$(CLASS_SDC) CLASS_WINDOW=$(CLASS_WINDOW) CLASS_REPORT=$(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt)
 	@cat $(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt
 
+# SLOT CONGESTION
+# The routing stage's global route over the slot macros and their channels, and over the band under
+# each column: the gcell edges at or above their adjusted capacity and the fullest of them.
+.PHONY: slot-congestion
+CONGESTION_DATABASE ?= $(BUILD_DIR)/3_cts.odb
+
+slot-congestion:
+	@test -f $(CONGESTION_DATABASE) || { echo "no $(CONGESTION_DATABASE)"; exit 1; }
+	$(call layout,views,flow/slot_congestion.tcl,slot_congestion,CONGESTION_DATABASE=$(CONGESTION_DATABASE) \
+		CONGESTION_REPORT=$(REPORT_DIR)/slot_congestion.rpt)
+	@cat $(REPORT_DIR)/slot_congestion.rpt
+
 # CHECKS
 # A layout check writes its items to its log. The console gets its main figures, any failed item
 # and a count of both. $(call check_summary,LOG NAME,PATTERN OF THE MAIN FIGURES)
@@ -559,7 +598,7 @@ SCAN_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/5_final.v) $(BUILD_DIR)/2_pl
 # A metal-only change keeps the release's chains.
 SCAN_REPORT := $(if $(ECO_NAME),$(ECO_BASE_DIR),$(BUILD_DIR))/reports/scan_chains.rpt
 XRESET_NETLIST := $(NETLIST)
-MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
+MACRO_MODELS := $(foreach macro,$(MACROS),$(filter %/$(macro).v,$(MODELS)))
 
 # The kit's dff.v repeats its flip-flops for another simulator.
 CELL_MODELS := $(filter-out %/dff.v,$(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)))
@@ -669,12 +708,34 @@ ingest-hold-reach: $(SOURCES)
 	done; done; \
 	if [ $$failed -ne 0 ]; then echo "INGEST HOLD REACH FAIL: $$failed runs"; exit 1; fi; echo "INGEST HOLD REACH PASS"
 
+# WRONG BANK
+# Release 4.0 reads each reduce column's channels from two slot macros. With channels 16 to 31 read
+# from the macro of channels 0 to 15, the bench's workload run must fail, and its first error must
+# name a channel from 16 to 31.
+.PHONY: check-wrong-bank
+WRONG_BANK_DIR := $(CHECK_DIR)/wrong_bank
+WRONG_BANK_PATCH := tests/cases/slot128_wrong_bank.patch
+
+check-wrong-bank: $(SOURCES)
+	@rm -rf $(WRONG_BANK_DIR) && mkdir -p $(WRONG_BANK_DIR)
+	@cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(WRONG_BANK_DIR)/
+	@patch -s -d $(WRONG_BANK_DIR) -p1 < $(WRONG_BANK_PATCH)
+	@log=$(WRONG_BANK_DIR)/workload.log; \
+	$(SIM_RUN) $(subst $(SOURCE_DIR)/,$(WRONG_BANK_DIR)/,$(RTL) $(BENCH)) --top spu_tb --seed 1 +test=workload \
+		+period_ns=$(PERIOD_NS) > $$log 2>&1 && status=0 || status=$$?; \
+	first=$$(grep -m 1 '^ERROR .*channel [0-9]* expected' $$log || true); \
+	channel=$$(echo "$$first" | sed -n 's/.*channel \([0-9]*\) expected.*/\1/p'); \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ -n "$$channel" ] && [ $$channel -ge 16 ] && [ $$channel -le 31 ]; then \
+		echo "WRONG BANK PASS: the workload run fails at channel $$channel ($$log)"; \
+	else echo "FAIL wrong bank: the workload run did not fail on channels 16 to 31 (exit $$status, $$log)"; exit 1; fi
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other. A metal-only change also proves its
 # final netlist against its RTL and finds its starting database different from that RTL.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views \
-	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage) $(if $(ECO_NAME),eq-final eq-base-differs)
+	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage) $(if $(ECO_NAME),eq-final eq-base-differs) \
+	$(if $(filter 1g2_slot128,$(GRADE)),check-wrong-bank)
 
 # Reports for the run records: the ring's slack, and what a metal-only change rerouted.
 SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)
@@ -683,13 +744,15 @@ SIGNOFF_REPORTS := ring-paths $(if $(ECO_NAME),route-diff)
 SIGNOFF_ARGS ?=
 
 # The release comes first, since each metal-only change starts from its database, then each grade,
-# since it keeps the pins of the last metal change, and each change on a grade after the grades.
+# since it keeps the pins of the last metal change, and each change on a grade after the grades. A
+# grade whose frozen table names such a change's database comes last.
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
 	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO_NAME=$$eco signoff-one || status=1; done; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-one || status=1; done; \
+	for grade in $(filter-out $(LATE_GRADES),$(GRADES)); do $(MAKE) --no-print-directory GRADE=$$grade signoff-one || status=1; done; \
 	$(foreach grade,$(GRADES),for eco in $(CHANGES_ON_$(grade)); do \
 		$(MAKE) --no-print-directory GRADE=$(grade) ECO_NAME=$$eco signoff-one || status=1; done;) \
+	for grade in $(LATE_GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-one || status=1; done; \
 	exit $$status
 
 .PHONY: signoff-one
@@ -706,8 +769,8 @@ signoff-one: views eq
 # left out: make signoff rebuilds them and compares their databases with the release's digests.
 CI_SIGNOFF := lock,design,bench
 CI_WORK_SIGNOFF := $(CI_SIGNOFF),coverage,mutants
-CI_WORK := 1g2_compact_eco2
-CI_LAYOUT_GRADES := 1g2_compact
+CI_WORK := 1g2_slot128
+CI_LAYOUT_GRADES := 1g2_slot128
 
 ci:
 	@bash .ci/run
@@ -745,7 +808,8 @@ ci-eco:
 ci-grade:
 	@status=0; for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade source \
-		&& signoff run signoff/$(DESIGN)_$$grade.toml --only $(CI_SIGNOFF) --out build/signoff-ci-$$grade -j $(SIM_THREADS) \
+		&& signoff run signoff/$(DESIGN)_$$grade.toml --only $$([ $$grade = $(CI_WORK) ] && echo $(CI_WORK_SIGNOFF) || echo $(CI_SIGNOFF)) \
+			--out build/signoff-ci-$$grade -j $(SIM_THREADS) \
 		|| status=1; \
 	done; \
 	for grade in $(CI_LAYOUT_GRADES); do \

@@ -36,11 +36,17 @@ set legal_orientations {R0 MY}
 set required_chains 8
 set top_signal_layer M7
 set required_macros 12
+set slot_masters {fakeram7_256x256 fakeram_256x128}
 
 # Release 3.0's outline is derived from its die area, which sets its utilisation instead of 53%.
-set grade_utilisation {1g2_compact 64.0}
+# Release 4.0 keeps that outline with its own cells and macros, and stores the slots in 16 macros.
+set grade_utilisation {1g2_compact 64.0 1g2_slot128 64.5}
 if {[dict exists $grade_utilisation $::env(GRADE)]} {
   set required_utilisation [dict get $grade_utilisation $::env(GRADE)]
+}
+set grade_macros {1g2_slot128 16}
+if {[dict exists $grade_macros $::env(GRADE)]} {
+  set required_macros [dict get $grade_macros $::env(GRADE)]
 }
 
 # SETTINGS
@@ -169,13 +175,14 @@ foreach band $bands area $band_area {
 }
 
 # PIN SIDES
-# The columns are the two westmost and the two eastmost slot macros; the centre lies between.
+# The columns are the western and the eastern half of the slot macros; the centre lies between.
 set slots [lsort -real -index 1 [lmap inst $macros {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  if {[[$inst getMaster] getName] ni $slot_masters} continue
   list $inst [lindex [box_of $inst] 0]
 }]]
-set low_column [list [lindex [box_of [lindex $slots 0 0]] 0] [lindex [box_of [lindex $slots 1 0]] 2]]
-set high_column [list [lindex [box_of [lindex $slots 2 0]] 0] [lindex [box_of [lindex $slots 3 0]] 2]]
+set half [expr {[llength $slots] / 2}]
+set low_column [list [lindex [box_of [lindex $slots 0 0]] 0] [lindex [box_of [lindex $slots $half-1 0]] 2]]
+set high_column [list [lindex [box_of [lindex $slots $half 0]] 0] [lindex [box_of [lindex $slots end 0]] 2]]
 set centre [list [lindex $low_column 1] [lindex $high_column 0]]
 
 proc side_of {box} {

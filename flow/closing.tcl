@@ -18,8 +18,11 @@ set clock_wire_layer M5
 
 # USEFUL SKEW
 # About a macro's hold time at FF (50 ps with its 10% derate) and the hold uncertainty, at SS.
-set early_macro_roles {slot0_low slot1_low slot0_high slot1_high buffer_low buffer_high record_low record_high map0 map1}
 set late_macro_roles {key0 key1}
+set early_macro_roles [lmap {role master pattern} $macro_roles {
+  if {$role in $late_macro_roles} continue
+  set role
+}]
 set late_macro_buffers 2              ;# in series between a key store's leaf and its clock pin
 set macro_clock_lag 90                ;# ps at SS that a key store's buffers may add after the mean, for the clock check
 set macro_clock_advance 90            ;# ps at SS ahead of the leaves

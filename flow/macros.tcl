@@ -38,25 +38,42 @@ proc below_core_top {role} {
 
 # COLUMNS
 # Each column's two slot macros face each other across its channel, so the west one is mirrored.
-lassign [macro_size slot0_low] slot_width slot_height
-set low_west [expr {$core_left + $west_strip}]
-set low_east [expr {$low_west + $slot_width + $column_channel}]
-set high_east [expr {$core_right - $slot_width}]
-set high_west [expr {$high_east - $column_channel - $slot_width}]
-set slot_y [below_core_top slot0_low]
 set macro_place {}
-dict set macro_place slot0_low  [list $low_west $slot_y MY]
-dict set macro_place slot1_low  [list $low_east $slot_y R0]
-dict set macro_place slot1_high [list $high_west $slot_y MY]
-dict set macro_place slot0_high [list $high_east $slot_y R0]
+if {[info exists slot_banks]} {
+  # Each bank pair faces across its own channel. The low column's pairs run east from the west
+  # strip and the high column's end at the core's east edge.
+  lassign [macro_size [lindex $slot_banks 0 0]] slot_width slot_height
+  set slot_y [below_core_top [lindex $slot_banks 0 0]]
+  set pair_width [expr {2 * $slot_width + $bank_channel}]
+  set centre_west [expr {$core_left + $west_strip + 2 * $pair_width}]
+  set centre_east [expr {$core_right - 2 * $pair_width}]
+  set pair_x [list [expr {$core_left + $west_strip}] [expr {$core_left + $west_strip + $pair_width}] \
+    $centre_east [expr {$centre_east + $pair_width}]]
+  foreach pair $slot_banks x $pair_x {
+    lassign $pair west east
+    dict set macro_place $west [list $x $slot_y MY]
+    dict set macro_place $east [list [expr {$x + $slot_width + $bank_channel}] $slot_y R0]
+  }
+} else {
+  lassign [macro_size slot0_low] slot_width slot_height
+  set low_west [expr {$core_left + $west_strip}]
+  set low_east [expr {$low_west + $slot_width + $column_channel}]
+  set high_east [expr {$core_right - $slot_width}]
+  set high_west [expr {$high_east - $column_channel - $slot_width}]
+  set slot_y [below_core_top slot0_low]
+  dict set macro_place slot0_low  [list $low_west $slot_y MY]
+  dict set macro_place slot1_low  [list $low_east $slot_y R0]
+  dict set macro_place slot1_high [list $high_west $slot_y MY]
+  dict set macro_place slot0_high [list $high_east $slot_y R0]
+  set centre_west [expr {$low_east + $slot_width}]
+  set centre_east $high_west
+}
 
 # OUTPUT BUFFERS AND MAP STORES
 # The buffers stand on the south edge beside their columns with their pins toward them.
 lassign [macro_size buffer_low] buffer_width buffer_height
 lassign [macro_size map0] map_width map_height
 lassign [macro_size record_low] record_width record_height
-set centre_west [expr {$low_east + $slot_width}]
-set centre_east $high_west
 set buffer_low_x [expr {$centre_west + $buffer_gap}]
 set buffer_high_x [expr {$centre_east - $buffer_gap - $buffer_width}]
 dict set macro_place buffer_low  [list $buffer_low_x $core_bottom R0]

@@ -1,0 +1,42 @@
+# RELEASE 4.0, RELEASE 3.1'S FUNCTION WITH THE FEATURE SLOTS IN 256X128 MACROS
+# The settings of release 3.0, then what the eight slot macros change.
+source [file join [file dirname [info script]] settings_1g2_compact.tcl]
+
+# OUTLINE
+# 3.0's die, with 64.6% of its core taken by 4.0's scan-swapped cells and macros.
+set target_utilisation 0.645
+
+# MACROS
+# Each slot half is two banks of 16 channels. Bank b holds channels 16b to 16b+15.
+set macro_roles {
+  slot0_bank0 fakeram_256x128  {u_slot0_bank0\.}
+  slot1_bank0 fakeram_256x128  {u_slot1_bank0\.}
+  slot0_bank1 fakeram_256x128  {u_slot0_bank1\.}
+  slot1_bank1 fakeram_256x128  {u_slot1_bank1\.}
+  slot0_bank2 fakeram_256x128  {u_slot0_bank2\.}
+  slot1_bank2 fakeram_256x128  {u_slot1_bank2\.}
+  slot0_bank3 fakeram_256x128  {u_slot0_bank3\.}
+  slot1_bank3 fakeram_256x128  {u_slot1_bank3\.}
+  buffer_low  fakeram7_64x256  {feature_low\.}
+  buffer_high fakeram7_64x256  {feature_high\.}
+  record_low  fakeram7_64x28   {record_low\.}
+  record_high fakeram7_64x28   {record_high\.}
+  key0        fakeram_256x64   {u_sort\..*store\[0\]}
+  key1        fakeram_256x64   {u_sort\..*store\[1\]}
+  map0        fakeram7_256x32  {u_map_output\..*store\[0\]}
+  map1        fakeram7_256x32  {u_map_output\..*store\[1\]}
+}
+
+# Both slots' macros of one bank face each other across a bank channel, and a column holds the
+# channels of its two banks, the low column banks 0 and 1 from the west strip, the high column banks
+# 2 and 3 up to the core's east edge. Between the channels two macros stand back to back. A channel
+# is the least gap that keeps taps in its rows.
+set slot_banks {{slot0_bank0 slot1_bank0} {slot0_bank1 slot1_bank1} {slot1_bank2 slot0_bank2} {slot1_bank3 slot0_bank3}}
+set bank_channel 14.04
+
+# GRID
+# The drop estimate after placement takes each 256x128 macro at its stated 3.21 mW plus the 3.55 mW of
+# Liberty power that a 256x256 macro drew on the 1.2 GHz grade, since the kit gives both the same
+# clock pin energy, and the block at 3.0's 110.94 mW with four more such macros, a tenth in hand.
+set peak_power_mw 137.0
+set macro_power_mw {fakeram_256x128 6.76 fakeram_256x64 6.21 fakeram7_256x32 6.03 fakeram7_64x256 6.03 fakeram7_64x28 6.03}

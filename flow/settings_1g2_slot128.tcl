@@ -34,9 +34,23 @@ set macro_roles {
 set slot_banks {{slot0_bank0 slot1_bank0} {slot0_bank1 slot1_bank1} {slot1_bank2 slot0_bank2} {slot1_bank3 slot0_bank3}}
 set bank_channel 14.04
 
+# With the centre 11.56 um narrower, the record macros on top of the map stores would stand 9.43 um
+# apart, pin edge to pin edge, where taps need 14 um. The map stores hang from the north edge against
+# the key stores' backs instead, and the record macros sit on the output buffers, 38.69 um apart.
+# Hung from the key stores' backs, the record macros split the leaves, whose paths missed by 7.6 ps
+# at placement, and their drop was the highest of the three arrangements.
+set map_stores north
+
 # GRID
 # The drop estimate after placement takes each 256x128 macro at its stated 3.21 mW plus the 3.55 mW of
 # Liberty power that a 256x256 macro drew on the 1.2 GHz grade, since the kit gives both the same
 # clock pin energy, and the block at 3.0's 110.94 mW with four more such macros, a tenth in hand.
 set peak_power_mw 137.0
 set macro_power_mw {fakeram_256x128 6.76 fakeram_256x64 6.21 fakeram7_256x32 6.03 fakeram7_64x256 6.03 fakeram7_64x28 6.03}
+
+# The record macros and the map stores draw 6 mW each on 88 and 351 um², and set the block's worst
+# drop. With the middle straps alone, the record macro's supply pin on 3.0's arrangement read 15.9 mV
+# at sign-off, 2.53%. Over these four macros every gap between core straps gets a strap, which halves
+# the M5 pitch of each net there.
+set centre_strap_roles {}
+set dense_strap_roles {record_low record_high map0 map1}

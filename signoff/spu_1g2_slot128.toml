@@ -26,6 +26,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Release 3.1's routed DEF, which the frozen table starts from, holds the 256x256 slot macros that
+# release 4.0 no longer has. Their views are read for that DEF alone.
+[[macro]]
+name = "fakeram7_256x256"
+
 [[macro]]
 name = "fakeram7_256x32"
 

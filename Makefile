@@ -480,6 +480,14 @@ ring-paths: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,eco/ring_paths.tcl,ring_paths,RING_DATABASE=$< RING_REPORT=$(REPORT_DIR)/ring_paths.rpt)
 	@cat $(REPORT_DIR)/ring_paths.rpt
 
+# SLOT PATHS
+# Slack of the paths from the slot macros' read data and into their inputs, as the functional mode
+# times them on the final database.
+.PHONY: slot-paths
+slot-paths: $(BUILD_DIR)/5_final.odb
+	$(call layout,views,flow/slot_paths.tcl,slot_paths,SLOT_DATABASE=$< SLOT_REPORT=$(REPORT_DIR)/slot_paths.rpt)
+	@cat $(REPORT_DIR)/slot_paths.rpt
+
 # PATHS BY CLASS
 # Failing endpoints by class, with the worst path of each, in both modes at both corners. CLASS_DATABASE
 # can name another database, such as the release's, to time it with this build's constraints.
@@ -567,10 +575,13 @@ power-analysis:
 	@echo "$(REPORT_DIR)/gate_ratios.rpt"
 
 # Leakage by threshold flavour at SS and FF on the final database. Release 2.1 may not leak more than
-# release 2.0 at either corner. Release 3.0's is reported against 2.1's.
+# release 2.0 at either corner. Release 3.0's is reported against 2.1's. Release 4.0 may not leak
+# more than 3.0 at SS, and its FF figure is reported.
 LEAKAGE_BASE_1g2_lp := build/$(DESIGN)_1g2
 LEAKAGE_BASE_1g2_compact := build/$(DESIGN)_1g2_lp
 LEAKAGE_REPORTED_1g2_compact := --report-only
+LEAKAGE_BASE_1g2_slot128 := build/$(DESIGN)_1g2_compact
+LEAKAGE_REPORTED_1g2_slot128 := --held slow
 LEAKAGE_REPORT := $(REPORT_DIR)/leakage.tsv
 
 $(LEAKAGE_REPORT): $(BUILD_DIR)/5_final.odb flow/leakage.tcl

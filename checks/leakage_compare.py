@@ -23,8 +23,14 @@ def read(path):
 
 
 def main():
-    report_only = "--report-only" in sys.argv[1:]
-    before_path, after_path = [argument for argument in sys.argv[1:] if argument != "--report-only"]
+    arguments = sys.argv[1:]
+    report_only = "--report-only" in arguments
+    held = ("slow", "fast")
+    if "--held" in arguments:
+        index = arguments.index("--held")
+        held = tuple(arguments[index + 1].split(","))
+        del arguments[index:index + 2]
+    before_path, after_path = [argument for argument in arguments if argument != "--report-only"]
     before = read(before_path)
     after = read(after_path)
     failures = 0
@@ -35,7 +41,7 @@ def main():
             print(f"{corner:6s} {flavour:7s} {count_before:12d} {count_after:11d} {leak_before:10.3f} {leak_after:9.3f}")
         total_before = sum(before[(corner, flavour)][1] for flavour in CELL_FLAVOURS)
         total_after = sum(after[(corner, flavour)][1] for flavour in CELL_FLAVOURS)
-        if report_only:
+        if report_only or corner not in held:
             print(f"INFO leakage_{corner} standard cells {total_before:.3f} uW before, {total_after:.3f} uW after, not held")
             continue
         passed = total_after <= total_before
@@ -44,7 +50,7 @@ def main():
     if report_only:
         print("leakage: reported against the earlier release, not held")
         return 0
-    print(f"leakage: {2 - failures} passed, {failures} failed")
+    print(f"leakage: {len(held) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 

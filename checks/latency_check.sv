@@ -65,7 +65,7 @@ module spu_latency_check;
 
   // EDGES
   // Signals are sampled mid-cycle and counted at the edge that follows. A read counts at the edge
-  // at which the slot macro takes its address, and a parent at the edge at which it transfers.
+  // at which the slot's macros take its address, and a parent at the edge at which it transfers.
   int edges = 0;
   int read_edge [2][256];
   parent_t expected [$];
@@ -82,10 +82,10 @@ module spu_latency_check;
   end
 
   always @(negedge clk) begin
-    if (dut.u_feature_slots.u_slot0_low.u_macro.ce_in && !dut.u_feature_slots.u_slot0_low.u_macro.we_in)
-      read_edge[0][dut.u_feature_slots.u_slot0_low.u_macro.addr_in] = edges + 1;
-    if (dut.u_feature_slots.u_slot1_low.u_macro.ce_in && !dut.u_feature_slots.u_slot1_low.u_macro.we_in)
-      read_edge[1][dut.u_feature_slots.u_slot1_low.u_macro.addr_in] = edges + 1;
+    if (dut.u_feature_slots.enable[0] && !dut.u_feature_slots.write_here[0])
+      read_edge[0][dut.u_feature_slots.address[0]] = edges + 1;
+    if (dut.u_feature_slots.enable[1] && !dut.u_feature_slots.write_here[1])
+      read_edge[1][dut.u_feature_slots.address[1]] = edges + 1;
     if (par_valid === 1'b1) begin
       parent_t parent;
       int latency;

@@ -54,7 +54,8 @@ foreach {role macro leaf_arrival} $early_macros {
   set clock_pin [$macro findITerm clk]
   set target [expr {$leaf_arrival - $macro_clock_advance}]
   set pin_box [$clock_pin getBBox]
-  set candidates [nets_above [$clock_pin getNet] $pin_box]
+  set leaf_net [$clock_pin getNet]
+  set candidates [nets_above $leaf_net $pin_box]
   if {![llength $candidates]} {
     puts "macro clock $role: no net above its leaf within reach, left at the leaf"
     continue
@@ -85,6 +86,20 @@ foreach {role macro leaf_arrival} $early_macros {
       set best_arrival $arrival
     }
     if {$arrival <= $target + $macro_clock_tolerance} break
+  }
+
+  # Where a grade bounds the overshoot and the step that serves lands further ahead of the aim, the
+  # macro goes back to its leaf, which disturbs the tree least.
+  if {[info exists macro_clock_overshoot] && $best_arrival < $target - $macro_clock_overshoot} {
+    $input disconnect
+    $clock_pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $clock_pin connect $leaf_net
+    estimate_parasitics -placement
+    puts [format "macro clock %s: left at its leaf, since the step that serves lands at %.1f ps against an aim of %.1f" \
+      $role $best_arrival $target]
+    continue
   }
   if {[$input getNet] ne $best} {
     $input disconnect

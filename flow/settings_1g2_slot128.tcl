@@ -54,3 +54,12 @@ set macro_power_mw {fakeram_256x128 6.76 fakeram_256x64 6.21 fakeram7_256x32 6.0
 # the M5 pitch of each net there.
 set centre_strap_roles {}
 set dense_strap_roles {record_low record_high map0 map1}
+
+# CLOCK TREE
+# With the leaves at 50 ps of slew, the registers spread over 43.2 ps at SS, beyond the clock check's
+# 41.6 ps: the merge nodes' gated registers came 20 ps after the mean and the output stages' 19 ps
+# before it. At the libraries' own slew the tree has more levels and the registers spread over
+# 40.7 ps. Its nets near the root then lie far apart in time, so a macro's early clock may not take
+# a step that lands more than 30 ps ahead of its aim of 90 ps before its leaf, and stays at the leaf.
+set clock_tree_options {}
+set macro_clock_overshoot 30

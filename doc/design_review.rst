@@ -16,8 +16,11 @@ derivative"), given only the requirements, the specification with its floorplan 
 plan, after the first floorplans had been placed. Rows S1 to S8 come from a reading of release 3.1's
 plan (the specification's section "Release 3.1, input stalls", with the interface's counting rule),
 given only the requirements, the specification and that plan, after the RTL patch's three lines
-and before the bench patch and the change script were written. Severity is serious where the fault
-loses or corrupts data or misses a stated target, and moderate otherwise.
+and before the bench patch and the change script were written. Rows B1 to B4 come from a reading of
+release 4.0's plan (the specification's section "Release 4.0, slot banks" and the floorplan notes'
+section "Slot banks"), given only the requirements, the specification with its floorplan notes and
+that plan, after the first placement and before any layout was signed off. Severity is serious where
+the fault loses or corrupts data or misses a stated target, and moderate otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +641,45 @@ loses or corrupts data or misses a stated target, and moderate otherwise.
        taken and its NAND2 and second inverter are left, and that ``spare_1_0``'s tie-low net
        carries bit 0.
      - integration notes, section "Release 3.1"
+   * - B1
+     - 4.0 cannot meet the power goal of 111.0 mW at any standard-cell power. The stated figures of
+       its 16 macros come to 47.04 mW, and their Liberty power to about 54.4 mW, since each of the
+       four extra instances draws 3.36 mW of clock pin energy and leakage whatever its size. With
+       3.0's 22.98 mW of standard cells that is 124.4 mW, 13.4 mW over, and registers and clock tree
+       alone would take the total to 114.4 mW. The path that the banks are meant to ease has about
+       435 ps of setup slack on 3.0.
+     - serious
+     - None within the release, whose content is the banked slots. The specification states the
+       expected miss before layout, sign-off measures it, and the goal stays at 111.0 mW with its miss
+       listed in ``signoff/pending``. The slot paths are measured on 3.0 and 4.0 and reported either
+       way (``make slot-paths``).
+     - sign-off ``power`` and ``goals`` (runs 38 and 39); ``make slot-paths`` (run 39)
+   * - B2
+     - The plan had no drop budget. 3.0 signed off at VDD 14.9 mV (2.36%) against 15.12 mV, and 4.0
+       adds 21 mA on the same grid and bumps. Scaled with total power, the drop comes to 2.65%.
+     - serious
+     - Measured. 3.0's arrangement of the centre macros read 2.53% on VDD at sign-off, at the record
+       macro's supply pin (run 38, layout A). The final layout hangs the map stores from the north edge
+       and puts the record macros on the output buffers, and halves the M5 pitch of each net over the
+       record macros and the map stores. The drop estimate after placement and its margin are in the
+       floorplan notes, and sign-off reads VDD 1.96% and VSS 2.06% (run 39).
+     - sign-off ``ir`` (runs 38 and 39); the flow's drop estimate after placement (run 38)
+   * - B3
+     - With the centre 11.56 um narrower, the record macros on top of the map stores stand 9.43 um
+       apart, pin edge to pin edge, against the 14 um that taps need.
+     - serious
+     - The map stores hang from the north edge against the key stores' backs and the record macros
+       sit on the output buffers, 38.69 um apart (layout D). Hung from the key stores' backs instead
+       (layout C), the record macros split the leaves and read the highest drop estimate.
+     - ``make check-floorplan`` (failed on layout A with "macro_gap ... 9.43 um apart in x", passes on
+       layout D, run 38)
+   * - B4
+     - The centre keeps 9,634 um² of free core for about 5,700 um² of its cells, 59% against 3.0's
+       52%, at the same placement density of 0.70, so the sorter may spread into the columns as in
+       3.0's failed layout.
+     - moderate
+     - Placed at 0.70 and at 0.75 (layout B). At 0.75 the routed setup slack fell from +27.3 to
+       +11.0 ps at the flow's extraction, so 0.70 stays. About 1,600 of the sorter's 7,800 cells
+       stand under the columns at 0.70, and its paths keep their slack.
+     - placement and routing of layouts A and B (run 38)
+

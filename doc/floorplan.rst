@@ -777,7 +777,7 @@ high column mirrors the low one up to the core's east edge, as 3.0's columns do.
 The channel is the narrowest that keeps taps in its rows, 14.04 um (260 sites). A pair is then
 2 x 16.72 + 14.04 = 47.48 um wide and a column 94.96 um, 5.78 um wider than 3.0's column of two
 256x256 macros and its 22.68 um channel. The centre gives up the 11.56 um and keeps its middle,
-x = 181.035, so the key stores stay where 3.0 has them and every other centre macro keeps its place
+x = 181.035, so the key stores stay where 3.0 has them and the output buffers keep their places
 relative to the centre's edges. The slot macros hang from the north edge at y = 29.088, as on 3.0.
 
 ========================  ================  ===================  ===========  ===================
@@ -793,13 +793,22 @@ slot 1, bank 3            fakeram_256x128   296.230, 29.088      MY
 slot 0, bank 3            fakeram_256x128   326.990, 29.088      R0           slot 0 high, 310.460
 output buffer, low        fakeram7_64x256   128.440, 2.160       R0           122.660
 output buffer, high       fakeram7_64x256   200.380, 2.160       MY           206.160
-map store 0               fakeram7_256x32   161.690, 2.160       MY           155.910
-map store 1               fakeram7_256x32   192.020, 2.160       R0           197.800
-record macro, low         fakeram7_64x28    161.690, 44.256      MY           155.910
-record macro, high        fakeram7_64x28    185.750, 44.256      R0           191.530
+record macro, low         fakeram7_64x28    147.060, 49.056      MY           155.910, 44.256
+record macro, high        fakeram7_64x28    200.380, 49.056      R0           191.530, 44.256
 key store 0               fakeram_256x64    149.195, 71.088      MY           same
 key store 1               fakeram_256x64    196.155, 71.088      R0           same
+map store 0               fakeram7_256x32   140.835, 71.088      R0           155.910, 2.160
+map store 1               fakeram7_256x32   212.875, 71.088      MY           197.800, 2.160
 ========================  ================  ===================  ===========  ===================
+
+3.0's centre row on the south edge, an output buffer, a map store on its back, the two record macros
+on top of the map stores, then the other map store and buffer, needs 38.69 um between the buffers'
+backs for two map stores and two record macros whose pin edges face each other. With the centre
+11.56 um narrower, the record macros would stand 9.43 um apart, pin edge to pin edge, where taps
+need 14 um (run 38, layout A, which the floorplan check failed). So the map stores hang from the
+north edge against the key stores' backs, pins toward the columns, and the record macros sit on top
+of the output buffers at their backs, pins toward the middle, 0.096 um above them and 38.69 um
+apart. This is the arrangement that ``map_stores north`` already describes for 3.0's scripts.
 
 ========================  =========================================  ======  ============
 Channel                   From, to                                   Width   3.0
@@ -808,8 +817,10 @@ west strip                2.16, 18.36                                16.20   16.
 bank channels, low        35.08, 49.12 and 82.56, 96.60              14.04   22.68 (one)
 bank channels, high       265.47, 279.51 and 312.95, 326.99          14.04   22.68 (one)
 column to output buffer   113.32, 128.44 and 233.63, 248.75          15.12   15.12
-key store to slot macro   113.32, 149.195                            35.875  41.655
-map channel               170.05, 192.02                             21.97   33.53
+slot macro to map store   113.32, 140.835 and 221.235, 248.75        27.515  41.655 (to key store)
+between output buffers    161.69, 200.38                             38.69   33.53 (map channel)
+between record macros     161.69, 200.38 in x                        38.69   20.99
+record macros to stores   55.056, 71.088 in y                        16.03   20.83
 band under the columns    2.16, 29.088 in y                          26.93   26.93
 ========================  =========================================  ======  ============
 
@@ -838,13 +849,28 @@ span of its input pins, 2.28 um deep (3.0's slot macros: 4.42 um). A bank channe
 Power grid
 ~~~~~~~~~~
 
-Grid, straps, bumps and feed points are 3.0's, drawn by the same script over the new macros: the
-M5 to M9 straps run across the whole core and the M5 straps land on every macro's M4 supply
-stripes, so each 16.72 um slot macro is crossed by six M5 straps of each net, as 3.0's 33.25 um
-macros were by twelve. The record macros keep their M5 straps over their middles, which move with
-them. The 14 bumps, their nets and strap crossings are those of
-``doc/bump_table_1g2_compact.rst``, and the grid stage stops if the feed points that it writes
-differ from that table's source.
+Grid, straps, bumps and feed points are 3.0's, drawn by the same script over the new macros. The M5
+to M9 straps run across the whole core and the M5 straps land on every macro's M4 supply stripes, so
+each 16.72 um slot macro is crossed by six M5 straps of each net, as 3.0's 33.25 um macros were by
+twelve. The 14 bumps, their nets and strap crossings are those of ``doc/bump_table_1g2_compact.rst``,
+and the grid stage stops if the feed points that it writes differ from that table's source.
+
+4.0 draws about 124 mW at the peak workload against 3.0's 111 mW (specification, section "Release
+4.0, slot banks"), on the same grid. The drop estimate after placement takes the block at 137 mW,
+each slot macro at 6.76 mW and every other macro at its figure of the 1.2 GHz grade. On 3.0's
+arrangement of the centre (run 38, layout A) it read VDD 2.03% and VSS 1.89%, and sign-off read VDD
+2.53% at the west record macro's supply pin, 15.9 mV, over the limit of 2.4% (3.0: 14.9 mV). The
+worst pins are those of the record macros and the map stores, which draw about 6 mW each on 88 and
+351 um², while the cells beside them read 11.2 mV.
+
+Over these four macros each gap between two core M5 straps gets one more strap, of the net that
+alternates with its neighbours, in place of the single middle straps that 3.0 gives the record
+macros. Each net's M5 pitch over them halves, from 2.688 to 1.344 um, and every M4 stripe of theirs
+has a strap of its net within 0.34 um of any point. The straps cross the macros only, where the M4
+tracks are the macros' own and M5 carries no signal pins. The estimate then reads VDD 1.97% and VSS
+1.43% with the worst pin on the east map store (12.4 mV) and the record macros at 10.7 mV (run 38,
+layout D), against 12.8 mV on the record macros of layout A. Sign-off has read the record macros'
+drop about 1.26 times the estimate's and the map stores' about equal to it.
 
 Utilisation
 ~~~~~~~~~~~
@@ -854,3 +880,30 @@ The first floorplan holds 4.0's synthesis, 7,861.6 um² of standard cells after 
 37,901.8 um² core (3.0: 64.44%). The floorplan check holds 4.0's first floorplan to 64.5% within half
 a point. The specification's 53% would need a core of 46,210 um² at these cells and macros, which
 3.0's outline does not have.
+
+Placement
+~~~~~~~~~
+
+Placement keeps 3.0's target density of 0.70. The centre keeps 9,634 um² of free core for its
+cells, against 10,917 um² on 3.0, and about 1,600 of the sorter's 7,800 cells stand in the bands
+under the columns. At 0.75 (run 38, layout B) fewer cells left the centre, but the routed setup slack
+at the flow's extraction fell from +27.3 to +11.0 ps, so 0.70 stays.
+
+Clock tree
+~~~~~~~~~~
+
+With 3.0's tree settings, leaves at 50 ps of slew, 4.0's registers spread over 43.2 ps at SS,
+beyond the clock check's 41.6 ps (5% of the period). The merge nodes' gated registers, behind their
+gates and a buffer each, came about 20 ps after the registers' mean, and the parent output stage's
+first entry about 19 ps before it. The tree builder's own skew limit does not bind there (at 60 ps
+the tree was the same), and letting the gates move one net up the tree loaded the nets above them
+and spread the registers over 58 to 62 ps (run 39).
+
+At the libraries' own slew target the tree has more levels and its registers spread over 39.3 to
+40.7 ps. Its nets near the root then lie far apart in time, and the early clock of two macros
+could only be taken from the root net, 31 and 50 ps ahead of its aim of 90 ps before their leaf,
+which put them more than 131.6 ps ahead of the registers' mean. So 4.0 bounds that overshoot at
+30 ps: a macro whose step would land further ahead stays at its leaf. The output buffer of the high
+features and the west map store stay at their leaves, and the other 12 early macros keep their
+clocks about 90 ps ahead. The output buffer of the high features then ends 3.0 ps after the latest
+register at SS, which the clock check's rule for a macro at its leaf does not allow (run 39).

@@ -428,6 +428,111 @@ A later metal-only change on 3.1 finds ``spare_1_3`` no longer free by the same 
 NAND2 and second inverter can still be taken by name. For metal change 2 (0x00000402) it moves bit
 0's inverter input back to a tie-high net and bit 1's to a tie-low net.
 
+Release 4.0, the slot banks
+---------------------------
+
+Release 4.0 is release 3.1's function, INPUT_STALLS included, built again from synthesis with the
+feature slots in eight 256x128 macros (*Tarim-SPU specification*, section "Release 4.0, slot banks").
+It takes 3.1's place in the NPU floorplan: ports, pin shapes, pin order, outline and bumps are 3.1's,
+which sign-off's ``frozen`` check holds against 3.1's routed DEF, and the port budgets, period and
+sign-off constraints are those of the 1.2 GHz grade. REVISION reads 0x00000500, base layers 5 and
+no metal change, with bits [7:0] from the same eight inverters on tie-high nets. ``make
+GRADE=1g2_slot128 views`` builds its views into ``build/spu_1g2_slot128``, and ``make
+GRADE=1g2_slot128 views-commit`` keeps its timing models in ``views/1g2_slot128/``. Its pin table is
+3.0's (``doc/pin_table_1g2_compact.rst``), which sign-off's ``rebuilt`` check compares with 4.0's own.
+
+The block holds 16 macros instead of 12. The macros lie under the abstract's obstruction of M1 to
+M7 like the rest of the block, so the top sees no change for them:
+
+======================  =================  ====================================================
+Macros                  Master             Place
+======================  =================  ====================================================
+slot banks, 8           fakeram_256x128    four in each column, y = 29.088 um (floorplan notes,
+                                           section "Slot banks")
+output buffers, 2       fakeram7_64x256    on the south edge, as on 3.0 relative to the centre
+record macros, 2        fakeram7_64x28     on top of the output buffers (3.0: on the map stores)
+key stores, 2           fakeram_256x64     on the north edge, as on 3.0
+map stores, 2           fakeram7_256x32    on the north edge against the key stores' backs
+                                           (3.0: on the south edge)
+======================  =================  ====================================================
+
+=======  ==========================================================================================
+View     Difference from release 3.1
+=======  ==========================================================================================
+GDS      16 macros placed again, every cell, strap and wire its own. The grid is 3.0's, with M5
+         straps at half pitch over the record macros and the map stores. M8 and M9 are unchanged.
+LEF      none (the abstract is byte-identical to 3.1's)
+Liberty  ``clk``'s minimum period at SS moves from 812.2 to 804.9 ps and ``ring_clk``'s from 922.1
+         to 896.8 ps. The clock's insertion delay is about 44 ps longer (mean 284.8 against 241.1
+         ps at SS), so at SS the input setup arcs move by -131 to +31 ps and the output arcs by
+         -122 to +135 ps, and the input hold arcs grow (table below).
+netlist  a new synthesis at 833 ps, 45,855 cells and 16 macros, with the same clock gates and
+         revision inverters
+SPEF     new throughout
+SDC      2.0's constraints, unchanged (``constraints/spu_1g2_func.sdc`` and the shift mode)
+=======  ==========================================================================================
+
+The largest input hold arc of each functional input group at FF, in ps, as the timing models give
+it:
+
+==============  ==========  ==========
+Inputs          3.0, 3.1    4.0
+==============  ==========  ==========
+``map_ready``   117.7       127.7
+``par_ready``   116.9       127.8
+``rst_n``       98.9        135.3
+``vox_coord``   124.8       145.2
+``vox_feat``    127.4       149.9
+``vox_last``    117.6       139.2
+``vox_valid``   120.8       117.9
+``scan_in``     119.2       139.3
+==============  ==========  ==========
+
+A top that drove these inputs with 3.0's hold margin needs up to 36 ps more at FF on 4.0
+(``rst_n``), and 22 ps more on ``vox_feat``.
+
+Power comes from the same workload as 3.0's (``test=workload``, seed 1, 833 ps, averaged from 293.6
+to 2466.9 ns, SS), with each 256x128 macro at its stated 3.21 mW (run 39):
+
+====================================  ==========  ==========  ==========  ==========
+Group                                 3.0 cells   3.0 mW      4.0 cells   4.0 mW
+====================================  ==========  ==========  ==========  ==========
+macros, the specification's figures   12          47.00       16          47.04
+macros, their Liberty power           12          40.96       16          54.25
+registers                             12,894      9.80        12,882      9.74
+logic and repair                      36,813      7.94        37,025      8.59
+clock tree and clock gates            660         3.15        725         3.83
+hold buffers                          4,137       0.92        2,598       0.56
+port buffers                          1,135       1.17        1,151       1.16
+total                                             110.94                  125.17
+====================================  ==========  ==========  ==========  ==========
+
+Each macro instance draws 3.36 mW of Liberty power whatever its size, its clock pin energy and
+leakage, so the four more instances add 13.3 mW, and 4.0 misses the power goal of 111.0 mW by
+14.2 mW. Its standard cells draw 23.88 mW against 3.0's 22.98 mW.
+
+====  ==========  ==================  ========================================
+Rail  Worst drop  Share of 0.63 V     Where
+====  ==========  ==================  ========================================
+VDD   12.3 mV     1.96% (3.1: 2.36%)  ``u_record_high`` supply pin, (207.7, 52.2)
+VSS   13.0 mV     2.06% (3.1: 2.05%)  ``u_record_low`` supply pin, (154.4, 51.8)
+====  ==========  ==================  ========================================
+
+At 1.25 times the peak the drop is 2.45% on VDD and 2.58% on VSS, under the specification's 3%.
+The record macros moved onto the output buffers, 5 um nearer the bump row at y = 75 um than on 3.0,
+and the M5 straps over them and the map stores halved their pitch.
+
+Leakage of the standard cells (``make GRADE=1g2_slot128 check-leakage``), held at SS to 3.0's:
+
+======  ==========  ==========
+Corner  3.0, uW     4.0, uW
+======  ==========  ==========
+SS      224.0       182.7
+FF      16.9        12.0
+======  ==========  ==========
+
+4.0 has 848 SLVT cells against 3.0's 1,486, which draw 51.5 against 102.5 uW at SS.
+
 Pins
 ----
 

@@ -405,3 +405,24 @@ routing can fill.
      - 0 router violations, 0 DRC
      - 3.0's (3.1)
      - 3.0's (3.1)
+   * - 38 release 4.0 floorplans
+     - 879a6a1 to a5d2ecd, working tree
+     - routing, and sign-off of layout A and of D3 in copies of the tree
+     - +20.7 ps (D3, flow); +37.8 ps (A, sign-off)
+     - 0
+     - +10.7 ps (D3, flow); +3.7 ps (A, sign-off)
+     - 152 gcell edges at capacity, fullest 133% (D3)
+     - 0 router violations (every routed layout)
+     - 45,855 synthesised
+     - 8,256.5 um2 at placement (D3)
+   * - 39 release 4.0 clock tree and sign-off
+     - 512a0b7 with 18f069d's settings
+     - ``signoff run --record``: SIGNOFF OPEN, power goal listed; own checks passed but one macro
+       item of the clock check
+     - +34.9 ps
+     - 0
+     - +6.6 ps
+     - 156 gcell edges at capacity
+     - 0 router violations, 0 DRC
+     - 54,397
+     - 8,610.6 um2

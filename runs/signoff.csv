@@ -134,6 +134,33 @@ spu_1g2_lp,synth_cells,46022
 spu_1g2_lp,tile_cycles_full_width,261
 spu_1g2_lp,timed_endpoints,56372
 spu_1g2_lp,wire_length_um,438555
+spu_1g2_slot128,bench_beat_to_parent_cycles,16
+spu_1g2_slot128,bench_blocky_tile_cycles,265.75
+spu_1g2_slot128,bench_children_per_cycle_full_and_tile20,0.529
+spu_1g2_slot128,bench_children_per_cycle_tile1,0.196
+spu_1g2_slot128,bench_children_per_cycle_tile20,0.645
+spu_1g2_slot128,bench_children_per_cycle_tile64,0.928
+spu_1g2_slot128,bench_parent_latency_floor_cycles,3
+spu_1g2_slot128,bench_peak_end_ns,2466.93
+spu_1g2_slot128,bench_peak_start_ns,293.633
+spu_1g2_slot128,bench_reduce_lanes,64
+spu_1g2_slot128,bench_stall_cycles_tile20_after_full,246
+spu_1g2_slot128,bench_tile_cycles,261
+spu_1g2_slot128,bench_tile_drain_cycles,271
+spu_1g2_slot128,cell_area_um2,8610.61
+spu_1g2_slot128,core_area_um2,37901.8
+spu_1g2_slot128,die_area_um2,39875.4
+spu_1g2_slot128,excepted_endpoints,696
+spu_1g2_slot128,exceptions,9
+spu_1g2_slot128,hold_slack_ns,0.006646
+spu_1g2_slot128,max_delays_ns,0.833
+spu_1g2_slot128,period_ns,0.833
+spu_1g2_slot128,power_mw,125.166
+spu_1g2_slot128,setup_slack_ns,0.034855
+spu_1g2_slot128,synth_cells,45855
+spu_1g2_slot128,tile_cycles_full_width,261
+spu_1g2_slot128,timed_endpoints,56452
+spu_1g2_slot128,wire_length_um,486374
 spu_eco1,bench_beat_to_parent_cycles,16
 spu_eco1,bench_blocky_tile_cycles,268.25
 spu_eco1,bench_children_per_cycle_full_and_tile20,0.528

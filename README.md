@@ -10,16 +10,26 @@ macros, in two speed grades with the same outline and pins: 1.125 GHz (889 ps, r
 1.1) and 1.2 GHz (833 ps, release 2.0, and release 2.1 laid out again for power). Release 3.0 is
 2.1 laid out again in a smaller outline, 345.9 x 115.3 um against 381.5 x 127.2 um, with 2.1's
 ports and pin order. Release 3.1 is 3.0 with a change of function made in metal alone: INPUT_STALLS
-no longer counts the wait for strides after a core reset. The NPU places four copies.
+no longer counts the wait for strides after a core reset. Release 4.0 is 3.1's function built again
+from synthesis in 3.1's outline and pins, with the feature slots in eight 256x128 macros instead of
+four 256x256, 16 macros in all. The NPU places four copies.
 
 ![Routed block, 345.9 x 115.3 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make GRADE=1g2_compact ECO_NAME=eco2 picture` from release 3.1's routed
-database (run 36, supplies hidden), which is 3.0's but for the wires of seven nets. Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
-each with its two slot macros; the sorter, merge tree and map logic fill the centre, with the key
-stores on the north edge and the output buffers and map stores on the south edge.
+The picture is drawn by `make GRADE=1g2_slot128 picture` from release 4.0's routed database (run
+39, supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
+each with its four slot macros in two facing pairs; the sorter, merge tree and map logic fill the
+centre, with the key stores and map stores on the north edge and the output buffers, with the
+record macros on top of them, on the south edge.
 
 ## Status
+
+Release 4.0, the feature slots in eight 256x128 macros, is not signed off. `signoff run` on its
+database gives SIGNOFF OPEN (run 39): every check passes but the power goal of 111.0 mW, which it
+misses at 125.17 mW, because each macro instance draws 3.36 mW of Liberty clock pin energy and
+leakage besides its stated figure and 4.0 has four more instances than 3.0. That goal and one item
+of the project's clock check, a macro clock pin 3.0 ps after the latest register, stand in
+`signoff/pending`. Release 4.0's design, flow and sign-off configuration are those of commit 3a07ca7.
 
 Release 3.1, release 3.0 with INPUT_STALLS changed by a metal-only change, is signed off. Release
 3.1 is commit 62ebe9e: `make signoff` on it, in a clean checkout with an empty build folder,
@@ -83,28 +93,98 @@ and IR drop are at SS. Paths through the SRAMs rest on their typical-only views 
 and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
-| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Release 3.1, metal change on 3.0 | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps; 833 ps for 2.0 to 3.1 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 36 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 36) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | setup +4.32 ns, hold +9.3 ps (run 36) | sign-off `slack` |
-| Power at the peak workload, SS | at most 111.0 mW for 2.1, 3.0 and 3.1 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | 110.94 mW (run 36) | sign-off `power`, goal |
-| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | 224.0 uW and 16.9 uW, 3.0's cells, reported (run 36) | `make GRADE=1g2_lp check-leakage` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | 261 cycles random, 265.75 blocky (run 36) | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | 4 cycles (run 36) | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 36) | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | 2.7% (run 36) | `make check-vt` |
-| Starting utilisation | 53%; 64% for 3.0 (its die area sets it) | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | 3.0's floorplan, no cell moved (run 36) | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | the same; the change's wires on M1 to M5 (runs 35 and 36) | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | the same (run 36) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | 3.0's cells, none added, removed, moved or resized; 7 nets rerouted (run 36) | sign-off `size` |
-| Clock skew | none stated | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | registers 40.8 ps at SS, 29.7 ps at FF (run 36) | `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | 100% and 100% (run 36) | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | 30 of 30, 19 of 20 (run 36) | sign-off `mutants` |
-| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | 3.0's ports, pins, outline, placement, base layers, clock tree and V5 to M9 (run 36) | sign-off `frozen` |
-| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | 0x00000401, bit 0 from its inverter moved to a tie-low net | bench, in each configuration |
+| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Release 3.1, metal change on 3.0 | Release 4.0, slot banks | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, `func` | 889 ps; 833 ps for 2.0 to 4.0 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 36 | setup +34.9 ps (SS), hold +6.6 ps (FF), run 39 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 36) | worst ring path +574.0 ps against the port budgets; flit register +1,698.5 ps (run 39) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | setup +4.32 ns, hold +9.3 ps (run 36) | setup +4.31 ns, hold +6.6 ps (run 39) | sign-off `slack` |
+| Power at the peak workload, SS | at most 111.0 mW for 2.1 to 4.0 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | 110.94 mW (run 36) | 125.17 mW, goal missed and listed: 16 macro instances at 3.36 mW of Liberty power each (run 39) | sign-off `power`, goal |
+| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's; 4.0's at SS no higher than 3.0's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | 224.0 uW and 16.9 uW, 3.0's cells, reported (run 36) | 182.7 uW and 12.0 uW; SS held at 3.0's (run 39) | `make GRADE=1g2_lp check-leakage` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | 261 cycles random, 265.75 blocky (run 36) | 261 cycles random, 265.75 blocky (run 39) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | 4 cycles (run 36) | 4 cycles (run 39) | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 36) | VDD 1.96%, VSS 2.06% at 125.2 mW; 2.45% and 2.58% at 1.25 x (run 39) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | 2.7% (run 36) | 1.6%, 848 cells (run 39) | `make check-vt` |
+| Starting utilisation | 53%; 64% for 3.0 (its die area sets it), 64.5% for 4.0 | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | 3.0's floorplan, no cell moved (run 36) | 64.62% at the floorplan, in 3.0's die (run 38) | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | the same; the change's wires on M1 to M5 (runs 35 and 36) | the same (run 39) | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | the same (run 36) | the same (run 39) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | 3.0's cells, none added, removed, moved or resized; 7 nets rerouted (run 36) | 45,855 synthesised at 833 ps, 16 macros; 54,397 placed with spares, by the flow's count (run 39) | sign-off `size` |
+| Clock skew | none stated; the clock check holds registers within 41.6 ps | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | registers 40.8 ps at SS, 29.7 ps at FF (run 36) | registers 39.3 ps at SS, 30.3 ps at FF; one macro clock pin 3.0 ps after the latest register, listed (run 39) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | 100% and 100% (run 36) | 100% and 100% (run 39) | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | 30 of 30, 19 of 20 (run 36) | 30 of 30, 19 of 20 (run 39) | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | 3.0's ports, pins, outline, placement, base layers, clock tree and V5 to M9 (run 36) | 3.1's ports, pins, pin order and outline (run 39) | sign-off `frozen` |
+| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | 0x00000401, bit 0 from its inverter moved to a tie-low net | 0x00000500, metal bits from the same eight inverters | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
+
+## Release 4.0
+
+Release 4.0 is release 3.1's function, INPUT_STALLS by 3.1's rule included, built from synthesis in
+3.1's outline, pins and bumps with the feature slots in eight 256x128 macros (`fakeram_256x128`)
+instead of four 256x256, each slot half in two banks of 16 channels, and REVISION 0x00000500. Its
+files are the patches in `slot128/` on top of 3.0's patches and 3.1's change, the flow settings
+`flow/settings_1g2_slot128.tcl` (read after 3.0's), the sign-off configuration
+`signoff/spu_1g2_slot128.toml` (its limits, 3.0's bump feed points, a `[frozen]` table on 3.1's
+routed DEF for ports, pins, pin order and outline, and goals on power, setup and hold) and the timing
+models in `views/1g2_slot128/`. `make GRADE=1g2_slot128 views` builds it into
+`build/spu_1g2_slot128`. The specification's section "Release 4.0, slot banks" gives the banks and
+the power budget, the floorplan notes' section "Slot banks" derive the arrangement, and the
+integration notes' section "Release 4.0, the slot banks" give its views, hold arcs, power, drop and
+leakage.
+
+- Each bank pair, bank b of both slots, faces across a 14.04 um channel of its own, the narrowest
+  that keeps taps, where the half column that reduces those 16 channels stands. A column is two
+  pairs, 5.78 um wider than 3.0's, and the centre gives up the 11.56 um. In the narrower centre the
+  record macros on top of the map stores stood 9.43 um apart, pin edge to pin edge (floorplan check
+  failed), so the map stores hang from the north edge and the record macros sit on the output
+  buffers (run 38).
+- On 3.0's arrangement the VDD drop read 2.53% at the record macro. With M5 straps at half pitch
+  over the record macros and the map stores it reads 1.96%, and VSS 2.06% (runs 38 and 39).
+- With 3.0's tree settings the registers spread over 43.2 ps. At the libraries' own slew target
+  they spread over 39.3 ps, and two macros whose early clock could only come from the root stay at
+  their leaves (ten trials, run 39).
+- `make GRADE=1g2_slot128 check-wrong-bank` runs the workload with channels 16 to 31 read from the
+  bank of channels 0 to 15 and passes only because the bench fails at channel 16. Mutants 30 of 30
+  and 19 of 20, coverage 100% (run 39).
+- A review of the plan gave rows B1 to B4 of the [design review](doc/design_review.rst).
+
+Targets of the release, measured by the project's scripts on 4.0 against 3.0 (run 39):
+
+| Target | Release 3.0 | Release 4.0 |
+| --- | --- | --- |
+| Standard-cell leakage at SS, at most 3.0's | 224.0 uW | 182.7 uW (2.1: 185.1 uW) |
+| SLVT cells | 1,486 | 848 |
+| Hold buffers | 4,137, 0.92 mW | 2,598, 0.56 mW |
+| Worst slot-to-reducer path at SS (`make slot-paths`) | +435.7 ps | +503.6 ps |
+| Gcell edges at capacity over the slot macros and under the columns (`make slot-congestion`) | 14, fullest 120% | 146, fullest 200% (2 of 1 tracks) |
+| Register skew at SS, within 41.6 ps | 40.8 ps | 39.3 ps |
+| Starting utilisation, against 53% | 64.44% | 64.62% |
+
+The banks did not ease the slot-to-reducer paths, which had 435.7 ps of setup slack on 3.0 already:
+a reduce column half reads its bank's read data across its own channel, as a column did across
+its one channel. Leakage, SLVT cells and hold cells fell. Whether the banks or 4.0's other changes
+(the centre's arrangement, the clock tree's settings) made that difference was not measured: no
+layout of 3.0 with 4.0's clock tree settings was made.
+
+Open items of release 4.0:
+
+- Power at the peak workload is 125.17 mW against the goal of 111.0 mW, 14.2 mW over. The kit's
+  views give every macro the same clock pin energy whatever its size, and sign-off adds each
+  instance's Liberty power (3.36 mW here) to its stated figure, so the four more instances add 13.3
+  mW. No layout can recover that from the 23.88 mW of standard cells. Listed in `signoff/pending`.
+- The clock pin of the output buffer of the high features arrives 3.0 ps after the latest register
+  at SS, where the clock check wants a macro at its leaf inside the registers' spread. Clocking it
+  early from the root puts it 3.7 ps beyond the early bound instead (run 39). Listed in
+  `signoff/pending`, and `make signoff`'s own checks report it as failed.
+- The paths into the slot macros lost setup slack, +57.5 against +164.1 ps, since each address and
+  enable now reaches eight macros. Hold at FF is +6.6 ps against the +5 ps kept.
+- The global route is fuller over the low column (138 gcell edges at capacity against 14 on 3.0),
+  where the reduced features of both low banks and the sorter's cells under the column meet the gap
+  to the output buffer. Detailed routing leaves no violation.
+- The input hold arcs at FF grow by up to 36 ps (`rst_n`) with the longer clock tree: a top must
+  give them that much more margin (integration notes).
+- Carried from earlier releases: the surviving control mutant 108, the stuck-at faults of the spare
+  gates (not run), the routing stage's constraint re-read after extraction (not measured), and the
+  starting utilisation above 53%.
 
 ## Release 3.1
 
@@ -324,15 +404,18 @@ synthesis at 833 ps and the whole layout flow with the grade's settings), then r
 `build/spu_1g2_lp/` (the same with its own patches and settings), then release 3.0 in
 `build/spu_1g2_compact/` (the same with its own outline), then release 3.1 in
 `build/spu_1g2_compact_eco2/` (its patched copy, synthesis for the equivalence check, the
-metal-only change on the 3.0 database, finish and the views). A stage is redone only when the
+metal-only change on the 3.0 database, finish and the views), then release 4.0 in
+`build/spu_1g2_slot128/` (its patched copy, synthesis and the whole layout flow with 3.0's pins). A
+stage is redone only when the
 content of its inputs changes. `make signoff` runs the whole sign-off and then the project's own
-checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, then 3.1, where the own checks add the
-leakage comparison with 2.0 on 2.1, report 3.0's and 3.1's against 2.1's, and prove each metal-only
-change's final netlist against its RTL and its starting database different from it. `make sim`
+checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, then 3.1, then 4.0, whose `frozen` table
+starts from 3.1's routed DEF. The own checks add the leakage comparison with 2.0 on 2.1, report
+3.0's and 3.1's against 2.1's, hold 4.0's at SS to 3.0's, prove each metal-only change's final
+netlist against its RTL and its starting database different from it, and run the wrong bank on 4.0. `make sim`
 runs the testbench in four-state simulation. `ECO_NAME=eco1` on make's command line points any
 target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`,
-`views-commit`), `GRADE=1g2_lp` at release 2.1, `GRADE=1g2_compact` at release 3.0, and
-`GRADE=1g2_compact ECO_NAME=eco2` at release 3.1.
+`views-commit`), `GRADE=1g2_lp` at release 2.1, `GRADE=1g2_compact` at release 3.0,
+`GRADE=1g2_compact ECO_NAME=eco2` at release 3.1, and `GRADE=1g2_slot128` at release 4.0.
 
 | Target | What it does |
 | --- | --- |
@@ -347,12 +430,15 @@ target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-
 | `make check-ingest-hold` | the bounded proof on the surviving ingest mutant (40 cycles after reset) |
 | `make ingest-hold-reach` | the bench's tests with a monitor that fails on the one cycle in which the surviving ingest mutant could differ; `REACH_SEEDS` names the bench seeds |
 | `make ring-paths` | the setup and hold slack of the ring's paths and of the output flit register |
+| `make slot-paths` | the setup and hold slack from the slot macros' read data and into their inputs |
+| `make slot-congestion` | the routing stage's global route over the slot macros and under each column: gcell edges at capacity and the fullest |
+| `make GRADE=1g2_slot128 check-wrong-bank` | the workload with channels 16 to 31 read from the bank of channels 0 to 15, which the bench must fail |
 | `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ; with `GRADE=1g2_compact ECO_NAME=eco2`, from release 3.0 |
 | `make GRADE=1g2_compact ECO_NAME=eco2 eq-final`, `eq-base-differs` | a metal-only change's final netlist proved against its RTL, and the database it started from found not equal to that RTL (passes only on a verdict of not equivalent) |
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
 | `make GRADE=1g2 spare-table` | the grade's spare groups by their distance from the ring node, for the integration notes |
 | `make GRADE=1g2_lp power-analysis` | sign-off's power by group, the registers behind each clock gate with its enable ratio, and the hold cells by the paths that they pad |
-| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's; with `GRADE=1g2_compact`, release 3.0's reported against 2.1's |
+| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's; with `GRADE=1g2_compact`, release 3.0's reported against 2.1's; with `GRADE=1g2_slot128`, release 4.0's held at SS to 3.0's |
 
 The test command, run by CI, is
 
@@ -363,17 +449,17 @@ which runs these steps and ends with a count of the steps passed and failed:
 | Step | What it runs |
 | --- | --- |
 | design | `signoff run signoff/spu.toml --only lock,design,bench` |
-| eco | the patched copy of release 1.1, then `signoff run signoff/spu_eco1.toml --only lock,design,bench`; the patched copy of release 3.1, then `signoff run signoff/spu_1g2_compact_eco2.toml --only lock,design,bench,coverage,mutants` |
+| eco | the patched copy of release 1.1, then `signoff run signoff/spu_eco1.toml --only lock,design,bench`; the patched copy of release 3.1, then `signoff run signoff/spu_1g2_compact_eco2.toml --only lock,design,bench` |
 | place | release 1.0's flow through global placement and placement repair, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | eq | the equivalence check of 1.0's placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on 1.0's placed design |
-| grade | for releases 2.0, 2.1 and 3.0, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0); for 3.0, the newest layout, also its flow through placement with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| grade | for releases 2.0, 2.1, 3.0 and 4.0, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0, `spu_1g2_slot128.toml` with coverage and mutants for 4.0); for 4.0, the newest layout, also its flow through placement (after 3.0's synthesis and floorplan, whose pins it copies) with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
 | reach | `make ingest-hold-reach`, the bench's tests at seed 1 with the surviving ingest mutant's monitor |
 | model | `python3 -m pytest -q tests` |
 
-Mutants and coverage run on the configuration under work, release 3.1. The placements of releases
-2.0 and 2.1 are left out of CI: `make signoff` rebuilds both from synthesis and compares their
+Mutants and coverage run on the configuration under work, release 4.0. The placements of releases
+2.0, 2.1 and 3.0 are left out of CI: `make signoff` rebuilds them from synthesis and compares their
 databases with the released digests, which holds more than a placement would. Release 3.1's change
 script needs 3.0's routed database, so it runs in `make signoff` and not in CI.
 
@@ -397,11 +483,11 @@ environment in `build/`) where it is missing.
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes; the 1.2 GHz grade's functional mode in `spu_1g2_*.sdc` |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and the 1.2 GHz grade's (`settings_1g2.tcl`) |
 | `eco/` | metal-only changes: RTL and bench patches and the change's script, `eco1` on release 1.0 and `eco2` on release 3.0 |
-| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/` and release 3.0's in `compact/` |
+| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/`, release 3.0's in `compact/` and release 4.0's in `slot128/` |
 | `checks/` | the project's own checks |
-| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/`, 3.0's in `views/1g2_compact/` and 3.1's in `views/1g2_compact_eco2/` |
-| `signoff/` | sign-off configuration and the locked limits |
+| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/`, 3.0's in `views/1g2_compact/`, 3.1's in `views/1g2_compact_eco2/` and 4.0's in `views/1g2_slot128/` |
+| `signoff/` | sign-off configuration, the locked limits, and `pending`, the misses that stand open |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | the tool layer: synthesis script, stage hook, make include |
-| `tests/` | the model's tests and their cases |
+| `tests/` | the model's tests and their cases, and the wrong-bank patch of release 4.0 |

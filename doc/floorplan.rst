@@ -772,7 +772,9 @@ read multiplexer and registers stand in that channel. The same channel takes the
 data bits from the ``vox_feat`` pins above it. With two such bank pairs in a column, the pin-less
 backs of the inner two macros meet, and they stand back to back. From west to east a column is
 therefore macro (MY), bank channel, macro (R0), macro (MY), bank channel, macro (R0), and the
-high column mirrors the low one up to the core's east edge, as 3.0's columns do.
+high column mirrors the low one up to the core's east edge, as 3.0's columns do. Placement keeps
+about half of the reduce columns' registers in the bank channels and puts the rest in the band
+under the columns (540 and 488 of 1,028 in release 4.0's layout).
 
 The channel is the narrowest that keeps taps in its rows, 14.04 um (260 sites). A pair is then
 2 x 16.72 + 14.04 = 47.48 um wide and a column 94.96 um, 5.78 um wider than 3.0's column of two

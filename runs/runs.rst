@@ -426,3 +426,15 @@ routing can fill.
      - 0 router violations, 0 DRC
      - 54,397
      - 8,610.6 um2
+   * - 40 release 4.0 make signoff
+     - 3a07ca7
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS on 1.0 to 3.1, SIGNOFF OPEN on 4.0 (power
+       goal listed); own checks passed but 4.0's one listed clock item; 1.0 to 3.1 byte-identical
+       to run 37 and 4.0 to run 39
+     - +34.9 ps (4.0)
+     - 0
+     - +6.6 ps (4.0)
+     - as run 39 (4.0)
+     - 0 router violations, 0 DRC
+     - 54,397 (4.0)
+     - 8,610.6 um2 (4.0)

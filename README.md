@@ -29,7 +29,15 @@ database gives SIGNOFF OPEN (run 39): every check passes but the power goal of 1
 misses at 125.17 mW, because each macro instance draws 3.36 mW of Liberty clock pin energy and
 leakage besides its stated figure and 4.0 has four more instances than 3.0. That goal and one item
 of the project's clock check, a macro clock pin 3.0 ps after the latest register, stand in
-`signoff/pending`. Release 4.0's design, flow and sign-off configuration are those of commit 3a07ca7.
+`signoff/pending`. Release 4.0 is commit 3a07ca7: `make signoff` on it, in a clean checkout with an
+empty build folder, rebuilt and signed off releases 1.0 to 3.1 as before (SIGNOFF PASS, records
+compared, every own check passed, databases byte-identical to run 37's), then built release 4.0 from
+synthesis and signed it off with its record compared (SIGNOFF OPEN on the listed power goal), and
+its own checks passed but the listed clock item, so the run ended with a failure (run 40, 172
+minutes). Its database was byte-identical to run 39's. The commits after 3a07ca7 change only
+documents, run records and the README picture. CI (`.ci/run` in a fresh clone of 863cc0d with an
+empty HOME, nothing else running) passed 9 of 9 steps in 12.1 minutes, under the 20 minutes aimed
+at (run 40).
 
 Release 3.1, release 3.0 with INPUT_STALLS changed by a metal-only change, is signed off. Release
 3.1 is commit 62ebe9e: `make signoff` on it, in a clean checkout with an empty build folder,

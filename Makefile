@@ -36,8 +36,11 @@ RELEASE_DIR := build/$(DESIGN)
 # GRADE=1g2_slot128 builds release 4.0, release 3.1's function with the feature slots in eight
 # 256x128 macros, from synthesis in 3.0's outline and pins: 3.0's patches, 3.1's change, then its own
 # from slot128/, 3.0's sign-off constraints, and its own flow settings and sign-off configuration.
+# GRADE=1g2_margin builds release 3.2, release 3.1's function and 3.0's memories from synthesis in
+# 3.0's outline and pins: 3.0's patches, 3.1's change, then its own from margin/, 3.0's sign-off
+# constraints, and its own flow settings and sign-off configuration.
 GRADE ?=
-GRADES := 1g2 1g2_lp 1g2_compact 1g2_slot128
+GRADES := 1g2 1g2_lp 1g2_compact 1g2_slot128 1g2_margin
 GRADE_ECOS_1g2 := eco1
 PERIOD_NS_1g2 := 0.833
 GRADE_RTL_1g2 := rtl/spu_revision_bit.sv
@@ -67,10 +70,19 @@ SDC_GRADE_1g2_slot128 := 1g2
 SDC_FLOW_GRADE_1g2_slot128 := 1g2_compact
 SDC_SOURCED_1g2_slot128 := constraints/$(DESIGN)_1g2_compact_flow.sdc $(SDC_SOURCED_1g2_compact)
 MACROS_1g2_slot128 := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28
+GRADE_ECOS_1g2_margin := $(GRADE_ECOS_1g2)
+PERIOD_NS_1g2_margin := $(PERIOD_NS_1g2)
+GRADE_RTL_1g2_margin := $(GRADE_RTL_1g2)
+GRADE_MODELS_1g2_margin := $(GRADE_MODELS_1g2)
+GRADE_PATCHES_1g2_margin := $(GRADE_PATCHES_1g2_compact) $(sort $(wildcard eco/eco2_*.patch)) \
+	$(sort $(wildcard margin/1g2_margin_*.patch))
+SDC_GRADE_1g2_margin := 1g2
+SDC_FLOW_GRADE_1g2_margin := 1g2_compact
+SDC_SOURCED_1g2_margin := $(SDC_SOURCED_1g2_slot128)
 PERIOD_NS := $(or $(PERIOD_NS_$(GRADE)),0.889)
 
 # A grade that follows a metal-only change on another grade is signed off after that change.
-LATE_GRADES := 1g2_slot128
+LATE_GRADES := 1g2_slot128 1g2_margin
 
 # METAL-ONLY CHANGES ON A GRADE
 # GRADE=1g2_compact ECO_NAME=eco2 builds release 3.1, a change on release 3.0's routed database: 3.0's
@@ -146,6 +158,7 @@ GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
 # A grade in another grade's outline copies that grade's pins and shares its bumps and tables.
 OWN_OUTLINE_GRADES := 1g2_compact
 OUTLINE_OF_1g2_slot128 := 1g2_compact
+OUTLINE_OF_1g2_margin := 1g2_compact
 OUTLINE_GRADE := $(or $(OUTLINE_OF_$(GRADE)),$(filter $(OWN_OUTLINE_GRADES),$(GRADE)))
 PIN_SOURCE_DIR := $(if $(OUTLINE_OF_$(GRADE)),build/$(DESIGN)_$(OUTLINE_OF_$(GRADE)),$(RELEASE_DIR))
 export PIN_SOURCE_DEF := $(if $(filter-out $(OWN_OUTLINE_GRADES),$(GRADE)),$(PIN_SOURCE_DIR)/2_floorplan.def)
@@ -510,6 +523,28 @@ class-slack-run:
 		MODE=$(MODE) CLASS_SDC=$(CLASS_SDC) CLASS_WINDOW=$(CLASS_WINDOW) CLASS_REPORT=$(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt)
 	@cat $(REPORT_DIR)/class_slack_$(CLASS_NAME)_$(MODE).rpt
 
+# ANALYSIS OF THE FINAL DATABASE
+# Reports for the run records, each read from the final database as it stands: hold cells by the
+# endpoints that they pad, with the launch and capture clock arrivals at FF; SLVT cells by the setup
+# slack through them at SS, and leakage by threshold flavour and unit; register clock arrivals by
+# group at both corners. ANALYSIS_DATABASE can name another database.
+.PHONY: hold-groups vt-slack clock-groups drop-map
+ANALYSIS_DATABASE ?= $(BUILD_DIR)/5_final.odb
+
+hold-groups vt-slack clock-groups:
+	@test -f $(ANALYSIS_DATABASE) || { echo "no $(ANALYSIS_DATABASE)"; exit 1; }
+	$(call layout,views,flow/$(subst -,_,$@).tcl,$(subst -,_,$@),ANALYSIS_DATABASE=$(ANALYSIS_DATABASE) \
+		ANALYSIS_REPORT=$(REPORT_DIR)/$(subst -,_,$@).rpt)
+	@cat $(REPORT_DIR)/$(subst -,_,$@).rpt
+
+# Sign-off's static drop on each rail: the worst points, the bumps and straps that feed them, and
+# the drop by region of the core.
+drop-map:
+	@test -f $(SIGNOFF_RUN_DIR)/ir/VDD.voltage.csv || { echo "no $(SIGNOFF_RUN_DIR)/ir/VDD.voltage.csv: run make signoff"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	@python3 flow/drop_map.py $(SIGNOFF_RUN_DIR)/ir $(POWER_SOURCES) $(BUILD_DIR)/5_final.def > $(REPORT_DIR)/drop_map.rpt
+	@cat $(REPORT_DIR)/drop_map.rpt
+
 # SLOT CONGESTION
 # The routing stage's global route over the slot macros and their channels, and over the band under
 # each column: the gcell edges at or above their adjusted capacity and the fullest of them.
@@ -576,12 +611,14 @@ power-analysis:
 
 # Leakage by threshold flavour at SS and FF on the final database. Release 2.1 may not leak more than
 # release 2.0 at either corner. Release 3.0's is reported against 2.1's. Release 4.0 may not leak
-# more than 3.0 at SS, and its FF figure is reported.
+# more than 3.0 at SS, and its FF figure is reported. Release 3.2 may not leak more than 2.1 at SS.
 LEAKAGE_BASE_1g2_lp := build/$(DESIGN)_1g2
 LEAKAGE_BASE_1g2_compact := build/$(DESIGN)_1g2_lp
 LEAKAGE_REPORTED_1g2_compact := --report-only
 LEAKAGE_BASE_1g2_slot128 := build/$(DESIGN)_1g2_compact
 LEAKAGE_REPORTED_1g2_slot128 := --held slow
+LEAKAGE_BASE_1g2_margin := build/$(DESIGN)_1g2_lp
+LEAKAGE_REPORTED_1g2_margin := --held slow
 LEAKAGE_REPORT := $(REPORT_DIR)/leakage.tsv
 
 $(LEAKAGE_REPORT): $(BUILD_DIR)/5_final.odb flow/leakage.tcl

@@ -39,8 +39,8 @@ set required_macros 12
 set slot_masters {fakeram7_256x256 fakeram_256x128}
 
 # Release 3.0's outline is derived from its die area, which sets its utilisation instead of 53%.
-# Release 4.0 keeps that outline with its own cells and macros, and stores the slots in 16 macros.
-set grade_utilisation {1g2_compact 64.0 1g2_slot128 64.5}
+# Releases 3.2 and 4.0 keep that outline with their own cells, and 4.0 stores the slots in 16 macros.
+set grade_utilisation {1g2_compact 64.0 1g2_slot128 64.5 1g2_margin 64.0}
 if {[dict exists $grade_utilisation $::env(GRADE)]} {
   set required_utilisation [dict get $grade_utilisation $::env(GRADE)]
 }

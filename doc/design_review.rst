@@ -660,7 +660,7 @@ the fault loses or corrupts data or misses a stated target, and moderate otherwi
      - serious
      - Measured. 3.0's arrangement of the centre macros read 2.53% on VDD at sign-off, at the record
        macro's supply pin (run 38, layout A). The final layout hangs the map stores from the north edge
-       and puts the record macros on the output buffers, and halves the M5 pitch of each net over the
+       and puts the record macros on the output buffers, and doubles the M5 straps of each net over the
        record macros and the map stores. The drop estimate after placement and its margin are in the
        floorplan notes, and sign-off reads VDD 1.96% and VSS 2.06% (run 39).
      - sign-off ``ir`` (runs 38 and 39); the flow's drop estimate after placement (run 38)

@@ -867,8 +867,9 @@ worst pins are those of the record macros and the map stores, which draw about 6
 
 Over these four macros each gap between two core M5 straps gets one more strap, of the net that
 alternates with its neighbours, in place of the single middle straps that 3.0 gives the record
-macros. Each net's M5 pitch over them halves, from 2.688 to 1.344 um, and every M4 stripe of theirs
-has a strap of its net within 0.34 um of any point. The straps cross the macros only, where the M4
+macros. Each net's M5 straps over them double, in pairs 0.672 um apart, so the farthest point of an
+M4 stripe from a strap of its net comes down from 1.344 to 1.008 um, and every point has a strap of
+either net within 0.34 um (run 41). The straps cross the macros only, where the M4
 tracks are the macros' own and M5 carries no signal pins. The estimate then reads VDD 1.97% and VSS
 1.43% with the worst pin on the east map store (12.4 mV) and the record macros at 10.7 mV (run 38,
 layout D), against 12.8 mV on the record macros of layout A. Sign-off has read the record macros'

@@ -80,16 +80,21 @@ foreach role $centre_strap_roles {
 
 # DENSE STRAPS
 # Over these macros every gap between two core straps gets one more strap, of the net that alternates
-# with its neighbours, so each net's M5 pitch over the macro halves and its stripes reach a strap of
-# either net within 0.34 um.
+# with its neighbours. Each net's straps over the macro then come in pairs 0.672 um apart, twice as
+# many, and its stripes reach a strap of either net within 0.34 um. A macro that also has middle
+# straps keeps them alone in the gap over its middle.
 if {[info exists dense_strap_roles]} {
   foreach role $dense_strap_roles {
     set box [[dict get $macro_by_role $role] getBBox]
     set west [expr {[$box xMin] / double($dbu)}]
     set east [expr {[$box xMax] / double($dbu)}]
+    set middle [expr {($west + $east) / 2.0}]
     set first [expr {$m5_offset + $m5_half * ceil(($west - $m5_offset) / $m5_half)}]
     set count 0
     for {set strap $first} {$strap + $m5_half <= $east + 1e-6} {set strap [expr {$strap + $m5_half}]} {
+      if {$role in $centre_strap_roles && $middle >= $strap && $middle < $strap + $m5_half} {
+        continue
+      }
       set centre [on_track [expr {$strap + $m5_half / 2.0}]]
       set net [expr {[core_strap_net $strap] eq "VDD" ? "VSS" : "VDD"}]
       add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [format %.3f [expr {$centre - $core_left}]] \

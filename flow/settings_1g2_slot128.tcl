@@ -50,8 +50,8 @@ set macro_power_mw {fakeram_256x128 6.76 fakeram_256x64 6.21 fakeram7_256x32 6.0
 
 # The record macros and the map stores draw 6 mW each on 88 and 351 um², and set the block's worst
 # drop. With the middle straps alone, the record macro's supply pin on 3.0's arrangement read 15.9 mV
-# at sign-off, 2.53%. Over these four macros every gap between core straps gets a strap, which doubles
-# each net's straps there, in pairs 0.672 um apart.
+# at sign-off, 2.53%. Over these four macros every gap between core straps gets a strap, which halves
+# the M5 pitch of each net there.
 set centre_strap_roles {}
 set dense_strap_roles {record_low record_high map0 map1}
 

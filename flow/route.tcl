@@ -77,9 +77,8 @@ set_propagated_clock [all_clocks]
 
 # REPAIR ON EXTRACTED PARASITICS
 # Detailed routing left some hold slacks a few ps under the margin that the global routes were
-# repaired to, so a last round works on extracted wires and routes its changes. The kit has no
-# antenna rules for it to check.
-repair_routed_timing -hold_margin $hold_margin -skip_antennas -extract_args [list -ext_model_file $rc_rules]
+# repaired to, so a last round works on extracted wires and routes its changes.
+repair_on_extraction $hold_margin $rc_rules
 
 # FILL
 filler_placement $fill_cells

@@ -910,3 +910,76 @@ which put them more than 131.6 ps ahead of the registers' mean. So 4.0 bounds th
 features and the west map store stay at their leaves, and the other 12 early macros keep their
 clocks about 90 ps ahead. The output buffer of the high features then ends 3.0 ps after the latest
 register at SS, which the clock check's rule for a macro at its leaf does not allow (run 39).
+
+Release 3.2
+-----------
+
+Release 3.2 keeps 3.0's die, core, pins, bumps, macros and placement density, and takes release
+3.1's function from synthesis (specification, section "Release 3.2, margin"). Its settings are in
+``flow/settings_1g2_margin.tcl``, read after 3.0's. The pins are copied from 3.0's floorplan, and
+sign-off holds ports, pin shapes, pin order and outline against 3.1's routed DEF. The synthesis has
+46,399 cells, and the first floorplan holds 7,850.0 um² of cells after the scan swap, 64.42% of the
+core, which the floorplan check holds to 3.0's 64% within half a point.
+
+We changed only what run 41 traced to a cause. Each change below names the report that calls for it
+and the figure that it is expected to move.
+
+Centre arrangement
+~~~~~~~~~~~~~~~~~~
+
+On 3.1 each map store stands under a record macro in the south of the centre, so four macros of
+about 6 mW each sit within 30 um, and the cells beside the record macros read 9.84 mV on VDD at
+sign-off. As on 4.0, the map stores hang from the north edge against the key stores' backs and the
+record macros sit on the output buffers, pins toward the middle:
+
+===============  ================  ====================  ===========
+Role             Master            x, y                  Orientation
+===============  ================  ====================  ===========
+map store 0      fakeram7_256x32   140.835, 71.088       R0
+map store 1      fakeram7_256x32   212.875, 71.088       MY
+record, low      fakeram7_64x28    141.280, 49.056       MY
+record, high     fakeram7_64x28    206.160, 49.056       R0
+===============  ================  ====================  ===========
+
+The slot macros, key stores and output buffers stay where 3.0 has them. In 3.0's centre the record
+macros stand 50.25 um apart, so the tap rule's 14 um that failed 4.0's narrower centre is met. We
+expect the cells beside the record macros to read about 1.2 mV less, as the same move gave on 4.0.
+
+Grid
+~~~~
+
+The record macros' own share of the drop, from their supply pins along the M4 stripes to the M5
+straps, was 5.0 mV on VDD and 5.9 mV on VSS on 3.1. Over the record macros and the map stores each
+gap between core M5 straps gets one more strap, as on 4.0, which doubles each net's straps there in
+pairs 0.672 um apart. 4.0 gave up the record macros' middle straps for them, and its VSS share stayed
+at 5.5 mV. 3.2 keeps the middle straps alone in the gap over each record macro's middle, where on
+3.2 only VSS needs one (0.167 and 0.425 um from the middles), and fills the other gaps. We expect
+each record macro's own share to fall to about 3.7 mV on VDD, as on 4.0, and below 5 mV on VSS.
+
+The drop estimate after placement at 126 mW reads VDD 1.91% and VSS 1.43% (3.0's arrangement with
+3.0's grid: 1.95% and 2.02%), with the worst pins now on the map stores at the north edge (12.1 mV),
+whose sign-off drop has read about equal to the estimate. Sign-off has read the record macros about
+1.26 times the estimate. At 3.1's 110.9 mW that puts both rails near 1.8% against the goal of 2.2%,
+or 2.3% at 1.25 times the peak against 2.75%.
+
+Clock tree
+~~~~~~~~~~
+
+With 3.0's tree settings 3.2's registers spread over 47.0, 46.1 and 47.7 ps at SS at seeds 1 to 3
+(run 41), against the clock check's 41.6 ps. The early end is the ingest unit's three gates, which
+hang on the root net and hold their leaves 24 to 30 ps ahead of the mean, and the estimate after the
+tree stage shows the same leaves at the ends (correlation 0.94 with the routed arrivals). 3.2 builds
+the leaves at the libraries' own slew target with 4.0's bound on a macro's early clock, so that the
+tree has more levels under the gates. We expect about 4.0's spread, under 40 ps, with every macro
+item of the clock check met.
+
+Hold, threshold and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 41 found 3.1's 4,137 hold cells, 1,486 SLVT cells and 224.0 uW of leakage to be one placement at
+the far end of the scatter of 3.0's own synthesis, so no setting changes for them. Their figures at
+the three seeds of 3.2's synthesis with 3.0's settings were 2,159 to 2,535 hold cells, 580 to 827
+SLVT cells and 159 to 173 uW, under 2.1's 185.1 uW. The ingest registers capture the ``vox_`` ports,
+whose delays count from the registers' mean, so a tree that brings the ingest gates nearer the mean
+also costs hold cells on the input paths. We expect more hold cells than with 3.0's tree, and fewer
+than 3.1's.

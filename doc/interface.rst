@@ -185,6 +185,7 @@ Release  Layout          REVISION    Content
 3.0      1.2 GHz grade   0x00000400  base layers 4, no metal change
 3.1      1.2 GHz grade   0x00000401  base layers 4, metal change 1
 4.0      1.2 GHz grade   0x00000500  base layers 5, no metal change
+3.2      1.2 GHz grade   0x00000600  base layers 6, no metal change
 =======  ==============  ==========  =====================================
 
 The counters live in the core. Each is 32 bits wide, wraps from 0xFFFFFFFF to 0, and clears on a

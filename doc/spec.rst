@@ -538,6 +538,13 @@ Release 4.0 is laid out again from synthesis (section "Release 4.0, slot banks")
 0x00000500, base layers 5 and no metal change. Bit 0's inverter input is back on the tie-high net
 with the other seven, so a metal-only change on 4.0 sets the bits as on 2.0.
 
+Release 3.2
+^^^^^^^^^^^
+
+Release 3.2 is laid out again from synthesis after 4.0 (section "Release 3.2, margin"), so it takes
+the next base value and reads 0x00000600, base layers 6 and no metal change. Bit 0's inverter input
+is on the tie-high net, as on 4.0.
+
 Floorplan and clocking
 ----------------------
 
@@ -1067,6 +1074,41 @@ starting utilisation                        64.44%                          repo
 Release 4.0 also reports against 3.0 its SLVT count, its hold cells, the worst path from a slot
 macro to a reduce column at SS and the fullest gcell of the global route over the slot macros and
 their channels.
+
+Release 3.2, margin
+-------------------
+
+Release 3.2 is release 3.1's function, INPUT_STALLS included, with 3.0's memories (four 256x256
+slot macros, 12 macros in all), built again from synthesis in 3.0's outline with 3.1's ports, pins
+and pin order, 3.0's bumps and the 1.2 GHz grade's limits and constraints. REVISION reads
+0x00000600. It is the release that integration takes in place of 3.1, which met its bars with
+little in hand: VDD drop 2.36% against 2.4%, register skew 40.8 against 41.6 ps and power 110.94
+against 111.0 mW.
+
+Release 4.0 read better figures in the same outline, and run 41 traced them. Its hold cells, SLVT
+count and leakage lie within the scatter of placements of 3.0's own synthesis, and 3.1's come from
+one placement at the far end of it. Its drop gain comes from the straps over the record macros and
+the map stores on the north edge. Release 3.2 takes 4.0's grid, centre arrangement and clock tree
+settings without the slot banks (floorplan notes, section "Release 3.2").
+
+Targets
+~~~~~~~
+
+==========================================  ==============================  ==============================
+Item                                        Release 3.1                     Release 3.2
+==========================================  ==============================  ==============================
+die, ports, pins, pin order, bumps          3.0's                           3.1's routed database
+power at the peak workload, SS              at most 111.0 mW                at most 111.0 mW
+setup at SS, hold at FF                     at least +25 ps and +5 ps       at least +25 ps and +5 ps
+IR drop at SS, each rail                    at most 2.4%                    at most 2.2%
+IR drop at 1.25 times peak, each rail       at most 3%                      at most 2.75%
+register skew                               within 41.6 ps                  within 41.6 ps, every macro
+                                                                            item of the clock check met
+standard-cell leakage at SS                 224.0 uW                        at most 2.1's 185.1 uW
+==========================================  ==============================  ==============================
+
+Release 3.2 also reports against 3.1 and 4.0 its hold cells and their power, its SLVT count and each
+rail's drop at 1 and 1.25 times the peak with its worst place.
 
 Status
 ------

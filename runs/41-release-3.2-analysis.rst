@@ -39,7 +39,8 @@ nearest bump   (174.25, 75), 29.7 um                           (223.85, 25), 31.
 - 4.0's dense straps over the record macros cut the macro's own share on VDD from 5.0 to 3.7 mV. They
   come in pairs of one net 0.672 um apart (VDD VSS VSS VDD VDD ...), so each net has twice as many
   straps over the macro, but the farthest point of a stripe from a strap of its net falls only from
-  1.344 to 1.008 um. The notes' and settings' "halves each net's pitch" was wrong and is corrected.
+  1.344 to 1.008 um. The floorplan notes and the design review said that each net's pitch halves,
+  and are corrected. 4.0's settings file says the same, and stays as it is, since it is locked.
 - 4.0 dropped 3.1's middle straps. A macro's VDD and VSS nodes share their x, and on 4.0 the pairs put
   VDD nearest the middle and VSS 0.58 to 1.0 um away, so VSS gained nothing and now sets 4.0's worst
   figure.

@@ -813,12 +813,13 @@ signoff-one: views eq
 # CI runs each step on its own (.ci/run), so that one failure does not hide the others. Every
 # configuration gets lock, design and bench. Mutants and coverage run on the configuration under
 # work, and the flow through global placement with the early sign-off, equivalence and the floorplan
-# check on the release and on the newest layout. The placements of the other released grades are
-# left out: make signoff rebuilds them and compares their databases with the release's digests.
+# check on the release and on the layout under work. The placements of the other grades, 4.0's among
+# them, are left out to keep CI near 20 minutes: make signoff rebuilds them and compares their
+# databases with the release's digests.
 CI_SIGNOFF := lock,design,bench
 CI_WORK_SIGNOFF := $(CI_SIGNOFF),coverage,mutants
-CI_WORK := 1g2_slot128
-CI_LAYOUT_GRADES := 1g2_slot128
+CI_WORK := 1g2_margin
+CI_LAYOUT_GRADES := 1g2_margin
 
 ci:
 	@bash .ci/run

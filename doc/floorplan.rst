@@ -914,7 +914,8 @@ register at SS, which the clock check's rule for a macro at its leaf does not al
 Release 3.2
 -----------
 
-Release 3.2 keeps 3.0's die, core, pins, bumps, macros and placement density, and takes release
+Release 3.2 keeps 3.0's die, core, pins, bumps, placement density and the places of eight of its
+12 macros, and takes release
 3.1's function from synthesis (specification, section "Release 3.2, margin"). Its settings are in
 ``flow/settings_1g2_margin.tcl``, read after 3.0's. The pins are copied from 3.0's floorplan, and
 sign-off holds ports, pin shapes, pin order and outline against 3.1's routed DEF. The synthesis has
@@ -927,8 +928,9 @@ and the figure that it is expected to move.
 Centre arrangement
 ~~~~~~~~~~~~~~~~~~
 
-On 3.1 each map store stands under a record macro in the south of the centre, so four macros of
-about 6 mW each sit within 30 um, and the cells beside the record macros read 9.84 mV on VDD at
+On 3.1 each map store stands under a record macro in the south of the centre, so four macros that
+each draw 6.03 mW at sign-off (2.67 mW stated at 833 ps and 3.36 mW of Liberty clock and leakage
+power) sit within 30 um, and the cells beside the record macros read 9.84 mV on VDD at
 sign-off. As on 4.0, the map stores hang from the north edge against the key stores' backs and the
 record macros sit on the output buffers, pins toward the middle:
 

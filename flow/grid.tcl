@@ -49,6 +49,12 @@ foreach role $centre_strap_roles {
     }
   }
 
+  # Over a macro with dense straps the gap at its middle gets none of them, so both nets stand there
+  # as a pair. A lone middle strap took the dense strap of the other net out of that gap.
+  if {[info exists dense_strap_roles] && $role in $dense_strap_roles} {
+    set needed {VSS VDD}
+  }
+
   if {[llength $needed] == 2} {
     # The VSS strap takes the place of the pair nearer the middle, where run 16 found the larger drop.
     set gap_middle [expr {($below + $above) / 2.0}]

@@ -134,6 +134,33 @@ spu_1g2_lp,synth_cells,46022
 spu_1g2_lp,tile_cycles_full_width,261
 spu_1g2_lp,timed_endpoints,56372
 spu_1g2_lp,wire_length_um,438555
+spu_1g2_margin,bench_beat_to_parent_cycles,16
+spu_1g2_margin,bench_blocky_tile_cycles,265.75
+spu_1g2_margin,bench_children_per_cycle_full_and_tile20,0.529
+spu_1g2_margin,bench_children_per_cycle_tile1,0.196
+spu_1g2_margin,bench_children_per_cycle_tile20,0.645
+spu_1g2_margin,bench_children_per_cycle_tile64,0.928
+spu_1g2_margin,bench_parent_latency_floor_cycles,3
+spu_1g2_margin,bench_peak_end_ns,2466.93
+spu_1g2_margin,bench_peak_start_ns,293.633
+spu_1g2_margin,bench_reduce_lanes,64
+spu_1g2_margin,bench_stall_cycles_tile20_after_full,246
+spu_1g2_margin,bench_tile_cycles,261
+spu_1g2_margin,bench_tile_drain_cycles,271
+spu_1g2_margin,cell_area_um2,8649.7
+spu_1g2_margin,core_area_um2,37901.8
+spu_1g2_margin,die_area_um2,39875.4
+spu_1g2_margin,excepted_endpoints,696
+spu_1g2_margin,exceptions,9
+spu_1g2_margin,hold_slack_ns,0.009208
+spu_1g2_margin,max_delays_ns,0.833
+spu_1g2_margin,period_ns,0.833
+spu_1g2_margin,power_mw,110.973
+spu_1g2_margin,setup_slack_ns,0.030746
+spu_1g2_margin,synth_cells,46399
+spu_1g2_margin,tile_cycles_full_width,261
+spu_1g2_margin,timed_endpoints,56372
+spu_1g2_margin,wire_length_um,429644
 spu_1g2_slot128,bench_beat_to_parent_cycles,16
 spu_1g2_slot128,bench_blocky_tile_cycles,265.75
 spu_1g2_slot128,bench_children_per_cycle_full_and_tile20,0.529

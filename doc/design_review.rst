@@ -19,7 +19,10 @@ given only the requirements, the specification and that plan, after the RTL patc
 and before the bench patch and the change script were written. Rows B1 to B4 come from a reading of
 release 4.0's plan (the specification's section "Release 4.0, slot banks" and the floorplan notes'
 section "Slot banks"), given only the requirements, the specification with its floorplan notes and
-that plan, after the first placement and before any layout was signed off. Severity is serious where
+that plan, after the first placement and before any layout was signed off. Rows M1 to M8 come from a
+reading of release 3.2's plan (the specification's section "Release 3.2, margin" and the floorplan
+notes' section "Release 3.2"), given only the requirements and that plan, after layout F of run 42
+had been signed off. Severity is serious where
 the fault loses or corrupts data or misses a stated target, and moderate otherwise.
 
 .. list-table::
@@ -682,4 +685,65 @@ the fault loses or corrupts data or misses a stated target, and moderate otherwi
        +11.0 ps at the flow's extraction, so 0.70 stays. About 1,600 of the sorter's 7,800 cells
        stand under the columns at 0.70, and its paths keep their slack.
      - placement and routing of layouts A and B (run 38)
-
+   * - M1
+     - The plan scales the drop estimate to sign-off by 1.26, but on 3.1 the record macro read 14.89 mV
+       at sign-off against 10.8 mV for its estimate scaled to 110.9 mW, 1.38 times. At 1.38 the plan's
+       own estimate gives VDD 2.31%, over the goal of 2.2%, and 2.88% at 1.25 times the peak.
+     - serious
+     - Measured. Layout F read VDD 2.18% at the low record macro, whose middle VSS strap had taken the
+       VDD dense strap out of the gap over its middle (own share 5.3 mV). Layout G puts a pair of both
+       nets there and reads VDD 1.97% and VSS 1.84% (2.46% and 2.30% at 1.25 times). The notes now give
+       sign-off's figures, not a scaled estimate.
+     - sign-off ``ir`` and ``goals``, ``make drop-map`` (run 42)
+   * - M2
+     - The requirements give 2.5 mW to each macro smaller than 256x256, so the map stores and record
+       macros draw 10 mW together, not about 24 mW, and either the drop readings or the reason for the
+       move are wrong.
+     - moderate
+     - No fault in the drop. The 1.2 GHz grade's limits state 2.67 mW for those macros at 833 ps, and
+       sign-off adds each instance's Liberty clock and leakage power, 3.36 mW, so each draws 6.03 mW in
+       sign-off's power map. The notes now say so.
+     - sign-off ``power``; the drop report's macro table (run 42)
+   * - M3
+     - The deeper tree adds clock load against a power margin of 0.06 mW (3.1: 110.94 mW against 111.0)
+       with no estimate of its cost, about 126 fF using up the whole margin.
+     - serious
+     - Measured. The tree at the libraries' slew target draws 3.65 mW against 3.15 mW on 3.1, and the
+       cells without it about 0.4 mW less. Layout G reads 110.97 mW, within the goal by 0.03 mW, and
+       layout F 110.89 mW. The margin is listed as an open item in the README.
+     - sign-off ``power`` and ``goals`` (run 42)
+   * - M4
+     - The slew target acts on every leaf, so a deeper tree may leave the ingest gates' leaves as far
+       ahead of the mean as before, and 4.0's figure came with other macros.
+     - moderate
+     - Measured. Layouts F and G spread the registers over 29.4 and 26.5 ps at SS, with every macro
+       item of the clock check met, against 47.0 ps with 3.0's tree (layout A).
+     - ``make check-clocks``, ``make clock-groups`` (run 42)
+   * - M5
+     - The leakage figures under 185.1 uW came from 3.0's tree, and their scatter over seeds (247 SLVT
+       cells) is larger than the margin, about 175 SLVT cells.
+     - moderate
+     - Measured with 3.2's settings: layout G leaks 170.4 uW at SS with 764 SLVT cells, layout F
+       160.4 uW with 524. ``make check-leakage`` holds 3.2 to 2.1's figure at SS in every sign-off.
+     - ``make check-leakage`` (run 42)
+   * - M6
+     - The map stores move about 22 um north, away from the map stream's south edge, with their pins
+       facing out of the centre, and the plan names no figure for the map paths.
+     - moderate
+     - Measured on layout F at SS on the flow's extraction: into the map stores +237.0 ps (3.1:
+       +253.9), from the map stores to the output stage +306.7 ps (+435.3), to the ``map_`` ports
+       +112.1 ps (+97.4). The paths lose slack that they did not need.
+     - sign-off ``slack`` (run 42); the map path figures in run 42
+   * - M7
+     - The floorplan check holds 64%, not the requirements' 53%, and the first floorplan sits 10 um²
+       under the top of its half-point band.
+     - minor
+     - As for 3.0 (row C1): the outline is derived from a die area, not from 53%, and the check holds
+       the settings' figure within half a point. 3.2's first floorplan reads 64.42%.
+     - ``make check-floorplan`` in CI
+   * - M8
+     - The plan said that 3.2 keeps 3.0's macros, while its table moves four of them.
+     - minor
+     - The notes now say that eight macros keep 3.0's places and list the four that move. The
+       floorplan check holds orientations and keep-outs, not places.
+     - ``make check-floorplan``

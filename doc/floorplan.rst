@@ -954,15 +954,18 @@ The record macros' own share of the drop, from their supply pins along the M4 st
 straps, was 5.0 mV on VDD and 5.9 mV on VSS on 3.1. Over the record macros and the map stores each
 gap between core M5 straps gets one more strap, as on 4.0, which doubles each net's straps there in
 pairs 0.672 um apart. 4.0 gave up the record macros' middle straps for them, and its VSS share stayed
-at 5.5 mV. 3.2 keeps the middle straps alone in the gap over each record macro's middle, where on
-3.2 only VSS needs one (0.167 and 0.425 um from the middles), and fills the other gaps. We expect
-each record macro's own share to fall to about 3.7 mV on VDD, as on 4.0, and below 5 mV on VSS.
+at 5.5 mV. 3.2 puts a pair of both nets in the gap over each record macro's middle, VSS 0.167 and
+VDD 0.503 um from the low one's middle, and fills the other gaps. A lone VSS middle strap, which
+3.0's rule gives where only VSS is far from the middle, took the dense VDD strap out of that gap,
+and the low record macro's own VDD share stayed at 5.3 mV (run 42, layout F). With the pair it is
+4.1 mV.
 
-The drop estimate after placement at 126 mW reads VDD 1.91% and VSS 1.43% (3.0's arrangement with
-3.0's grid: 1.95% and 2.02%), with the worst pins now on the map stores at the north edge (12.1 mV),
-whose sign-off drop has read about equal to the estimate. Sign-off has read the record macros about
-1.26 times the estimate. At 3.1's 110.9 mW that puts both rails near 1.8% against the goal of 2.2%,
-or 2.3% at 1.25 times the peak against 2.75%.
+The drop estimate after placement at 126 mW reads VDD 1.90% and VSS 1.43% (3.0's arrangement with
+3.0's grid: 1.95% and 2.02%), with the worst pins on the map stores at the north edge (12.1 mV).
+The estimate does not carry a macro's own share the way sign-off does: on 3.1 sign-off read the
+record macro 1.38 times its estimate scaled to 110.9 mW. So the drop is judged at sign-off, which
+reads VDD 1.97% and VSS 1.84% at 110.97 mW, both at a record macro, and 2.46% and 2.30% at 1.25 times
+the peak (run 42).
 
 Clock tree
 ~~~~~~~~~~
@@ -972,8 +975,9 @@ With 3.0's tree settings 3.2's registers spread over 47.0, 46.1 and 47.7 ps at S
 hang on the root net and hold their leaves 24 to 30 ps ahead of the mean, and the estimate after the
 tree stage shows the same leaves at the ends (correlation 0.94 with the routed arrivals). 3.2 builds
 the leaves at the libraries' own slew target with 4.0's bound on a macro's early clock, so that the
-tree has more levels under the gates. We expect about 4.0's spread, under 40 ps, with every macro
-item of the clock check met.
+tree has more levels under the gates. The registers spread over 26.5 ps at SS and 19.0 ps at FF,
+with every macro item of the clock check met, and the ingest gates' registers sit at the mean. The
+tree has 601 buffers against 3.0's 552 and draws 0.50 mW more (run 42).
 
 Hold, threshold and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -983,5 +987,5 @@ the far end of the scatter of 3.0's own synthesis, so no setting changes for the
 the three seeds of 3.2's synthesis with 3.0's settings were 2,159 to 2,535 hold cells, 580 to 827
 SLVT cells and 159 to 173 uW, under 2.1's 185.1 uW. The ingest registers capture the ``vox_`` ports,
 whose delays count from the registers' mean, so a tree that brings the ingest gates nearer the mean
-also costs hold cells on the input paths. We expect more hold cells than with 3.0's tree, and fewer
-than 3.1's.
+also costs hold cells on the input paths. Release 3.2 has 4,088 hold cells, 2,200 of them on the
+input paths, 764 SLVT cells and 170.4 uW (run 42).

@@ -460,7 +460,8 @@ map stores, 2           fakeram7_256x32    on the north edge against the key sto
 View     Difference from release 3.1
 =======  ==========================================================================================
 GDS      16 macros placed again, every cell, strap and wire its own. The grid is 3.0's, with M5
-         straps at half pitch over the record macros and the map stores. M8 and M9 are unchanged.
+         straps in every gap between core straps over the record macros and the map stores. M8 and
+         M9 are unchanged.
 LEF      none (the abstract is byte-identical to 3.1's)
 Liberty  ``clk``'s minimum period at SS moves from 812.2 to 804.9 ps and ``ring_clk``'s from 922.1
          to 896.8 ps. The clock's insertion delay is about 44 ps longer (mean 284.8 against 241.1
@@ -520,7 +521,7 @@ VSS   13.0 mV     2.06% (3.1: 2.05%)  ``u_record_low`` supply pin, (154.4, 51.8)
 
 At 1.25 times the peak the drop is 2.45% on VDD and 2.58% on VSS, under the specification's 3%.
 The record macros moved onto the output buffers, 5 um nearer the bump row at y = 75 um than on 3.0,
-and the M5 straps over them and the map stores halved their pitch.
+and the M5 straps over them and the map stores doubled in number, in pairs of one net.
 
 Leakage of the standard cells (``make GRADE=1g2_slot128 check-leakage``), held at SS to 3.0's:
 
@@ -532,6 +533,108 @@ FF      16.9        12.0
 ======  ==========  ==========
 
 4.0 has 848 SLVT cells against 3.0's 1,486, which draw 51.5 against 102.5 uW at SS.
+
+Release 3.2, margin
+-------------------
+
+Release 3.2 is release 3.1's function, INPUT_STALLS included, built again from synthesis with 3.0's
+12 macros (*Tarim-SPU specification*, section "Release 3.2, margin"), and the release that takes
+3.1's place. Ports, pin shapes, pin order, outline and bumps are 3.1's, which sign-off's ``frozen``
+check holds against 3.1's routed DEF, and the port budgets, period and sign-off constraints are
+those of the 1.2 GHz grade. REVISION reads 0x00000600, base layers 6 and no metal change. ``make
+GRADE=1g2_margin views`` builds its views into ``build/spu_1g2_margin``, and ``make GRADE=1g2_margin
+views-commit`` keeps its timing models in ``views/1g2_margin/``. Its pin table is 3.0's
+(``doc/pin_table_1g2_compact.rst``), and its abstract is byte-identical to 3.1's.
+
+Four macros move inside the obstruction, which the top does not see:
+
+======================  =================  ====================================================
+Macros                  Master             Place
+======================  =================  ====================================================
+map stores, 2           fakeram7_256x32    on the north edge against the key stores' backs
+                                           (3.1: on the south edge, under the record macros)
+record macros, 2        fakeram7_64x28     on top of the output buffers (3.1: on the map stores)
+other 8                                    as on 3.1
+======================  =================  ====================================================
+
+=======  ==========================================================================================
+View     Difference from release 3.1
+=======  ==========================================================================================
+GDS      every cell, strap and wire its own. The grid is 3.0's, with an M5 strap in every gap
+         between core straps over the record macros and the map stores and a pair of both nets over
+         each record macro's middle. M8 and M9 are unchanged.
+LEF      none (byte-identical to 3.1's)
+Liberty  ``clk``'s minimum period at SS stays at 812.3 ps (3.1: 812.2) and ``ring_clk``'s moves from
+         922.1 to 881.1 ps. The clock's insertion delay is about 16 ps longer (mean 257.0 against
+         241.1 ps at SS), so at SS the input setup arcs move by -68 to +107 ps and the output arcs
+         by -98 to +156 ps.
+netlist  a new synthesis at 833 ps, 46,399 cells and 12 macros, with the same clock gates and
+         revision inverters
+SPEF     new throughout
+SDC      2.0's constraints, unchanged
+=======  ==========================================================================================
+
+The largest input hold arc of each functional input group at FF, in ps, as the timing models give
+it:
+
+================  ==========  ==========
+Inputs            3.1         3.2
+================  ==========  ==========
+``map_ready``     117.7       121.2
+``par_ready``     116.9       114.5
+``rst_n``         98.9        107.0
+``ring_rst_n``    29.6        40.9
+``vox_coord``     124.8       132.4
+``vox_feat``      127.4       137.3
+``vox_last``      117.6       126.7
+``vox_valid``     120.8       115.1
+``scan_in``       119.2       123.9
+================  ==========  ==========
+
+A top that drove these inputs with 3.1's hold margin needs up to 11 ps more at FF on 3.2
+(``ring_rst_n``), and 10 ps more on ``vox_feat``.
+
+Power comes from the same workload as 3.1's (run 42):
+
+====================================  ==========  ==========  ==========  ==========
+Group                                 3.1 cells   3.1 mW      3.2 cells   3.2 mW
+====================================  ==========  ==========  ==========  ==========
+macros, the specification's figures   12          47.00       12          47.00
+macros, their Liberty power           12          40.96       12          40.94
+registers                             12,894      9.80        12,896      9.67
+logic and repair                      36,813      7.94        37,116      7.88
+clock tree and clock gates            660         3.15        706         3.65
+hold buffers                          4,137       0.92        4,088       0.62
+port buffers                          1,135       1.17        1,133       1.21
+total                                             110.94                  110.97
+====================================  ==========  ==========  ==========  ==========
+
+The deeper clock tree draws 0.50 mW more, and the hold buffers, now mostly the kit's delay cells,
+0.30 mW less. 3.2 is within the power goal of 111.0 mW by 0.03 mW.
+
+====  ==========  ==================  =====================================================
+Rail  Worst drop  Share of 0.63 V     Where
+====  ==========  ==================  =====================================================
+VDD   12.4 mV     1.97% (3.1: 2.36%)  ``u_record_low`` supply pin, (148.6, 52.2); 2.46% at
+                                      1.25 times the peak
+VSS   11.6 mV     1.84% (3.1: 2.05%)  ``u_record_high`` supply pin, (213.5, 51.8); 2.30% at
+                                      1.25 times the peak
+====  ==========  ==================  =====================================================
+
+Both rails are within the release's goal of 2.2%, and at 1.25 times the peak within 2.75%, a
+quarter of a point under the specification's 3%. A top that shares the 3% between levels can give
+3.2's grid 2.46% of it at 1.25 times the peak.
+
+Leakage of the standard cells (``make GRADE=1g2_margin check-leakage``), held at SS to 2.1's:
+
+======  ==========  ==========  ==========
+Corner  2.1, uW     3.1, uW     3.2, uW
+======  ==========  ==========  ==========
+SS      185.1       224.0       170.4
+FF      12.5        16.9        11.0
+======  ==========  ==========  ==========
+
+3.2 has 764 SLVT cells against 3.1's 1,486.
 
 Pins
 ----

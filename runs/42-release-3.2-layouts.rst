@@ -34,7 +34,7 @@ Layout  Setup,        Drop est.   Tree's own    Register    Setup and   Hold cel
 ======  ============  ==========  ============  ==========  ==========  ==========  ==========
 A       +51.4 ps      1.95/2.02%  28.6 ps       47.0 ps     +25.5,      2,283       735
                                                             +11.6 ps
-B       +51.5 ps      1.77/1.67%  not kept      57.9 ps     +25.8,      not counted 829
+B       +51.5 ps      1.77/1.67%  not kept      57.9 ps     +25.8,      not kept    829
                                                             +11.8 ps
 C       +33.5 ps      1.91/1.43%  28.3 ps       49.1 ps     +14.7,      5,072       933
                                                             +11.7 ps
@@ -101,7 +101,38 @@ ones leaf by leaf (correlation 0.94 over 443 leaves of A), so the ends are set a
 Sign-off
 --------
 
-(filled from the sign-off of G)
+G was built again in the working tree at commit f28d895, where the routing stage's last repair runs
+through its hook in ``tools/``, and its final DEF was byte-identical (sha256 3d172b1d9e62b4d5) to
+that of the copy in which it was first built. ``signoff run signoff/spu_1g2_margin.toml --record``
+on it, 18 minutes, with the own checks running beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS spu_1g2_margin: 30 passed; not applicable: antenna, levels, faults, record
+   power_mw=110.97 setup_slack_ns=0.030746 hold_slack_ns=0.009208
+
+=============================  ==============  ==============  ==============
+Figure                         3.1 (run 36)    F               G, release 3.2
+=============================  ==============  ==============  ==============
+power at the peak workload     110.94 mW       110.89 mW       110.97 mW
+setup at SS                    +31.4 ps        +37.9 ps        +30.7 ps
+hold at FF                     +9.3 ps         +11.7 ps        +9.2 ps
+drop, VDD and VSS              2.36%, 2.05%    2.18%, 1.82%    1.97%, 1.84%
+register skew, SS and FF       40.8, 29.7 ps   29.4, 23.0 ps   26.5, 19.0 ps
+standard-cell leakage, SS      224.0 uW        160.4 uW        170.4 uW
+SLVT cells                     1,486           524             764
+hold cells                     4,137           3,617           4,088
+clock tree and gates, power    3.15 mW         3.66 mW         3.65 mW
+=============================  ==============  ==============  ==============
+
+The project's own checks on G (``make GRADE=1g2_margin`` with each target): floorplan 52 of 52
+(64.42%), Vt (1.4% SLVT), clocks 34 of 34, latency (4 cycles), scan (8 chains), both reset runs,
+LEF (byte-identical to 3.1's), views (within 0.7 ps), leakage at SS (170.4 against 2.1's 185.1 uW,
+passed, 2.1 rebuilt byte-identical to run 40 on the way) and the ring paths (+601.6 ps) passed.
+
+On F the map paths, at SS on the flow's extraction with the flow constraints, read +237.0 ps into the
+map stores (3.1: +253.9), +306.7 ps from them to the output stage (+435.3) and +112.1 ps to the
+``map_`` ports (+97.4).
 
 Not run
 -------

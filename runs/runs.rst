@@ -438,3 +438,24 @@ routing can fill.
      - 0 router violations, 0 DRC
      - 54,397 (4.0)
      - 8,610.6 um2 (4.0)
+   * - 41 release 3.2 analysis of 3.1 and 4.0
+     - 2f89f89
+     - reports on run 40's databases; flow to finish for seeds 2 and 3 of 3.0 and seeds 1 to 3 of
+       3.2 with 3.0's settings
+     - +31.4 ps (3.1), +34.9 ps (4.0), sign-off
+     - 0
+     - +9.3 ps (3.1), +6.6 ps (4.0), sign-off
+     - as runs 36 and 39
+     - 0 router violations
+     - 55,639 (3.1), 54,273 (4.0)
+     - 8,623.1 um2 (3.1)
+   * - 42 release 3.2 layouts and sign-off
+     - f28d895
+     - layouts A to G to finish; ``signoff run --record`` on G: SIGNOFF PASS; own checks passed
+     - +30.7 ps (G, sign-off)
+     - 0
+     - +9.2 ps (G, sign-off)
+     - routing stage's global route 101% at its tightest spot (G), no overflow
+     - 0 router violations, 0 DRC beyond a stock block's
+     - 46,399 synthesised, 55,939 placed (G)
+     - 8,649.7 um2 (G)

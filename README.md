@@ -12,15 +12,17 @@ macros, in two speed grades with the same outline and pins: 1.125 GHz (889 ps, r
 ports and pin order. Release 3.1 is 3.0 with a change of function made in metal alone: INPUT_STALLS
 no longer counts the wait for strides after a core reset. Release 4.0 is 3.1's function built again
 from synthesis in 3.1's outline and pins, with the feature slots in eight 256x128 macros instead of
-four 256x256, 16 macros in all. The NPU places four copies.
+four 256x256, 16 macros in all. Release 3.2 is 3.1's function built again from synthesis with 3.0's
+12 macros in 3.1's outline and pins, laid out for margin on drop, register skew and leakage; it is
+the release that integration takes. The NPU places four copies.
 
 ![Routed block, 345.9 x 115.3 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make GRADE=1g2_slot128 picture` from release 4.0's routed database (run
-39, supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
-each with its four slot macros in two facing pairs; the sorter, merge tree and map logic fill the
-centre, with the key stores and map stores on the north edge and the output buffers, with the
-record macros on top of them, on the south edge.
+The picture is drawn by `make GRADE=1g2_margin picture` from release 3.2's routed database (run
+42, supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
+each with its two slot macros facing across the column's channel; the sorter, merge tree and map
+logic fill the centre, with the key stores and map stores on the north edge and the output
+buffers, with the record macros on top of them, on the south edge.
 
 ## Status
 
@@ -101,28 +103,87 @@ and IR drop are at SS. Paths through the SRAMs rest on their typical-only views 
 and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
-| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Release 3.1, metal change on 3.0 | Release 4.0, slot banks | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, `func` | 889 ps; 833 ps for 2.0 to 4.0 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 36 | setup +34.9 ps (SS), hold +6.6 ps (FF), run 39 | sign-off `slack` |
-| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 36) | worst ring path +574.0 ps against the port budgets; flit register +1,698.5 ps (run 39) | `make ring-paths` |
-| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | setup +4.32 ns, hold +9.3 ps (run 36) | setup +4.31 ns, hold +6.6 ps (run 39) | sign-off `slack` |
-| Power at the peak workload, SS | at most 111.0 mW for 2.1 to 4.0 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | 110.94 mW (run 36) | 125.17 mW, goal missed and listed: 16 macro instances at 3.36 mW of Liberty power each (run 39) | sign-off `power`, goal |
-| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's; 4.0's at SS no higher than 3.0's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | 224.0 uW and 16.9 uW, 3.0's cells, reported (run 36) | 182.7 uW and 12.0 uW; SS held at 3.0's (run 39) | `make GRADE=1g2_lp check-leakage` |
-| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | 261 cycles random, 265.75 blocky (run 36) | 261 cycles random, 265.75 blocky (run 39) | bench `test=workload` |
-| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | 4 cycles (run 36) | 4 cycles (run 39) | `make check-latency` |
-| Static IR drop at peak power (3% at 1.25 x peak) | 2.4% | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 36) | VDD 1.96%, VSS 2.06% at 125.2 mW; 2.45% and 2.58% at 1.25 x (run 39) | sign-off `ir`, `power` |
-| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | 2.7% (run 36) | 1.6%, 848 cells (run 39) | `make check-vt` |
-| Starting utilisation | 53%; 64% for 3.0 (its die area sets it), 64.5% for 4.0 | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | 3.0's floorplan, no cell moved (run 36) | 64.62% at the floorplan, in 3.0's die (run 38) | `make check-floorplan` |
-| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | the same; the change's wires on M1 to M5 (runs 35 and 36) | the same (run 39) | sign-off `routing` |
-| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | the same (run 36) | the same (run 39) | sign-off `drc`, `lvs` |
-| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | 3.0's cells, none added, removed, moved or resized; 7 nets rerouted (run 36) | 45,855 synthesised at 833 ps, 16 macros; 54,397 placed with spares, by the flow's count (run 39) | sign-off `size` |
-| Clock skew | none stated; the clock check holds registers within 41.6 ps | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | registers 40.8 ps at SS, 29.7 ps at FF (run 36) | registers 39.3 ps at SS, 30.3 ps at FF; one macro clock pin 3.0 ps after the latest register, listed (run 39) | `make check-clocks` |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | 100% and 100% (run 36) | 100% and 100% (run 39) | sign-off `coverage` |
-| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | 30 of 30, 19 of 20 (run 36) | 30 of 30, 19 of 20 (run 39) | sign-off `mutants` |
-| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | 3.0's ports, pins, outline, placement, base layers, clock tree and V5 to M9 (run 36) | 3.1's ports, pins, pin order and outline (run 39) | sign-off `frozen` |
-| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | 0x00000401, bit 0 from its inverter moved to a tie-low net | 0x00000500, metal bits from the same eight inverters | bench, in each configuration |
+| Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Release 3.1, metal change on 3.0 | Release 4.0, slot banks | Release 3.2, margin | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock, `func` | 889 ps; 833 ps for 2.0 to 4.0 and 3.2 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 36 | setup +34.9 ps (SS), hold +6.6 ps (FF), run 39 | setup +30.7 ps (SS), hold +9.2 ps (FF), run 42 | sign-off `slack` |
+| Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 36) | worst ring path +574.0 ps against the port budgets; flit register +1,698.5 ps (run 39) | worst ring path +601.6 ps against the port budgets; flit register +1,701.1 ps (run 42) | `make ring-paths` |
+| Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | setup +4.32 ns, hold +9.3 ps (run 36) | setup +4.31 ns, hold +6.6 ps (run 39) | setup +4.31 ns, hold +9.2 ps (run 42) | sign-off `slack` |
+| Power at the peak workload, SS | at most 111.0 mW for 2.1 to 4.0 and 3.2 | 107.5 mW (run 15) | 113.62 mW (run 20) | 110.73 mW (runs 27 and 28) | 110.94 mW (run 32) | 110.94 mW (run 36) | 125.17 mW, goal missed and listed: 16 macro instances at 3.36 mW of Liberty power each (run 39) | 110.97 mW (run 42) | sign-off `power`, goal |
+| Standard-cell leakage, SS and FF | no higher than 2.0's for 2.1; 3.0's reported against 2.1's; 4.0's at SS no higher than 3.0's; 3.2's at SS no higher than 2.1's | not measured | 216.6 uW and 15.1 uW (run 23) | 185.1 uW and 12.5 uW (runs 27 and 28) | 224.0 uW and 16.9 uW, reported (run 32) | 224.0 uW and 16.9 uW, 3.0's cells, reported (run 36) | 182.7 uW and 12.0 uW; SS held at 3.0's (run 39) | 170.4 uW and 11.0 uW; SS held at 2.1's (run 42) | `make GRADE=1g2_lp check-leakage` |
+| Throughput, peak workload | 272 cycles a tile | 261.1 cycles a tile random, 268.25 in blocky key order (run 15) | 261 cycles random, 265.75 blocky (run 20) | 261 cycles random, 265.75 blocky (runs 27 and 28) | 261 cycles random, 265.75 blocky (run 32) | 261 cycles random, 265.75 blocky (run 36) | 261 cycles random, 265.75 blocky (run 39) | 261 cycles random, 265.75 blocky (run 42) | bench `test=workload` |
+| Parent latency after the last feature read | 6 cycles | 4 cycles | 4 cycles | 4 cycles (runs 27 and 28) | 4 cycles (run 32) | 4 cycles (run 36) | 4 cycles (run 39) | 4 cycles (run 42) | `make check-latency` |
+| Static IR drop at peak power (3% at 1.25 x peak) | 2.4%; 2.2% for 3.2 | VDD 2.19%, VSS 2.25% at 107.5 mW; 2.73% and 2.81% at 1.25 x (run 15) | VDD 2.22%, VSS 1.96% at 113.6 mW; 2.78% and 2.44% at 1.25 x (run 20) | VDD 2.20%, VSS 1.94% at 110.7 mW; 2.75% and 2.42% at 1.25 x (runs 27 and 28) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 32) | VDD 2.36%, VSS 2.05% at 110.9 mW; 2.95% and 2.56% at 1.25 x (run 36) | VDD 1.96%, VSS 2.06% at 125.2 mW; 2.45% and 2.58% at 1.25 x (run 39) | VDD 1.97%, VSS 1.84% at 111.0 mW; 2.46% and 2.30% at 1.25 x; goal 2.2% (run 42) | sign-off `ir`, `power` |
+| SLVT share of instances | 25% | 2.8% (run 15) | 1.9% (run 20) | 1.7% (runs 27 and 28) | 2.7% (run 32) | 2.7% (run 36) | 1.6%, 848 cells (run 39) | 1.4%, 764 cells (run 42) | `make check-vt` |
+| Starting utilisation | 53%; 64% for 3.0 and 3.2 (its die area sets it), 64.5% for 4.0 | 53.39% at the floorplan | 52.69% at the floorplan | 52.68% at the floorplan (runs 27 and 28) | 64.44% at the floorplan (run 32) | 3.0's floorplan, no cell moved (run 36) | 64.62% at the floorplan, in 3.0's die (run 38) | 64.42% at the floorplan, in 3.0's die (run 42) | `make check-floorplan` |
+| Signal routing | M1 to M7 | M2 to M7 used; supplies to M9 | the same | the same (runs 27 and 28) | the same (run 32) | the same; the change's wires on M1 to M5 (runs 35 and 36) | the same (run 39) | the same (run 42) | sign-off `routing` |
+| DRC and LVS | clean | 0 markers beyond a stock block's; LVS clean (run 15) | the same (run 20) | the same (runs 27 and 28) | the same (run 32) | the same (run 36) | the same (run 39) | the same (run 42) | sign-off `drc`, `lvs` |
+| Cells (planned size) | about 48,000 | 49,660 synthesised (1.0); 60,353 placed with scan, tree, repair and 364 spares | 46,287 synthesised at 833 ps; 55,322 placed with 462 spares (run 20) | 46,022 synthesised at 833 ps; 54,761 placed with 462 spares (runs 27 and 28) | 46,021 synthesised at 833 ps; 55,519 placed with 62 spare groups, by the flow's count (run 32) | 3.0's cells, none added, removed, moved or resized; 7 nets rerouted (run 36) | 45,855 synthesised at 833 ps, 16 macros; 54,397 placed with spares, by the flow's count (run 39) | 46,399 synthesised at 833 ps; 55,817 placed with spares, by the flow's count (run 42) | sign-off `size` |
+| Clock skew | none stated; the clock check holds registers within 41.6 ps | registers 30.1 ps at SS, 24.7 ps at FF (run 11) | registers 40.5 ps at SS, 36.5 ps at FF (run 20) | registers 39.4 ps at SS, 34.7 ps at FF (runs 27 and 28) | registers 40.8 ps at SS, 29.7 ps at FF (run 32) | registers 40.8 ps at SS, 29.7 ps at FF (run 36) | registers 39.3 ps at SS, 30.3 ps at FF; one macro clock pin 3.0 ps after the latest register, listed (run 39) | registers 26.5 ps at SS, 19.0 ps at FF, every macro item met (run 42) | `make check-clocks` |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% (runs 27 and 28) | 100% and 100% (run 32) | 100% and 100% (run 36) | 100% and 100% (run 39) | 100% and 100% (run 42) | sign-off `coverage` |
+| Mutants | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (runs 27 and 28) | 30 of 30, 19 of 20 (run 32) | 30 of 30, 19 of 20 (run 36) | 30 of 30, 19 of 20 (run 39) | 30 of 30, 19 of 20 (run 42) | sign-off `mutants` |
+| Outline and pins | those of 1.1 for 2.0, of 2.0 for 2.1; for 3.0 a 3:1 die of at most 40,000 um² and 2.1's pin order | frozen at RTL freeze | ports, pins, pin order and outline equal to 1.1's | ports, pins, pin order and outline equal to 2.0's (runs 27 and 28) | die 345.870 x 115.290 um (39,875 um², at most 40,000); ports and pin order equal to 2.1's (run 32) | 3.0's ports, pins, outline, placement, base layers, clock tree and V5 to M9 (run 36) | 3.1's ports, pins, pin order and outline (run 39) | 3.1's ports, pins, pin order and outline (run 42) | sign-off `frozen` |
+| REVISION register | per release | 0x00000101 | 0x00000200, metal bits from eight inverters | 0x00000300, metal bits from the same eight inverters | 0x00000400, metal bits from the same eight inverters | 0x00000401, bit 0 from its inverter moved to a tie-low net | 0x00000500, metal bits from the same eight inverters | 0x00000600, metal bits from the same eight inverters | bench, in each configuration |
 
 Flat timing across a hierarchy does not apply, because `spu` is one level.
+
+## Release 3.2
+
+Release 3.2 is release 3.1's function, INPUT_STALLS by 3.1's rule included, with 3.0's 12 macros,
+built again from synthesis in 3.1's outline, pins and bumps, and REVISION 0x00000600. Its files
+are the patches in `margin/` on top of 3.0's patches and 3.1's change, the flow settings
+`flow/settings_1g2_margin.tcl` (read after 3.0's), the sign-off configuration
+`signoff/spu_1g2_margin.toml` (3.0's limits, a `[frozen]` table on 3.1's routed DEF for ports,
+pins, pin order and outline, and goals on power, setup, hold and a drop of 2.2%) and the timing
+models in `views/1g2_margin/`. `make GRADE=1g2_margin views` builds it into `build/spu_1g2_margin`.
+The specification's section "Release 3.2, margin" gives its targets, the floorplan notes' section
+"Release 3.2" the plan, and the integration notes' section "Release 3.2, margin" its views, hold
+arcs, power, drop and leakage.
+
+- Run 41 read 3.1 and 4.0 with four new reports (`make drop-map`, `hold-groups`, `vt-slack`,
+  `clock-groups`). 4.0's hold cells, SLVT count and leakage lie within the scatter of 3.0's own
+  synthesis placed at seeds 2 and 3 (2,159 to 2,665 hold cells, 730 to 829 SLVT cells, 186 to 191
+  uW), and 3.1 carries 3.0's seed-1 placement at the far end of it. So the slot banks did not make
+  those gains. The drop gain came from 4.0's straps and centre arrangement, and the skew gain from
+  its tree settings, both of which 3.2 takes without the banks.
+- The map stores hang from the north edge and the record macros sit on the output buffers. Over the
+  record macros and the map stores every gap between core M5 straps gets a strap, and each record
+  macro keeps a pair of both nets over its middle. The drop reads VDD 1.97% and VSS 1.84% against
+  3.1's 2.36% and 2.05% (layouts C to G, run 42).
+- With 3.0's tree 3.2's registers spread over 46 to 48 ps at three seeds, the ingest gates 24 to 30
+  ps ahead of the mean. Tuning those gates towards the mean took 2,360 more hold cells onto the
+  input paths and still spread 49.1 ps, and sizing the leaves again spread 53.9 ps. With 4.0's tree
+  settings the spread is 26.5 ps at SS, and every macro item of the clock check passes (run 42).
+- Leakage 170.4 uW at SS against 2.1's 185.1 uW, held by `make GRADE=1g2_margin check-leakage`;
+  764 SLVT cells; 4,088 hold cells drawing 0.62 mW (3.1: 4,137 and 0.92 mW).
+- A review of the plan gave rows M1 to M8 of the [design review](doc/design_review.rst).
+
+Targets of the release, measured by the project's scripts and by sign-off (runs 40 to 42):
+
+| Target | Release 3.1 | Release 4.0 | Release 3.2 |
+| --- | --- | --- | --- |
+| Standard-cell leakage at SS, at most 2.1's 185.1 uW | 224.0 uW | 182.7 uW | 170.4 uW |
+| Register skew at SS, within 41.6 ps, every macro item met | 40.8 ps | 39.3 ps, one macro item failed | 26.5 ps |
+| Hold buffers and their power | 4,137, 0.92 mW | 2,598, 0.56 mW | 4,088, 0.62 mW |
+| SLVT cells | 1,486 | 848 | 764 |
+| Drop at peak, VDD and VSS (goal 2.2%) | 2.36%, 2.05% | 1.96%, 2.06% | 1.97%, 1.84% |
+| Drop at 1.25 x peak (goal 2.75%) | 2.95%, 2.56% | 2.45%, 2.57% | 2.46%, 2.30% |
+| Worst place of the drop | low record macro (163.2, 47.4) | high record macro (207.7, 52.2) | low record macro (148.6, 52.2) |
+| Power at the peak workload, at most 111.0 mW | 110.94 mW | 125.17 mW | 110.97 mW |
+
+Open items of release 3.2:
+
+- Power is within its goal by 0.03 mW. The deeper clock tree draws 0.50 mW more than 3.1's, and the
+  hold buffers and leakage give back about as much.
+- The deeper tree puts the ingest unit's gated registers at the registers' mean, where 3.0's tree held
+  them 19 to 24 ps ahead of it, and the paths from the `vox_` ports took 2,200 hold cells. Hold cells
+  fell only from 4,137 to 4,088.
+- One placement was made of each layout; the scatter of 3.2's final settings over seeds was not
+  measured.
+- The input hold arcs at FF grow by up to 11 ps (`ring_rst_n`) with the longer clock tree
+  (integration notes).
+- Carried: the surviving control mutant 108, the stuck-at faults of the spare gates (not run), the
+  routing stage's constraint re-read after extraction (not measured), the starting utilisation
+  above 53%, and 4.0's power goal and macro clock item.
 
 ## Release 4.0
 

@@ -474,17 +474,19 @@ synthesis at 833 ps and the whole layout flow with the grade's settings), then r
 `build/spu_1g2_compact/` (the same with its own outline), then release 3.1 in
 `build/spu_1g2_compact_eco2/` (its patched copy, synthesis for the equivalence check, the
 metal-only change on the 3.0 database, finish and the views), then release 4.0 in
-`build/spu_1g2_slot128/` (its patched copy, synthesis and the whole layout flow with 3.0's pins). A
-stage is redone only when the
+`build/spu_1g2_slot128/` (its patched copy, synthesis and the whole layout flow with 3.0's pins),
+then release 3.2 in `build/spu_1g2_margin/` (the same with 3.0's macros). A stage is redone only
+when the
 content of its inputs changes. `make signoff` runs the whole sign-off and then the project's own
-checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, then 3.1, then 4.0, whose `frozen` table
-starts from 3.1's routed DEF. The own checks add the leakage comparison with 2.0 on 2.1, report
-3.0's and 3.1's against 2.1's, hold 4.0's at SS to 3.0's, prove each metal-only change's final
+checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, then 3.1, then 4.0 and 3.2, whose `frozen`
+tables start from 3.1's routed DEF. The own checks add the leakage comparison with 2.0 on 2.1, report
+3.0's and 3.1's against 2.1's, hold 4.0's at SS to 3.0's and 3.2's to 2.1's, prove each metal-only change's final
 netlist against its RTL and its starting database different from it, and run the wrong bank on 4.0. `make sim`
 runs the testbench in four-state simulation. `ECO_NAME=eco1` on make's command line points any
 target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`,
 `views-commit`), `GRADE=1g2_lp` at release 2.1, `GRADE=1g2_compact` at release 3.0,
-`GRADE=1g2_compact ECO_NAME=eco2` at release 3.1, and `GRADE=1g2_slot128` at release 4.0.
+`GRADE=1g2_compact ECO_NAME=eco2` at release 3.1, `GRADE=1g2_slot128` at release 4.0 and
+`GRADE=1g2_margin` at release 3.2.
 
 | Target | What it does |
 | --- | --- |
@@ -501,13 +503,17 @@ target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-
 | `make ring-paths` | the setup and hold slack of the ring's paths and of the output flit register |
 | `make slot-paths` | the setup and hold slack from the slot macros' read data and into their inputs |
 | `make slot-congestion` | the routing stage's global route over the slot macros and under each column: gcell edges at capacity and the fullest |
+| `make drop-map` | sign-off's drop on each rail by place: the worst nodes with the bumps and straps that feed them, each macro's worst pin, and the drop by region |
+| `make hold-groups` | the hold cells by the endpoints that they pad, with the launch and capture clock arrivals at FF |
+| `make vt-slack` | the SLVT cells by the setup slack through them at SS, and leakage by threshold flavour, kind and unit |
+| `make clock-groups` | the registers' clock arrivals by unit and clock gate at both corners, the leaves at the ends and the macros' clock pins |
 | `make GRADE=1g2_slot128 check-wrong-bank` | the workload with channels 16 to 31 read from the bank of channels 0 to 15, which the bench must fail |
 | `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ; with `GRADE=1g2_compact ECO_NAME=eco2`, from release 3.0 |
 | `make GRADE=1g2_compact ECO_NAME=eco2 eq-final`, `eq-base-differs` | a metal-only change's final netlist proved against its RTL, and the database it started from found not equal to that RTL (passes only on a verdict of not equivalent) |
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
 | `make GRADE=1g2 spare-table` | the grade's spare groups by their distance from the ring node, for the integration notes |
 | `make GRADE=1g2_lp power-analysis` | sign-off's power by group, the registers behind each clock gate with its enable ratio, and the hold cells by the paths that they pad |
-| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's; with `GRADE=1g2_compact`, release 3.0's reported against 2.1's; with `GRADE=1g2_slot128`, release 4.0's held at SS to 3.0's |
+| `make GRADE=1g2_lp leakage`, `check-leakage` | standard-cell leakage by threshold flavour at SS and FF, and its comparison with release 2.0's; with `GRADE=1g2_compact`, release 3.0's reported against 2.1's; with `GRADE=1g2_slot128`, release 4.0's held at SS to 3.0's; with `GRADE=1g2_margin`, release 3.2's held at SS to 2.1's |
 
 The test command, run by CI, is
 
@@ -523,12 +529,12 @@ which runs these steps and ends with a count of the steps passed and failed:
 | eq | the equivalence check of 1.0's placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on 1.0's placed design |
-| grade | for releases 2.0, 2.1, 3.0 and 4.0, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0, `spu_1g2_slot128.toml` with coverage and mutants for 4.0); for 4.0, the newest layout, also its flow through placement (after 3.0's synthesis and floorplan, whose pins it copies) with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| grade | for releases 2.0, 2.1, 3.0, 4.0 and 3.2, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0, `spu_1g2_slot128.toml` for 4.0, `spu_1g2_margin.toml` with coverage and mutants for 3.2); for 3.2, the layout under work, also its flow through placement (after 3.0's synthesis and floorplan, whose pins it copies) with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
 | reach | `make ingest-hold-reach`, the bench's tests at seed 1 with the surviving ingest mutant's monitor |
 | model | `python3 -m pytest -q tests` |
 
-Mutants and coverage run on the configuration under work, release 4.0. The placements of releases
-2.0, 2.1 and 3.0 are left out of CI: `make signoff` rebuilds them from synthesis and compares their
+Mutants and coverage run on the configuration under work, release 3.2. The placements of releases
+2.0, 2.1, 3.0 and 4.0 are left out of CI, to keep it near 20 minutes: `make signoff` rebuilds them from synthesis and compares their
 databases with the released digests, which holds more than a placement would. Release 3.1's change
 script needs 3.0's routed database, so it runs in `make signoff` and not in CI.
 
@@ -552,9 +558,9 @@ environment in `build/`) where it is missing.
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes; the 1.2 GHz grade's functional mode in `spu_1g2_*.sdc` |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and the 1.2 GHz grade's (`settings_1g2.tcl`) |
 | `eco/` | metal-only changes: RTL and bench patches and the change's script, `eco1` on release 1.0 and `eco2` on release 3.0 |
-| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/`, release 3.0's in `compact/` and release 4.0's in `slot128/` |
+| `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/`, release 3.0's in `compact/`, release 4.0's in `slot128/` and release 3.2's in `margin/` |
 | `checks/` | the project's own checks |
-| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/`, 3.0's in `views/1g2_compact/`, 3.1's in `views/1g2_compact_eco2/` and 4.0's in `views/1g2_slot128/` |
+| `views/` | the block's timing models, as `make views-commit` copies them; release 1.1's in `views/eco1/`, release 2.0's in `views/1g2/`, 2.1's in `views/1g2_lp/`, 3.0's in `views/1g2_compact/`, 3.1's in `views/1g2_compact_eco2/` 4.0's in `views/1g2_slot128/` and 3.2's in `views/1g2_margin/` |
 | `signoff/` | sign-off configuration, the locked limits, and `pending`, the misses that stand open |
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |

@@ -134,6 +134,27 @@ On F the map paths, at SS on the flow's extraction with the flow constraints, re
 map stores (3.1: +253.9), +306.7 ps from them to the output stage (+435.3) and +112.1 ps to the
 ``map_`` ports (+97.4).
 
+4.0's gains without the slot banks
+----------------------------------
+
+================================  ==============  ==============  ==============  ==================
+Figure                            3.1             4.0             3.2             Reproduced by 3.2
+================================  ==============  ==============  ==============  ==================
+VDD drop                          2.36%           1.96%           1.97%           yes
+VSS drop                          2.05%           2.06%           1.84%           better
+register skew at SS               40.8 ps         39.3 ps         26.5 ps         better
+leakage at SS                     224.0 uW        182.7 uW        170.4 uW        better
+SLVT cells                        1,486           848             764             better
+hold cells                        4,137           2,598           4,088           no
+================================  ==============  ==============  ==============  ==================
+
+With 3.0's memories, 3.2 reproduces or betters every gain of 4.0 but the hold cells, so none of
+them needed the slot banks. The drop and skew gains come from the straps, the centre arrangement
+and the tree settings that 3.2 takes from 4.0. Leakage and SLVT count lie within the scatter of
+placements (run 41). 4.0's fewer hold cells come with its ingest gates 17.6 ps ahead of the mean
+(run 41), where 3.2's tree holds them at the mean: a tighter tree costs input-port hold cells, which
+4.0's looser one did not pay.
+
 Not run
 -------
 

@@ -151,9 +151,9 @@ hold cells                        4,137           2,598           4,088         
 With 3.0's memories, 3.2 reproduces or betters every gain of 4.0 but the hold cells, so none of
 them needed the slot banks. The drop and skew gains come from the straps, the centre arrangement
 and the tree settings that 3.2 takes from 4.0. Leakage and SLVT count lie within the scatter of
-placements (run 41). 4.0's fewer hold cells come with its ingest gates 17.6 ps ahead of the mean
-(run 41), where 3.2's tree holds them at the mean: a tighter tree costs input-port hold cells, which
-4.0's looser one did not pay.
+placements (run 41). On the input paths 3.2 has 2,200 hold cells against 863 on 4.0 (run 41). 4.0's
+ingest feature gate stood 17.6 ps ahead of the mean and its entry gates about 3 ps ahead, where 3.2's
+three stand within 4 ps of it. Where the rest of the difference comes from was not traced.
 
 Not run
 -------

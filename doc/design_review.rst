@@ -717,14 +717,18 @@ the fault loses or corrupts data or misses a stated target, and moderate otherwi
        ahead of the mean as before, and 4.0's figure came with other macros.
      - moderate
      - Measured. Layouts F and G spread the registers over 29.4 and 26.5 ps at SS, with every macro
-       item of the clock check met, against 47.0 ps with 3.0's tree (layout A).
+       item of the clock check met, against 47.0 ps with 3.0's tree (layout A). The fault stands in
+       part: G's settings at seeds 2 and 3 spread 42.7 and 30.2 ps, so one placement in three fails
+       the check, with the gather unit's high column gates 20 ps late. Listed in the README.
      - ``make check-clocks``, ``make clock-groups`` (run 42)
    * - M5
      - The leakage figures under 185.1 uW came from 3.0's tree, and their scatter over seeds (247 SLVT
        cells) is larger than the margin, about 175 SLVT cells.
      - moderate
      - Measured with 3.2's settings: layout G leaks 170.4 uW at SS with 764 SLVT cells, layout F
-       160.4 uW with 524. ``make check-leakage`` holds 3.2 to 2.1's figure at SS in every sign-off.
+       160.4 uW with 524, and G's settings at seeds 2 and 3 184.5 uW with 963 and 164.6 uW with 528,
+       the first 0.6 uW under the figure. ``make check-leakage`` holds 3.2 to 2.1's figure at SS in
+       every sign-off.
      - ``make check-leakage`` (run 42)
    * - M6
      - The map stores move about 22 um north, away from the map stream's south edge, with their pins

@@ -977,7 +977,10 @@ tree stage shows the same leaves at the ends (correlation 0.94 with the routed a
 the leaves at the libraries' own slew target with 4.0's bound on a macro's early clock, so that the
 tree has more levels under the gates. The registers spread over 26.5 ps at SS and 19.0 ps at FF,
 with every macro item of the clock check met, and the ingest gates' registers sit at the mean. The
-tree has 601 buffers against 3.0's 552 and draws 0.50 mW more (run 42).
+tree has 601 buffers against 3.0's 552 and draws 0.50 mW more (run 42). The same settings at seeds
+2 and 3 spread 42.7 and 30.2 ps at SS: at seed 2 the gather unit's high column gates come 20 ps
+after the mean and the check fails, so the margin belongs to the shipped placement, not to the
+settings (run 42).
 
 Hold, threshold and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -988,4 +991,5 @@ the three seeds of 3.2's synthesis with 3.0's settings were 2,159 to 2,535 hold 
 SLVT cells and 159 to 173 uW, under 2.1's 185.1 uW. The ingest registers capture the ``vox_`` ports,
 whose delays count from the registers' mean, so a tree that brings the ingest gates nearer the mean
 also costs hold cells on the input paths. Release 3.2 has 4,088 hold cells, 2,200 of them on the
-input paths, 764 SLVT cells and 170.4 uW (run 42).
+input paths, 764 SLVT cells and 170.4 uW; its settings at seeds 2 and 3 gave 3,781 and 3,610 hold
+cells, 963 and 528 SLVT cells and 184.5 and 164.6 uW (run 42).

@@ -155,9 +155,36 @@ placements (run 41). On the input paths 3.2 has 2,200 hold cells against 863 on 
 ingest feature gate stood 17.6 ps ahead of the mean and its entry gates about 3 ps ahead, where 3.2's
 three stand within 4 ps of it. Where the rest of the difference comes from was not traced.
 
+3.2's settings at seeds 2 and 3
+-------------------------------
+
+G's settings were run again through routing at seeds 2 and 3 (``make GRADE=1g2_margin SEED=n``,
+at low priority beside the other runs), each read on its routed database with the project's
+reports of register clock arrivals, leakage, threshold counts and hold cells. These are flow runs,
+not sign-off runs, and the clock check itself was not run on them.
+
+=============================  ==============  ==============  ==============
+Figure                         G, seed 1       seed 2          seed 3
+=============================  ==============  ==============  ==============
+register skew at SS            26.5 ps         42.7 ps         30.2 ps
+setup at SS, flow extraction   (signed off     +0.6 ps         +28.0 ps
+                               +30.7 ps)
+standard-cell leakage, SS      170.4 uW        184.5 uW        164.6 uW
+SLVT cells                     764             963             528
+hold cells                     4,088           3,781           3,610
+=============================  ==============  ==============  ==============
+
+At seed 2 the registers spread over 42.7 ps, over the clock check's 41.6 ps. The late end is the
+gather unit's gates of ``u_column_high`` (+20 ps from the mean) and sorter leaves (+14 ps), the
+early end the output stage's entry gate (-13.5 ps) and the ingest unit's second entry gate (-12.8
+ps). The same settings therefore keep the registers within 41.6 ps at two seeds of three, and
+leakage stays under 2.1's 185.1 uW at all three, at seed 2 by 0.6 uW. The shipped database is seed
+1's; a placement at another seed
+would have to be judged on its own clock check before it could stand in for it.
+
 Not run
 -------
 
-- One placement of each layout was made. The scatter of 3.0's settings over seeds is in run 41, and
-  that of 3.2's final settings was not measured.
+- One placement of each of the layouts A to F was made. The scatter of 3.0's settings over seeds
+  is in run 41, and that of G's above; the seed runs were not signed off.
 - B was not signed off, and its hold cells were not counted before its database was replaced.

@@ -177,8 +177,9 @@ Open items of release 3.2:
 - The deeper tree puts the ingest unit's gated registers at the registers' mean, where 3.0's tree held
   them 19 to 24 ps ahead of it, and the paths from the `vox_` ports took 2,200 hold cells. Hold cells
   fell only from 4,137 to 4,088.
-- One placement was made of each layout; the scatter of 3.2's final settings over seeds was not
-  measured.
+- The skew margin rests on the placement: 3.2's settings at seeds 2 and 3 spread the registers over
+  42.7 and 30.2 ps, so seed 2 would fail the clock check's 41.6 ps, with the gather unit's high
+  column gates 20 ps late; its leakage is 184.5 uW, 0.6 uW under 2.1's (run 42, flow runs).
 - The input hold arcs at FF grow by up to 11 ps (`ring_rst_n`) with the longer clock tree
   (integration notes).
 - Carried: the surviving control mutant 108, the stuck-at faults of the spare gates (not run), the

@@ -179,8 +179,7 @@ gather unit's gates of ``u_column_high`` (+20 ps from the mean) and sorter leave
 early end the output stage's entry gate (-13.5 ps) and the ingest unit's second entry gate (-12.8
 ps). The same settings therefore keep the registers within 41.6 ps at two seeds of three, and
 leakage stays under 2.1's 185.1 uW at all three, at seed 2 by 0.6 uW. The shipped database is seed
-1's; a placement at another seed
-would have to be judged on its own clock check before it could stand in for it.
+1's; a placement at another seed would have to be judged on its own clock check before it could stand in for it.
 
 Not run
 -------

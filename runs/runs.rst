@@ -459,3 +459,15 @@ routing can fill.
      - 0 router violations, 0 DRC beyond a stock block's
      - 46,399 synthesised, 55,939 placed (G)
      - 8,649.7 um2 (G)
+   * - 43 release 3.2 make signoff
+     - 65e9efc
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS on 1.0 to 3.1 and 3.2, SIGNOFF OPEN on
+       4.0 (power goal listed); own checks passed but 4.0's one listed clock item; 1.0 to 4.0
+       byte-identical to run 40 and 3.2 to run 42; CI 18.1 minutes
+     - +30.7 ps (3.2)
+     - 0
+     - +9.2 ps (3.2)
+     - as run 42 (3.2)
+     - 0 router violations, 0 DRC beyond a stock block's
+     - 55,939 (3.2)
+     - 8,649.7 um2 (3.2)

@@ -26,6 +26,24 @@ buffers, with the record macros on top of them, on the south edge.
 
 ## Status
 
+Release 3.2, release 3.1's function built again from synthesis with 3.0's 12 macros and laid out
+for margin on drop, register skew and leakage, is signed off and is the release that integration
+takes. `signoff run` on its database gives SIGNOFF PASS spu_1g2_margin: power 110.97 mW against the
+goal of 111.0 mW, setup +30.7 ps at SS, hold +9.2 ps at FF, drop VDD 1.97% and VSS 1.84% against
+the goal of 2.2%, with its `frozen` table on 3.1's routed DEF (run 42). Release 3.2 is commit
+65e9efc: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt and signed
+off releases 1.0 to 3.1 as before (SIGNOFF PASS, records compared, every own check passed),
+rebuilt 4.0 (SIGNOFF OPEN on its listed power goal, every own check passed but its listed clock
+item), then signed off release 3.2, built from synthesis in the same checkout and build folder by
+`make GRADE=1g2_margin views eq` beside 4.0's sign-off (SIGNOFF PASS, record compared, every own check
+passed), so the run ended with a failure on 4.0's listed items alone (run 43, 335 minutes).
+The databases of 1.0 to 4.0 were byte-identical (sha256) to run 40's, and 3.2's routed DEF to run
+42's. The commits after 65e9efc change only documents and run records. CI (`.ci/run` in a fresh
+clone of d71fe10 with an empty HOME, nothing else running) passed 9 of 9 steps in 18.1 minutes,
+under the 20 minutes aimed at (run 43). The open items of 3.2 are in its section below: a power
+margin of 0.03 mW, register skew that depends on the placement (42.7 ps at one of three seeds),
+and the hold cells on the input paths.
+
 Release 4.0, the feature slots in eight 256x128 macros, is not signed off. `signoff run` on its
 database gives SIGNOFF OPEN (run 39): every check passes but the power goal of 111.0 mW, which it
 misses at 125.17 mW, because each macro instance draws 3.36 mW of Liberty clock pin energy and
@@ -36,8 +54,8 @@ empty build folder, rebuilt and signed off releases 1.0 to 3.1 as before (SIGNOF
 compared, every own check passed, databases byte-identical to run 37's), then built release 4.0 from
 synthesis and signed it off with its record compared (SIGNOFF OPEN on the listed power goal), and
 its own checks passed but the listed clock item, so the run ended with a failure (run 40, 172
-minutes). Its database was byte-identical to run 39's. The commits after 3a07ca7 change only
-documents, run records and the README picture. CI (`.ci/run` in a fresh clone of 863cc0d with an
+minutes). Its database was byte-identical to run 39's, and again in run 43. The commits after
+3a07ca7 change only documents, run records and the README picture. CI (`.ci/run` in a fresh clone of 863cc0d with an
 empty HOME, nothing else running) passed 9 of 9 steps in 12.1 minutes, under the 20 minutes aimed
 at (run 40).
 

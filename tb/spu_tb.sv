@@ -1259,9 +1259,9 @@ module spu_tb;
         queue_tile(256, COORD_DISTINCT, FEAT_RANDOM, 3'b111, 0, 0);
       wait_drained(20000);
       cycles_per_tile = tile_rate(base, WORKLOAD_TILES);
-      // A child takes 64 / lanes cycles, so 64 lanes give about 265 to 272 cycles a tile and 32 lanes
-      // about twice that. The measured period tells the two settings apart.
-      lanes = (cycles_per_tile <= 400.0) ? 64 : 32;
+      // The lane count comes from the build, never from the period under test, so that a slow build fails.
+      lanes = 64;
+      void'($value$plusargs("reduce_lanes=%d", lanes));
       $display("FIGURE tile_cycles %0.2f", cycles_per_tile);
       $display("FIGURE reduce_lanes %0d", lanes);
       $display("FIGURE peak_start_ns %0.3f", tile_first_time[base + 1]);

@@ -648,8 +648,8 @@ generated from the abstract by ``flow/pin_table.py``.
 Clocks and resets
 -----------------
 
-- ``clk`` (889 ps, 833 ps in releases 2.0 and 2.1) enters on the north edge between the two feature columns, and ``ring_clk``
-  (4.0 ns) on the west edge. The two are asynchronous, and neither is divided or generated inside.
+- ``clk`` (889 ps, 833 ps from release 2.0 on) enters on the north edge between the two feature
+  columns, and ``ring_clk`` (4.0 ns) on the west edge. The two are asynchronous, and neither is divided or generated inside.
 - ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time after power-up. Each is
   synchronised in its own domain and must be held low for at least four cycles of its own clock.
 - At power-up both must be asserted, and ``rst_n`` must stay low until ``ring_rst_n`` has been low
@@ -657,7 +657,7 @@ Clocks and resets
   core can take a stride transfer.
 - Boot order is free. The first tile is keyed with the written strides when the host's STRIDE
   write completes before the unit's core reset ends. A write made later reaches the core within the
-  stride propagation bound (42.7 ns), and the gather unit must not send a tile meant for the new
+  stride propagation bound (42.0 ns at 833 ps), and the gather unit must not send a tile meant for the new
   strides before then. After a core reset, ``vox_ready`` stays low until the ring is out of reset
   and the core has its strides.
 - A core reset drops the tile in flight. The gather unit must restart at a tile boundary, because

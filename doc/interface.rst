@@ -11,7 +11,7 @@ Ports
 ==================  ===  =====  =====  ========  ============================================================
 Port                Dir  Width  Side   Clock     Meaning
 ==================  ===  =====  =====  ========  ============================================================
-``clk``             in   1      north            core clock, 889 ps
+``clk``             in   1      north            core clock, 833 ps (889 ps in releases 1.0 and 1.1)
 ``rst_n``           in   1      north  clk       core reset, active low, synchronised inside
 ``vox_valid``       in   1      north  clk       a child is offered
 ``vox_ready``       out  1      north  clk       the unit can take a child, from a register
@@ -28,7 +28,7 @@ Port                Dir  Width  Side   Clock     Meaning
 ``map_ready``       in   1      south  clk       the neighbour can take the record (drives the output stage's load enables)
 ``map_data``        out  32     south  clk       map record
 ``map_last``        out  1      south  clk       last child of the tile
-``ring_clk``        in   1      west             ring clock, 4.0 ns, asynchronous to ``clk``
+``ring_clk``        in   1      west             ring clock, 4.0 to 6.6 ns, asynchronous to ``clk``
 ``ring_rst_n``      in   1      west   ring_clk  ring reset, active low, synchronised inside
 ``ring_in_valid``   in   1      west   ring_clk  a flit arrives from the previous unit
 ``ring_in_data``    in   16     west   ring_clk  flit
@@ -245,30 +245,38 @@ synchroniser. We derive the bounds below from one rule. A level that one domain 
 register that acts on it in the other domain within three cycles of the receiving clock (the two
 synchroniser flops and the acting register), or four when the first flop goes metastable and
 resolves to the old value. One handshake makes four such crossings, two each way. C is a core
-cycle (0.889 ns) and R a ring cycle (4.0 ns), and each bound is given with the allowance for
-metastability, then without it.
+cycle (0.833 ns) and R a ring cycle (4.0 ns), and each bound is given with the allowance for
+metastability, then without it. Bounds after a reset count from its edge 2' (section "Resets at
+the ports").
 
 - **Stride propagation.** The ring offers its STRIDE register continuously, starting a new
   transfer whenever the last one has closed. The worst case is a write that lands at the very edge
   at which a transfer is loaded with the old value. That transfer must close (8R + 8C) before the
   next one loads the new value, and the core takes it up to 4C later. So the core holds the new
-  strides at most 8R + 12C (42.7 ns) after the ring edge that takes the write's third flit, or
-  6R + 9C (32.0 ns) without metastability. A tile whose first beat transfers at a later edge is
+  strides at most 8R + 12C (42.0 ns) after the ring edge that takes the write's third flit, or
+  6R + 9C (31.5 ns) without metastability. A tile whose first beat transfers at a later edge is
   keyed with them.
 - **Strides after a core reset.** The transfer on offer may take up to 4R + 4C to appear, the core
   discards it, a full handshake (8R + 8C) brings the next one, and ``vox_ready`` rises one core
   cycle after the core takes it. With the ring out of reset, ``vox_ready`` therefore rises at most
-  12R + 13C (59.6 ns) after the core reset ends, and never sooner than about 4R.
+  12R + 13C (58.8 ns) after the core reset ends, or 9R + 10C (44.3 ns) without metastability, and
+  never sooner than R + 2C, which it reaches when the reset cut short a handshake whose transfer the
+  core had already taken. If a ring reset falls in that wait, the same bound counts from the ring
+  reset's edge 2'.
 - **Snapshot age.** The core loads a snapshot, the ring captures it at most 4R later, and the next
   snapshot is loaded only after the acknowledge has risen and fallen (a further 4C + 4R + 4C) and is
   captured 4R after that. A read can fall just before that capture, so the snapshot it returns was
   taken less than 12R + 8C before the ring edge that takes the read's data-low flit. Adding the
   three-cycle counting delay, a read includes every event that happened more than 12R + 11C
-  (57.8 ns) before that edge, or 9R + 9C (44.0 ns) without metastability, and no event after it.
+  (57.2 ns) before that edge, or 9R + 9C (43.5 ns) without metastability, and no event after it.
+  After a ring reset the ring first captures the snapshot that waited through it, which can be
+  older. The next one arrives at most 9R + 8C (42.7 ns) after the ring reset's edge 2', or 7R + 6C
+  (33.0 ns) without metastability, and the bound holds from then on.
 - **Snapshots around a core reset.** The snapshot register has no reset, and the core loads no new
   snapshot from its reset until 16 core cycles after it ends. That covers a ring capture of a
   request that the reset cut short, for ring periods up to 6.6 ns. The first snapshot of the cleared
-  counters reaches the ring at most 20C + 4R (33.8 ns) after the core reset ends.
+  counters reaches the ring at most 20C + 4R (32.7 ns) after the core reset ends, or 20C + 3R
+  (28.7 ns) without metastability.
 
 Resets at the ports
 -------------------
@@ -344,4 +352,5 @@ Where requests meet
    * - ring reset alone during a handshake
      - The held stride and snapshot registers keep their values until their handshakes close. The
        core keeps its strides and waits with its snapshot request, and the ring offers the reset
-       strides as soon as its reset ends.
+       strides as soon as its reset ends. The core holds the reset strides within the stride
+       propagation bound, counted from the ring reset's edge 2'.

@@ -209,48 +209,53 @@ sign-off's bench (``test=workload``, seed 1; the two simulators draw different t
 
 **Partial tiles.** The two slots are fixed, and each tile holds its slot for its ingest, the run
 write-out, the tree depth and its reads, so tiles smaller than 256 run below one child a cycle. The
-model gives the following for 40 tiles of one size back to back.
+RTL gives the following for 40 tiles of one size back to back, timed from the second tile's first
+beat to the last tile's as the workload run times full tiles (release 3.2's RTL, 833 ps, seed 1,
+run 44).
 
 ========  ===============  ==================
 Children  Cycles per tile  Children per cycle
 ========  ===============  ==================
-1         5.9              0.170
-2         6.9              0.290
-4         8.9              0.450
-8         12.9             0.621
-16        20.9             0.766
-17        27.7             0.613
-20        29.3             0.683
-24        31.3             0.766
-32        36.9             0.867
-33        43.7             0.755
-48        52.9             0.908
-49        60.0             0.816
-64        68.9             0.929
-65        76.0             0.856
-96        101.1            0.949
-128       133.2            0.961
-129       140.4            0.919
-192       197.0            0.975
-240       245.0            0.980
-241       252.1            0.956
-248       255.6            0.970
-255       260.1            0.980
-256       261.0            0.981
+1         5.8              0.174
+2         7.0              0.286
+4         9.0              0.444
+8         13.0             0.615
+16        21.0             0.762
+17        29.5             0.576
+20        31.0             0.645
+24        33.0             0.727
+32        37.0             0.865
+33        45.5             0.725
+48        53.0             0.906
+49        61.8             0.793
+64        69.0             0.927
+65        77.8             0.836
+96        101.2            0.949
+128       133.0            0.962
+129       142.2            0.907
+192       197.2            0.974
+240       245.1            0.979
+241       253.8            0.949
+248       257.3            0.964
+255       260.6            0.978
+256       261.1            0.980
 ========  ===============  ==================
 
 A tile of k children takes about k + 5 cycles when k is at most 16 or a multiple of 16. Just above
-a multiple of 16 (k = 16r + 1) a tile takes about 6 cycles more, and the excess shrinks as its last
+a multiple of 16 (k = 16r + 1) a tile takes about 8 cycles more, and the excess shrinks as its last
 run fills, so the rate against size is a sawtooth with its teeth at 16r + 1. In such a tile the
-last full run is still being written to the key store after the last record, and the tile closes
-only when that write ends, up to 12 cycles later.
+last full run waits a cycle in the run sorter, is written to the key store after the last record,
+and the tile closes only when no bank is writing, up to 15 cycles later. A lone tile of 17 children
+gives its first parent 31 cycles after its last beat, against 16 for a tile of 16. The cycle model
+closes such a tile before its last run is written, so it gives about 2 cycles a tile less than the
+RTL at these sizes.
 
 **A small tile among full ones.** A small tile after a full one takes the slot that the full tile
 two before has just released, and the next full tile must wait for the other slot, which the
-previous full tile holds until its last read. With one small tile after every three full ones, the
-model finds that a tile of 1 to 240 children adds 255 to 257 cycles to the run, about one full
-period, whatever its size. The input then sees ``vox_ready`` low for about 265 - k cycles before the
-next full tile (245 cycles for 20 children), and for only one or two cycles before the small tile.
+previous full tile holds until its last read. With one small tile after every three full ones, a
+tile of 1 to 240 children adds about 261 cycles to the run, one full period, whatever its size. The
+input then sees ``vox_ready`` low for about 265 - k cycles before the next full tile (245 cycles for
+20 children), and for only one or two cycles before the small tile.
 
 **Map stream.** A tile holds its map store from its first map write to its last map read, 512.1
 cycles on average and 515 at most in the model. Counted from the hold alone, the two stores would
@@ -270,8 +275,8 @@ k    N = 4        N = 8        N = 16       N = 32
 ===  ===========  ===========  ===========  ============
 
 So full tiles keep the unhindered period with up to about 4 cycles of map hold-off a tile on
-average, and the 272-cycle target with up to 16. An isolated hold-off of 8 cycles costs nothing. Beyond the allowance, each cycle of hold-off becomes a cycle of input stall, and nothing
-is lost.
+average, and about 272 cycles, n + H, with 16. An isolated hold-off of 8 cycles costs nothing.
+Beyond the allowance, each cycle of hold-off becomes a cycle of input stall, and nothing is lost.
 
 **Parent stream.** The gather stops issuing once the output buffer and the output stage hold more
 than 60 parents, because up to six parents are still in flight behind that decision (64 + 2 - 6 =
@@ -611,8 +616,8 @@ every port in scan shift                     both      5.0 ns    10000 - 5000 - 
 ===========================================  ========  ========  ==========================================
 
 The 417 ps behind ``par_ready`` and ``map_ready`` is what their paths to the output stages' load
-enables may take. ``scan_in`` is also timed against ``ring_clk`` at 2.0 ns, because placement decides
-which chain begins on the ring's flops.
+enables may take. ``scan_in[7]``, whose chain begins on the ring's flops, is timed against
+``ring_clk`` at 2.0 ns instead.
 
 Every output comes straight from a register, and every input goes into a register through at most
 a load-enable multiplexer. The exception is ``par_ready`` and ``map_ready``, which drive the load

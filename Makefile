@@ -209,7 +209,7 @@ source: $(SOURCES)
 
 .PHONY: all synth floorplan power-sources place cts route finish views views-commit eco eq eq-synth signoff ci sim check-floorplan clean FORCE \
 	ci-design ci-eco ci-grade ci-reach ci-place ci-eq ci-early ci-check-floorplan ci-model check-scan check-xreset check-latency \
-	check-clocks check-vt check-lef check-views picture cell-classes power-split spare-table power-analysis leakage check-leakage
+	check-clocks check-vt check-lef check-views check-slow-ingest picture cell-classes power-split spare-table power-analysis leakage check-leakage
 
 # The release's views, then those of each metal-only change on it, then those of each grade, then
 # those of each change on a grade.
@@ -777,11 +777,31 @@ check-wrong-bank: $(SOURCES)
 		echo "WRONG BANK PASS: the workload run fails at channel $$channel ($$log)"; \
 	else echo "FAIL wrong bank: the workload run did not fail on channels 16 to 31 (exit $$status, $$log)"; exit 1; fi
 
+# SLOW INGEST
+# With the ingest taking a beat only every other cycle, a tile takes about twice the throughput
+# limit at the build's 64 lanes, and the bench's workload run must fail on it.
+.PHONY: check-slow-ingest
+SLOW_INGEST_DIR := $(CHECK_DIR)/slow_ingest
+SLOW_INGEST_PATCH := tests/cases/slow_ingest.patch
+SLOW_INGEST_ROOT := $(if $(VARIANT),$(SOURCE_DIR),.)
+
+check-slow-ingest: $(SOURCES)
+	@rm -rf $(SLOW_INGEST_DIR) && mkdir -p $(SLOW_INGEST_DIR)
+	@cp -r $(SLOW_INGEST_ROOT)/rtl $(SLOW_INGEST_ROOT)/tb $(SLOW_INGEST_DIR)/
+	@patch -s -d $(SLOW_INGEST_DIR) -p1 < $(SLOW_INGEST_PATCH)
+	@log=$(SLOW_INGEST_DIR)/workload.log; \
+	$(SIM_RUN) $(addprefix $(SLOW_INGEST_DIR)/,$(patsubst $(SOURCE_DIR)/%,%,$(RTL) $(BENCH))) --top spu_tb --seed 1 \
+		+test=workload +seed=1 +period_ns=$(PERIOD_NS) > $$log 2>&1 && status=0 || status=$$?; \
+	line=$$(grep -m 1 '^ERROR .*throughput: .* cycles a full tile at 64 lanes, above 272 at full width' $$log || true); \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then \
+		echo "SLOW INGEST PASS: $${line#*test=workload: } ($$log)"; \
+	else echo "FAIL slow ingest: the workload run did not fail on its throughput at 64 lanes (exit $$status, $$log)"; exit 1; fi
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks of what it does not measure; each runs
 # whatever failed before it, so that one failure hides no other. A metal-only change also proves its
 # final netlist against its RTL and finds its starting database different from that RTL.
-OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views \
+OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views check-slow-ingest \
 	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage) $(if $(ECO_NAME),eq-final eq-base-differs) \
 	$(if $(filter 1g2_slot128,$(GRADE)),check-wrong-bank)
 
@@ -826,6 +846,7 @@ ci:
 
 ci-design:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF) --out build/signoff-ci -j $(SIM_THREADS)
+	$(MAKE) --no-print-directory check-slow-ingest
 
 ci-place: place
 
@@ -853,7 +874,8 @@ ci-eco:
 	exit $$status
 
 # Each grade's patched RTL and bench, and for the newest layout its flow through global placement
-# with the early sign-off, the equivalence of its placed netlist, and its floorplan and scan check.
+# with the early sign-off, the equivalence of its placed netlist, its floorplan and scan check, and
+# the slow-ingest check.
 ci-grade:
 	@status=0; for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade source \
@@ -867,6 +889,7 @@ ci-grade:
 		|| status=1; \
 		$(MAKE) --no-print-directory GRADE=$$grade eq || status=1; \
 		$(MAKE) --no-print-directory GRADE=$$grade check-floorplan || status=1; \
+		$(MAKE) --no-print-directory GRADE=$$grade check-slow-ingest || status=1; \
 	done; exit $$status
 
 ci-model:

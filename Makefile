@@ -844,9 +844,13 @@ CI_LAYOUT_GRADES := 1g2_margin
 ci:
 	@bash .ci/run
 
+# The release's bench, a slowed copy that must fail on its throughput, and the latency check, which
+# times parents from the feature read because the bench counts them from the map stream, which the
+# design moves too.
 ci-design:
 	signoff run $(CONFIG) --only $(CI_SIGNOFF) --out build/signoff-ci -j $(SIM_THREADS)
 	$(MAKE) --no-print-directory check-slow-ingest
+	$(MAKE) --no-print-directory check-latency
 
 ci-place: place
 
@@ -874,8 +878,8 @@ ci-eco:
 	exit $$status
 
 # Each grade's patched RTL and bench, and for the newest layout its flow through global placement
-# with the early sign-off, the equivalence of its placed netlist, its floorplan and scan check, and
-# the slow-ingest check.
+# with the early sign-off, the equivalence of its placed netlist, its floorplan and scan check, the
+# slow-ingest check and the latency check.
 ci-grade:
 	@status=0; for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade source \
@@ -890,6 +894,7 @@ ci-grade:
 		$(MAKE) --no-print-directory GRADE=$$grade eq || status=1; \
 		$(MAKE) --no-print-directory GRADE=$$grade check-floorplan || status=1; \
 		$(MAKE) --no-print-directory GRADE=$$grade check-slow-ingest || status=1; \
+		$(MAKE) --no-print-directory GRADE=$$grade check-latency || status=1; \
 	done; exit $$status
 
 ci-model:

@@ -153,7 +153,10 @@ VIEW_SDC_shift := constraints/$(DESIGN)_views_shift.sdc
 # FLOW SETTINGS
 # A grade's settings are read after the release's and change only what they name. A grade in the
 # release's outline copies the release's pins, which the metal-only changes keep. A grade in an
-# outline of its own places its pins again in the release's order on each edge.
+# outline of its own places its pins again in the release's order on each edge. The release copies
+# its own pins from RELEASE_PINS, because placing them again follows the netlist, and a new
+# synthesis would move every release's pins.
+RELEASE_PINS := flow/$(DESIGN)_pins.def
 GRADE_SETTINGS := $(if $(GRADE),flow/settings_$(GRADE).tcl)
 # A grade in another grade's outline copies that grade's pins and shares its bumps and tables.
 OWN_OUTLINE_GRADES := 1g2_compact
@@ -161,7 +164,7 @@ OUTLINE_OF_1g2_slot128 := 1g2_compact
 OUTLINE_OF_1g2_margin := 1g2_compact
 OUTLINE_GRADE := $(or $(OUTLINE_OF_$(GRADE)),$(filter $(OWN_OUTLINE_GRADES),$(GRADE)))
 PIN_SOURCE_DIR := $(if $(OUTLINE_OF_$(GRADE)),build/$(DESIGN)_$(OUTLINE_OF_$(GRADE)),$(RELEASE_DIR))
-export PIN_SOURCE_DEF := $(if $(filter-out $(OWN_OUTLINE_GRADES),$(GRADE)),$(PIN_SOURCE_DIR)/2_floorplan.def)
+export PIN_SOURCE_DEF := $(if $(GRADE),$(if $(filter-out $(OWN_OUTLINE_GRADES),$(GRADE)),$(PIN_SOURCE_DIR)/2_floorplan.def),$(RELEASE_PINS))
 export PIN_ORDER_DEF := $(if $(filter $(OWN_OUTLINE_GRADES),$(GRADE)),$(RELEASE_DIR)/2_floorplan.def)
 
 # The bump feed points of the grid, committed for sign-off, and their table in the notes.
@@ -384,6 +387,17 @@ views: $(FINAL) $(VIEW_LIBS) $(VIEW_SDCS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 VIEW_COMMIT_DIR := views$(if $(VARIANT),/$(VARIANT))
 
 PIN_TABLE := doc/pin_table$(if $(OUTLINE_GRADE),_$(OUTLINE_GRADE)).rst
+
+# The release's pins, from the PINS section of a floorplan DEF (PIN_DEF, by default the release's).
+PIN_DEF ?= $(RELEASE_DIR)/2_floorplan.def
+
+.PHONY: pins-commit
+pins-commit:
+	@test -z "$(GRADE)$(ECO_NAME)" || { echo "pins-commit writes the release's pins: run it without GRADE or ECO_NAME"; exit 1; }
+	@grep -q '^END PINS' $(PIN_DEF) || { echo "no PINS section in $(PIN_DEF)"; exit 1; }
+	@{ echo "# Written by make pins-commit from the PINS section of a floorplan DEF of the release. Do not edit."; \
+		sed -n '/^PINS [0-9]* ;/,/^END PINS/p' $(PIN_DEF); } > $(RELEASE_PINS)
+	@echo "$(RELEASE_PINS): $$(grep -c '+ PLACED' $(RELEASE_PINS)) pins"
 
 views-commit: $(VIEW_LIBS) $(BUILD_DIR)/$(DESIGN)_pins.rst
 	@cp $(BUILD_DIR)/$(DESIGN)_pins.rst $(PIN_TABLE)

@@ -267,7 +267,7 @@ proc reaches_port {net port} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
           lappend further [[[$iterm getInst] findITerm Y] getNet]
         }
       }
@@ -290,7 +290,7 @@ proc scan_successors {net} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
           lappend found $iterm
-        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           lappend further [[$inst findITerm Y] getNet]
         }
       }

@@ -10,9 +10,11 @@ proc location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Repair may put buffers or a pair of inverters between two flops of a chain.
+# Repair may put buffers or a pair of inverters between two flops of a chain, and takes the kit's
+# clock inverters (CKINVDC) for data nets too.
 proc is_repeater {inst} {
-  expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}
 }
 
 # The next register of a chain behind a net, through repeaters: a scan flop's SI, a lockup latch's

@@ -625,14 +625,15 @@ power-analysis:
 
 # Leakage by threshold flavour at SS and FF on the final database. Release 2.1 may not leak more than
 # release 2.0 at either corner. Release 3.0's is reported against 2.1's. Release 4.0 may not leak
-# more than 3.0 at SS, and its FF figure is reported. Release 3.2 may not leak more than 2.1 at SS.
+# more than 3.0 at SS, and its FF figure is reported. Release 3.2 may not leak more than release 2.1
+# as released, 185.074 uW at SS (2.1's database of 3371fc2), since the 2.1 that this commit builds is
+# another database.
 LEAKAGE_BASE_1g2_lp := build/$(DESIGN)_1g2
 LEAKAGE_BASE_1g2_compact := build/$(DESIGN)_1g2_lp
 LEAKAGE_REPORTED_1g2_compact := --report-only
 LEAKAGE_BASE_1g2_slot128 := build/$(DESIGN)_1g2_compact
 LEAKAGE_REPORTED_1g2_slot128 := --held slow
-LEAKAGE_BASE_1g2_margin := build/$(DESIGN)_1g2_lp
-LEAKAGE_REPORTED_1g2_margin := --held slow
+LEAKAGE_LIMIT_1g2_margin := --limit slow=185.074
 LEAKAGE_REPORT := $(REPORT_DIR)/leakage.tsv
 
 $(LEAKAGE_REPORT): $(BUILD_DIR)/5_final.odb flow/leakage.tcl
@@ -643,9 +644,13 @@ leakage: $(LEAKAGE_REPORT)
 	@cat $<
 
 check-leakage: $(LEAKAGE_REPORT)
+ifneq ($(LEAKAGE_LIMIT_$(GRADE)),)
+	@python3 checks/leakage_compare.py $(LEAKAGE_LIMIT_$(GRADE)) $<
+else
 	@test -n "$(LEAKAGE_BASE_$(GRADE))" || { echo "FAIL leakage: no earlier release to compare with"; exit 1; }
 	@$(MAKE) --no-print-directory GRADE=$(patsubst build/$(DESIGN)_%,%,$(LEAKAGE_BASE_$(GRADE))) leakage > /dev/null
 	@python3 checks/leakage_compare.py $(LEAKAGE_REPORTED_$(GRADE)) $(LEAKAGE_BASE_$(GRADE))/reports/leakage.tsv $<
+endif
 
 check-clocks: $(BUILD_DIR)/5_final.odb
 	$(call layout,views,checks/clock_report.tcl,check_clocks)
@@ -816,7 +821,7 @@ check-slow-ingest: $(SOURCES)
 # whatever failed before it, so that one failure hides no other. A metal-only change also proves its
 # final netlist against its RTL and finds its starting database different from that RTL.
 OWN_CHECKS := check-floorplan check-vt check-clocks check-latency check-scan check-xreset check-lef check-views check-slow-ingest \
-	$(if $(LEAKAGE_BASE_$(GRADE)),check-leakage) $(if $(ECO_NAME),eq-final eq-base-differs) \
+	$(if $(LEAKAGE_BASE_$(GRADE))$(LEAKAGE_LIMIT_$(GRADE)),check-leakage) $(if $(ECO_NAME),eq-final eq-base-differs) \
 	$(if $(filter 1g2_slot128,$(GRADE)),check-wrong-bank)
 
 # Reports for the run records: the ring's slack, and what a metal-only change rerouted.

@@ -22,8 +22,30 @@ def read(path):
     return table
 
 
+def held_to_limits(arguments):
+    limits = {}
+    while "--limit" in arguments:
+        index = arguments.index("--limit")
+        corner, value = arguments[index + 1].split("=")
+        limits[corner] = float(value)
+        del arguments[index:index + 2]
+    (after_path,) = arguments
+    after = read(after_path)
+    failures = 0
+    for corner, limit in limits.items():
+        total = sum(after[(corner, flavour)][1] for flavour in CELL_FLAVOURS)
+        passed = total <= limit
+        failures += not passed
+        print(f"{'PASS' if passed else 'FAIL'} leakage_{corner} standard cells {total:.3f} uW, at most {limit:.3f} uW")
+    print(f"leakage: {len(limits) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
 def main():
     arguments = sys.argv[1:]
+    # A fixed figure of an earlier release's database, where the database built beside is another.
+    if "--limit" in arguments:
+        return held_to_limits(arguments)
     report_only = "--report-only" in arguments
     held = ("slow", "fast")
     if "--held" in arguments:

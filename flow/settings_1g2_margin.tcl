@@ -20,8 +20,3 @@ set dense_strap_roles {record_low record_high map0 map1}
 # its leaf, as on release 4.0, whose tree spread its registers over 39.3 ps.
 set clock_tree_options {}
 set macro_clock_overshoot 30
-
-# USEFUL SKEW
-# The early macros' advance covers their hold time and the hold uncertainty at FF. With the 10%
-# derate on their check arcs the hold time is 55 ps, not the 50 ps that 3.0's 90 ps was set for.
-set macro_clock_advance 98            ;# ps at SS ahead of the leaves

@@ -17,7 +17,7 @@ if {![info exists clock_skew_limit]} {
 set clock_wire_layer M5
 
 # USEFUL SKEW
-# About a macro's hold time at FF (50 ps with its 10% derate) and the hold uncertainty, at SS.
+# About a macro's hold time at FF (55 ps with its 10% derate) and the hold uncertainty, at SS.
 set late_macro_roles {key0 key1}
 set early_macro_roles [lmap {role master pattern} $macro_roles {
   if {$role in $late_macro_roles} continue

@@ -29,6 +29,12 @@ SDC      ``spu_func.sdc``, ``spu_shift.sdc``           constraints of each mode 
 notes, and the sign-off holds both equal to what ``make views`` builds. The copies must be
 refreshed whenever the database is rebuilt.
 
+The figures in the release sections below are those of each release's shipped database, at the
+commit that names the release. The macros' setup and hold checks carry their 10% derate from run 44
+on, and it reaches synthesis, so the current commit builds every release into a new database with
+the same pins. The models in ``views/`` are those of the new databases, and run 44 gives their
+figures and the shipped databases' timing with the derate.
+
 - The abstract blocks every layer from M1 to M9 over the whole die, so the chip routes over none of
   them. Signal pins sit on the die edge under the obstruction, and the supply pins are the block's
   61 VDD and 61 VSS straps on M9, where the bumps land. The M8 mesh is inside the obstruction.
@@ -48,8 +54,8 @@ ps. The wrapper takes every net that crosses the block's edge whole from the blo
 cell inside. On the release database (run 11) the largest difference was 1.7 ps: the models gave
 up to 1.7 ps more hold slack on ``scan_in`` and up to 0.6 ps less slack elsewhere, so we recommend
 2 ps of margin at the chip, or flat timing. None of the compared paths passes an SRAM. Paths through the SRAMs
-rest on their typical-only views, derated by 10% at both corners, and every figure that rests on
-them is an estimate.
+rest on their typical-only views, whose delays and setup and hold checks are derated by 10% at both
+corners, and every figure that rests on them is an estimate.
 
 Release 1.1
 -----------
@@ -592,7 +598,15 @@ Inputs            3.1         3.2
 ================  ==========  ==========
 
 A top that drove these inputs with 3.1's hold margin needs up to 11 ps more at FF on 3.2
-(``ring_rst_n``), and 10 ps more on ``vox_feat``.
+(``ring_rst_n``), and 10 ps more on ``vox_feat``. No port path ends at a macro, since every input
+goes into a register, so the check derate leaves these arcs as they are.
+
+The database that the current commit builds for 3.2 (run 44) is not the shipped one. Its models in
+``views/1g2_margin/`` give ``clk`` a minimum period of 806.6 ps at SS and ``ring_clk`` 864.3 ps, a
+mean insertion delay of 256.0 ps at SS, and input hold arcs at FF of up to 121.6 ps on
+``map_ready``, 102.4 on ``par_ready``, 115.5 on ``rst_n``, 42.6 on ``ring_rst_n``, 116.8 on
+``vox_coord``, 119.8 on ``vox_feat``, 113.0 on ``vox_last``, 110.2 on ``vox_valid`` and 112.6 on
+``scan_in``, up to 17 ps above 3.1's (``rst_n``).
 
 Power comes from the same workload as 3.1's (run 42):
 

@@ -122,8 +122,8 @@ output buffer, records    fakeram7_64x28    2      {last, mask, key} (41 bits) a
                                                    above.
 ========================  ================  =====  ===================================================
 
-The kit's SRAM views are typical only. Their timing arcs carry a 10% derate at every corner, and
-every figure that rests on them is an estimate.
+The kit's SRAM views are typical only. Their timing arcs, the delays and the setup and hold checks
+alike, carry a 10% derate at every corner, and every figure that rests on them is an estimate.
 
 Tile schedule
 -------------
@@ -1126,7 +1126,7 @@ floorplan's utilisation within the frozen outline is 53.39% (``make check-floorp
 
 Release 1.1 adds the REVISION register to the routed 1.0 layout by a metal-only change. Its RTL
 change is one case of the ring node's read multiplexer, kept as a patch in ``eco/`` beside the
-frozen RTL, so that ``make`` still rebuilds release 1.0 exactly and then applies the change.
+frozen RTL, so that ``make`` rebuilds release 1.0 from the frozen RTL and then applies the change.
 
 Release 2.0 is the 1.2 GHz grade. Its RTL is the frozen RTL with the patch of release 1.1 and the
 grade's own patch in ``grade/`` (the eight revision inverters and base revision 2), synthesised at

@@ -471,3 +471,16 @@ routing can fill.
      - 0 router violations, 0 DRC beyond a stock block's
      - 55,939 (3.2)
      - 8,649.7 um2 (3.2)
+   * - 44 macro check derate
+     - 3c247cf, f0aa37b (3.2)
+     - shipped databases timed with the derate: every slack positive, 4.0's hold +3.3 ps under its
+       goal; ``make signoff`` at this commit: SIGNOFF PASS on 1.0, 1.1 and 2.0, misses of 2.1,
+       3.0, 3.1 and 4.0 listed; release pins from ``flow/spu_pins.def``; scan chains followed
+       through clock inverters; 3.2 built here OPEN on power (111.05 mW)
+     - +27.7 ps (3.2)
+     - 0
+     - +9.1 ps (3.2)
+     - not read
+     - 0 router violations, 0 DRC beyond a stock block's
+     - 55,499 (3.2)
+     - 8,679.1 um2 (3.2)

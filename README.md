@@ -26,30 +26,42 @@ buffers, with the record macros on top of them, on the south edge.
 
 ## Status
 
+The SRAM macros' setup and hold checks now carry the 10% derate of their typical-only views, as
+the specification counts them, and every release was timed again with it (run 44). The databases
+released at the commits below keep positive slack in both modes at every corner. Where the worst
+path ends at a macro input, setup fell by 5 ps: releases 1.0 and 1.1 +41.4 ps, 2.0 +27.9 ps, 3.0
+and 3.1 +26.4 ps and 3.2 +28.8 ps, while 2.1 keeps +27.6 ps. Hold is unchanged but on 4.0, whose
+hold falls to +3.3 ps at the high feature buffer's write data, under its goal of +5 ps. Every other
+goal of the released databases holds.
+
+The derate reaches synthesis, so at this commit `make` builds every release into a new database.
+Each keeps its release's pins, which the release floorplan copies from `flow/spu_pins.def`.
+`make signoff` on those databases (run 44) signed off 1.0, 1.1 and 2.0 again (SIGNOFF PASS, every
+own check passed). The new databases of 2.1, 3.0, 3.1 and 4.0 miss goals and own checks, and
+each miss stands with its figure in `signoff/pending`. 2.1 draws 111.32 mW with hold +2.9 ps, 3.0
+and 3.1 have setup +15.9 ps and a register skew of 65.4 ps, 3.1's change needs two V5 vias, and 4.0
+has hold +3.9 ps. Those releases stay as released at the commits that name them.
+
 Release 3.2, release 3.1's function built again from synthesis with 3.0's 12 macros and laid out
-for margin on drop, register skew and leakage, is signed off and is the release that integration
-takes. `signoff run` on its database gives SIGNOFF PASS spu_1g2_margin: power 110.97 mW against the
-goal of 111.0 mW, setup +30.7 ps at SS, hold +9.2 ps at FF, drop VDD 1.97% and VSS 1.84% against
-the goal of 2.2%, with its `frozen` table on 3.1's routed DEF (run 42). Release 3.2 is commit
-65e9efc: `make signoff` on it, in a clean checkout with an empty build folder, rebuilt and signed
-off releases 1.0 to 3.1 as before (SIGNOFF PASS, records compared, every own check passed),
-rebuilt 4.0 (SIGNOFF OPEN on its listed power goal, every own check passed but its listed clock
-item), then signed off release 3.2, built from synthesis in the same checkout and build folder by
-`make GRADE=1g2_margin views eq` beside 4.0's sign-off (SIGNOFF PASS, record compared, every own check
-passed), so the run ended with a failure on 4.0's listed items alone (run 43, 335 minutes).
-The databases of 1.0 to 4.0 were byte-identical (sha256) to run 40's, and 3.2's routed DEF to run
-42's. The commits after 65e9efc change only documents and run records. CI (`.ci/run` in a fresh
-clone of d71fe10 with an empty HOME, nothing else running) passed 9 of 9 steps in 18.1 minutes,
-under the 20 minutes aimed at (run 43). The open items of 3.2 are in its section below: a power
-margin of 0.03 mW, register skew that depends on the placement (42.7 ps at one of three seeds),
-and the hold cells on the input paths.
+for margin on drop, register skew and leakage, is signed off with the check derate and is the
+release that integration takes. Release 3.2 is the database of commit 65e9efc. The whole sign-off
+on it, in a checkout of 65e9efc with this commit's electrical constraints and bench put in place,
+gives SIGNOFF PASS spu_1g2_margin: power 110.97 mW against the goal of 111.0 mW, setup +28.8 ps at
+SS, hold +9.2 ps at FF, drop VDD 1.97% and VSS 1.84% against the goal of 2.2%, with its `frozen`
+table on 3.1's routed DEF (run 44). Its own checks passed in run 43 and were not run again. The
+database that this commit builds for 3.2 is another, since the derate enters every stage of the
+flow. `signoff run` on it gives SIGNOFF OPEN spu_1g2_margin on its power goal alone, 111.05 mW,
+listed in `signoff/pending`, with setup +27.7 ps, hold +9.1 ps and every own check passed (run
+44). CI (`.ci/run` in a fresh clone of f0aa37b with an empty HOME, beside a sign-off run) passed 9
+of 9 steps in 14.4 minutes (run 44). The commits after f0aa37b change documents, run records and
+one comment in `flow/closing.tcl`.
 
 Release 4.0, the feature slots in eight 256x128 macros, is not signed off. `signoff run` on its
 database gives SIGNOFF OPEN (run 39): every check passes but the power goal of 111.0 mW, which it
 misses at 125.17 mW, because each macro instance draws 3.36 mW of Liberty clock pin energy and
 leakage besides its stated figure and 4.0 has four more instances than 3.0. That goal and one item
-of the project's clock check, a macro clock pin 3.0 ps after the latest register, stand in
-`signoff/pending`. Release 4.0 is commit 3a07ca7: `make signoff` on it, in a clean checkout with an
+of the project's clock check, a macro clock pin 3.0 ps after the latest register, stood in
+`signoff/pending` until run 44, which lists the misses of the database built at this commit. Release 4.0 is commit 3a07ca7: `make signoff` on it, in a clean checkout with an
 empty build folder, rebuilt and signed off releases 1.0 to 3.1 as before (SIGNOFF PASS, records
 compared, every own check passed, databases byte-identical to run 37's), then built release 4.0 from
 synthesis and signed it off with its record compared (SIGNOFF OPEN on the listed power goal), and
@@ -115,14 +127,18 @@ and `lp/`, applied to a copy in the build folder.
 
 ## Targets and results
 
-Each shipped database has its own column, each figure naming its run. Timing is at SS 0.63 V 100 C
+Each shipped database has its own column, each figure naming its run, and the first two rows give
+that database timed with the macros' check derate and the sign-off of the database that `make`
+builds for the release at this commit. Timing is at SS 0.63 V 100 C
 for setup and FF for hold, with 5% OCV, 27 ps and 8 ps uncertainty, and extracted parasitics. Power
-and IR drop are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate,
-and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
+and IR drop are at SS. Paths through the SRAMs rest on their typical-only views with a 10% derate on
+their delays and on their setup and hold checks, and the SRAM power on the stated per-macro figures and the views' Liberty power, so those figures
 are estimates.
 
 | Target | Limit | Release 1.1, 1.125 GHz | Release 2.0, 1.2 GHz | Release 2.1, 1.2 GHz for power | Release 3.0, compact outline | Release 3.1, metal change on 3.0 | Release 4.0, slot banks | Release 3.2, margin | Source |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock with the macros' check derate, shipped database | setup and hold slack at least 0 | setup +41.4 ps, hold +9.5 ps (run 44) | setup +27.9 ps, hold +6.7 ps (run 44) | setup +27.6 ps, hold +10.0 ps (run 44) | setup +26.4 ps, hold +9.3 ps (run 44) | setup +26.4 ps, hold +9.3 ps (run 44) | setup +34.9 ps, hold +3.3 ps, under its +5 ps goal (run 44) | setup +28.8 ps, hold +9.2 ps (run 44) | sign-off `slack` |
+| Database built at this commit, with the derate | SIGNOFF PASS | SIGNOFF PASS, every own check passed (run 44) | SIGNOFF PASS, every own check passed (run 44) | power 111.32 mW and hold +2.9 ps over their goals, three macro clocks early; listed (run 44) | setup +15.9 ps under its goal, register skew 65.4 ps; listed (run 44) | 3.0's misses and two V5 vias in the change; listed (run 44) | power 125.98 mW and hold +3.9 ps, two macro clocks early, leakage over 3.0's; listed (run 44) | power 111.05 mW against 111.0 mW; listed (run 44) | `make signoff` |
 | Core clock, `func` | 889 ps; 833 ps for 2.0 to 4.0 and 3.2 | setup +46.4 ps (SS), hold +9.5 ps (FF), runs 15 and 21 | setup +32.9 ps (SS), hold +6.7 ps (FF), runs 20 and 21 | setup +27.6 ps (SS), hold +10.0 ps (FF), runs 27 and 28 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 32 | setup +31.4 ps (SS), hold +9.3 ps (FF), run 36 | setup +34.9 ps (SS), hold +6.6 ps (FF), run 39 | setup +30.7 ps (SS), hold +9.2 ps (FF), run 42 | sign-off `slack` |
 | Ring clock, `func` | 4.0 ns | worst ring path +684.6 ps against the port budgets; flit register +1,650.8 ps (run 15) | worst ring path +608.5 ps against the port budgets; flit register +1,706.8 ps (run 20) | worst ring path +584.4 ps against the port budgets; flit register +1,733.8 ps (runs 27 and 28) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 32) | worst ring path +603.6 ps against the port budgets; flit register +1,708.1 ps (run 36) | worst ring path +574.0 ps against the port budgets; flit register +1,698.5 ps (run 39) | worst ring path +601.6 ps against the port budgets; flit register +1,701.1 ps (run 42) | `make ring-paths` |
 | Scan shift, `shift` | 10 ns | setup +4.27 ns, hold +9.5 ps (run 15) | setup +4.32 ns, hold +6.7 ps (run 20) | setup +4.34 ns, hold +10.0 ps (runs 27 and 28) | setup +4.32 ns, hold +9.3 ps (run 32) | setup +4.32 ns, hold +9.3 ps (run 36) | setup +4.31 ns, hold +6.6 ps (run 39) | setup +4.31 ns, hold +9.2 ps (run 42) | sign-off `slack` |
@@ -152,7 +168,8 @@ are the patches in `margin/` on top of 3.0's patches and 3.1's change, the flow 
 `flow/settings_1g2_margin.tcl` (read after 3.0's), the sign-off configuration
 `signoff/spu_1g2_margin.toml` (3.0's limits, a `[frozen]` table on 3.1's routed DEF for ports,
 pins, pin order and outline, and goals on power, setup, hold and a drop of 2.2%) and the timing
-models in `views/1g2_margin/`. `make GRADE=1g2_margin views` builds it into `build/spu_1g2_margin`.
+models in `views/1g2_margin/`, which are those of the database that this commit builds (the shipped
+database's are at 65e9efc). `make GRADE=1g2_margin views` builds it into `build/spu_1g2_margin`.
 The specification's section "Release 3.2, margin" gives its targets, the floorplan notes' section
 "Release 3.2" the plan, and the integration notes' section "Release 3.2, margin" its views, hold
 arcs, power, drop and leakage.
@@ -174,24 +191,35 @@ arcs, power, drop and leakage.
 - Leakage 170.4 uW at SS against 2.1's 185.1 uW, held by `make GRADE=1g2_margin check-leakage`;
   764 SLVT cells; 4,088 hold cells drawing 0.62 mW (3.1: 4,137 and 0.92 mW).
 - A review of the plan gave rows M1 to M8 of the [design review](doc/design_review.rst).
+- With the macros' check derate the shipped database keeps setup +28.8 ps and hold +9.2 ps (run
+  44). The database that this commit builds takes the derate into every stage of the flow. Its
+  first build lost chain 6 of the scan at a clock inverter that placement repair had put on the
+  chain, which the scan reorder did not follow, and the reorder now does. With every chain whole it
+  reads setup +27.7 ps, hold +9.1 ps and 111.05 mW, 0.05 mW over the goal (run 44).
 
-Targets of the release, measured by the project's scripts and by sign-off (runs 40 to 42):
+Targets of the release, measured by the project's scripts and by sign-off (runs 40 to 44):
 
-| Target | Release 3.1 | Release 4.0 | Release 3.2 |
-| --- | --- | --- | --- |
-| Standard-cell leakage at SS, at most 2.1's 185.1 uW | 224.0 uW | 182.7 uW | 170.4 uW |
-| Register skew at SS, within 41.6 ps, every macro item met | 40.8 ps | 39.3 ps, one macro item failed | 26.5 ps |
-| Hold buffers and their power | 4,137, 0.92 mW | 2,598, 0.56 mW | 4,088, 0.62 mW |
-| SLVT cells | 1,486 | 848 | 764 |
-| Drop at peak, VDD and VSS (goal 2.2%) | 2.36%, 2.05% | 1.96%, 2.06% | 1.97%, 1.84% |
-| Drop at 1.25 x peak (goal 2.75%) | 2.95%, 2.56% | 2.45%, 2.57% | 2.46%, 2.30% |
-| Worst place of the drop | low record macro (163.2, 47.4) | high record macro (207.7, 52.2) | low record macro (148.6, 52.2) |
-| Power at the peak workload, at most 111.0 mW | 110.94 mW | 125.17 mW | 110.97 mW |
+| Target | Release 3.1 | Release 4.0 | Release 3.2 | Release 3.2 built at this commit |
+| --- | --- | --- | --- | --- |
+| Standard-cell leakage at SS, at most 2.1's 185.1 uW | 224.0 uW | 182.7 uW | 170.4 uW | 167.2 uW |
+| Register skew at SS, within 41.6 ps, every macro item met | 40.8 ps | 39.3 ps, one macro item failed | 26.5 ps | 34.1 ps (37.0 ps at FF) |
+| Hold buffers and their power | 4,137, 0.92 mW | 2,598, 0.56 mW | 4,088, 0.62 mW | 4,028, 0.90 mW |
+| SLVT cells | 1,486 | 848 | 764 | 570 |
+| Drop at peak, VDD and VSS (goal 2.2%) | 2.36%, 2.05% | 1.96%, 2.06% | 1.97%, 1.84% | 1.96%, 1.84% |
+| Drop at 1.25 x peak (goal 2.75%) | 2.95%, 2.56% | 2.45%, 2.57% | 2.46%, 2.30% | 2.45%, 2.30% |
+| Worst place of the drop | low record macro (163.2, 47.4) | high record macro (207.7, 52.2) | low record macro (148.6, 52.2) | low record macro (148.6, 52.2) |
+| Power at the peak workload, at most 111.0 mW | 110.94 mW | 125.17 mW | 110.97 mW | 111.05 mW, listed |
+| Setup at SS and hold at FF with the check derate (goals +25 ps, +5 ps) | +26.4 ps, +9.3 ps | +34.9 ps, +3.3 ps | +28.8 ps, +9.2 ps | +27.7 ps, +9.1 ps |
 
 Open items of release 3.2:
 
-- Power is within its goal by 0.03 mW. The deeper clock tree draws 0.50 mW more than 3.1's, and the
-  hold buffers and leakage give back about as much.
+- The database that this commit builds misses its power goal by 0.05 mW (111.05 mW, listed in
+  `signoff/pending`). With the check derate a macro input needs 63 ps of hold at FF, 799 hold cells
+  pad the feature slots' inputs, and the hold cells draw 0.28 mW more than in the shipped database.
+  The feature slots already take their clock from the root net, so a larger macro clock advance
+  cannot help. Not tried: removing or resizing hold cells by ECO.
+- The shipped database is within its power goal by 0.03 mW. The deeper clock tree draws 0.50 mW
+  more than 3.1's, and the hold buffers and leakage give back about as much.
 - The deeper tree puts the ingest unit's gated registers at the registers' mean, where 3.0's tree held
   them 19 to 24 ps ahead of it, and the paths from the `vox_` ports took 2,200 hold cells. Hold cells
   fell only from 4,137 to 4,088.
@@ -200,6 +228,13 @@ Open items of release 3.2:
   column gates 20 ps late; its leakage is 184.5 uW, 0.6 uW under 2.1's (run 42, flow runs).
 - The input hold arcs at FF grow by up to 11 ps (`ring_rst_n`) with the longer clock tree
   (integration notes).
+- The bench's parent latency floor counts from the first map record, which the design moves as
+  well, so extra output stages on both streams pass the bench. The bench is locked, and `make
+  check-latency`, which counts from the slot read, stands in on every release and in CI.
+- The bench reads the lane count from `+reduce_lanes`, which nothing ties to the RTL's
+  `REDUCE_LANES`: a run of a 32-lane build must give both.
+- The specification's partial-tile periods come from a copy of the bench outside the repository
+  with one added task (run 44); no test in the repository measures them.
 - Carried: the surviving control mutant 108, the stuck-at faults of the spare gates (not run), the
   routing stage's constraint re-read after extraction (not measured), the starting utilisation
   above 53%, and 4.0's power goal and macro clock item.
@@ -500,7 +535,8 @@ content of its inputs changes. `make signoff` runs the whole sign-off and then t
 checks, on 1.0, then 1.1, then 2.0, then 2.1, then 3.0, then 3.1, then 4.0 and 3.2, whose `frozen`
 tables start from 3.1's routed DEF. The own checks add the leakage comparison with 2.0 on 2.1, report
 3.0's and 3.1's against 2.1's, hold 4.0's at SS to 3.0's and 3.2's to 2.1's, prove each metal-only change's final
-netlist against its RTL and its starting database different from it, and run the wrong bank on 4.0. `make sim`
+netlist against its RTL and its starting database different from it, run the wrong bank on 4.0,
+and on every release run the workload on a copy whose ingest is slowed, which the bench must fail. `make sim`
 runs the testbench in four-state simulation. `ECO_NAME=eco1` on make's command line points any
 target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-views`,
 `views-commit`), `GRADE=1g2_lp` at release 2.1, `GRADE=1g2_compact` at release 3.0,
@@ -527,6 +563,8 @@ target at release 1.1, `GRADE=1g2` at release 2.0 (`make GRADE=1g2 sim`, `check-
 | `make vt-slack` | the SLVT cells by the setup slack through them at SS, and leakage by threshold flavour, kind and unit |
 | `make clock-groups` | the registers' clock arrivals by unit and clock gate at both corners, the leaves at the ends and the macros' clock pins |
 | `make GRADE=1g2_slot128 check-wrong-bank` | the workload with channels 16 to 31 read from the bank of channels 0 to 15, which the bench must fail |
+| `make check-slow-ingest` | the workload on a copy whose ingest takes a beat every other cycle (`tests/cases/slow_ingest.patch`), which the bench must fail on its throughput at 64 lanes |
+| `make pins-commit` | writes the release's pins, which every later floorplan copies, from the PINS section of its floorplan DEF into `flow/spu_pins.def` |
 | `make ECO_NAME=eco1 route-diff` | the nets whose wiring differs from release 1.0, and the layers of the wires that differ; with `GRADE=1g2_compact ECO_NAME=eco2`, from release 3.0 |
 | `make GRADE=1g2_compact ECO_NAME=eco2 eq-final`, `eq-base-differs` | a metal-only change's final netlist proved against its RTL, and the database it started from found not equal to that RTL (passes only on a verdict of not equivalent) |
 | `make class-slack` | the endpoints within 100 ps of failing by class, with the worst path of each, in both modes; `CLASS_DATABASE` times another database with this build's constraints |
@@ -542,19 +580,19 @@ which runs these steps and ends with a count of the steps passed and failed:
 
 | Step | What it runs |
 | --- | --- |
-| design | `signoff run signoff/spu.toml --only lock,design,bench` |
+| design | `signoff run signoff/spu.toml --only lock,design,bench`, `make check-slow-ingest` and `make check-latency` |
 | eco | the patched copy of release 1.1, then `signoff run signoff/spu_eco1.toml --only lock,design,bench`; the patched copy of release 3.1, then `signoff run signoff/spu_1g2_compact_eco2.toml --only lock,design,bench` |
 | place | release 1.0's flow through global placement and placement repair, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | eq | the equivalence check of 1.0's placed netlist against the RTL |
 | early | `signoff run signoff/spu.toml --early build/spu/2_place.def` |
 | check-floorplan | the floorplan and scan checks on 1.0's placed design |
-| grade | for releases 2.0, 2.1, 3.0, 4.0 and 3.2, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0, `spu_1g2_slot128.toml` for 4.0, `spu_1g2_margin.toml` with coverage and mutants for 3.2); for 3.2, the layout under work, also its flow through placement (after 3.0's synthesis and floorplan, whose pins it copies) with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, and its floorplan and scan checks |
+| grade | for releases 2.0, 2.1, 3.0, 4.0 and 3.2, each: its patched copy and `signoff run signoff/spu_1g2.toml --only lock,design,bench` (`spu_1g2_lp.toml` for 2.1, `spu_1g2_compact.toml` for 3.0, `spu_1g2_slot128.toml` for 4.0, `spu_1g2_margin.toml` with coverage and mutants for 3.2); for 3.2, the layout under work, also its flow through placement (after 3.0's synthesis and floorplan, whose pins it copies) with `signoff run --early` on its placed DEF, the equivalence check of its placed netlist, its floorplan and scan checks, and the slow-ingest and latency checks |
 | reach | `make ingest-hold-reach`, the bench's tests at seed 1 with the surviving ingest mutant's monitor |
 | model | `python3 -m pytest -q tests` |
 
 Mutants and coverage run on the configuration under work, release 3.2. The placements of releases
-2.0, 2.1, 3.0 and 4.0 are left out of CI, to keep it near 20 minutes: `make signoff` rebuilds them from synthesis and compares their
-databases with the released digests, which holds more than a placement would. Release 3.1's change
+2.0, 2.1, 3.0 and 4.0 are left out of CI, to keep it near 20 minutes: `make signoff` rebuilds them
+from synthesis and signs them off, which holds more than a placement would. Release 3.1's change
 script needs 3.0's routed database, so it runs in `make signoff` and not in CI.
 
 ## Tools
@@ -575,7 +613,7 @@ environment in `build/`) where it is missing.
 | `tb/` | the top-level testbench and the project's own memory and clock-gate models |
 | `model/` | tile-level reference model and the cycle model of the sorter, tree and slots |
 | `constraints/` | SDC by clock and interface, for the `func` and `shift` modes; the 1.2 GHz grade's functional mode in `spu_1g2_*.sdc` |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and the 1.2 GHz grade's (`settings_1g2.tcl`) |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, finish and ECO scripts, with the release's settings and pins (`spu_pins.def`) and the 1.2 GHz grade's settings (`settings_1g2.tcl`) |
 | `eco/` | metal-only changes: RTL and bench patches and the change's script, `eco1` on release 1.0 and `eco2` on release 3.0 |
 | `grade/` | the 1.2 GHz grade's RTL, bench and design-file patches; release 2.1's in `lp/`, release 3.0's in `compact/`, release 4.0's in `slot128/` and release 3.2's in `margin/` |
 | `checks/` | the project's own checks |
@@ -584,4 +622,4 @@ environment in `build/`) where it is missing.
 | `doc/` | specification, interface, integration notes, floorplan notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | the tool layer: synthesis script, stage hook, make include |
-| `tests/` | the model's tests and their cases, and the wrong-bank patch of release 4.0 |
+| `tests/` | the model's tests and their cases, the wrong-bank patch of release 4.0 and the slow-ingest patch |

@@ -18,8 +18,8 @@ the release that integration takes. The NPU places four copies.
 
 ![Routed block, 345.9 x 115.3 um](doc/images/spu_layout.png)
 
-The picture is drawn by `make GRADE=1g2_margin picture` from release 3.2's routed database (run
-42, supplies hidden). Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
+The picture is drawn by `make GRADE=1g2_margin picture` from the routed database that this commit
+builds for release 3.2 (run 44, supplies hidden), whose macros stand where the shipped one's do. Feature columns for channels 0-31 and 32-63 stand at the west and east ends,
 each with its two slot macros facing across the column's channel; the sorter, merge tree and map
 logic fill the centre, with the key stores and map stores on the north edge and the output
 buffers, with the record macros on top of them, on the south edge.

@@ -43,8 +43,9 @@ The derate reaches synthesis through the flow constraints, so every release's ne
 179.436 um to M7 at 183.440 um among them. Every grade copies or reorders those pins, so 3.2 would
 have left 3.1's place in the NPU floorplan. The release now copies its pins from
 ``flow/spu_pins.def``, which ``make pins-commit`` wrote from the PINS section of release 1.0's
-floorplan at 65e9efc. The rebuilt floorplan's pins equal that section, and the committed pin tables
-of both outlines came out unchanged.
+floorplan at 65e9efc. The rebuilt floorplan's pins equal that section, the committed pin tables
+of both outlines came out unchanged, and the abstract of 3.2 as built at f0aa37b is byte-identical
+to that of shipped 3.1, with every macro where shipped 3.2 has it.
 
 Sign-off at this commit
 -----------------------

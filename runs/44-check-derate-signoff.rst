@@ -171,7 +171,9 @@ CI
 
 ``.ci/run`` in a fresh clone of f0aa37b with an empty HOME, at lower priority beside 3.2's
 sign-off: 9 passed, 0 failed, 862 s (design 16, eco 42, place 41, eq 8, early 82, check-floorplan
-4, grade 662, reach 3, model 4). The design step ran the slow-ingest and latency checks.
+4, grade 662, reach 3, model 4). The design step ran the slow-ingest and latency checks. Again in a
+fresh clone of c6518bb, alone on the machine: 9 passed, 0 failed, 623 s (design 17, eco 44, place
+42, eq 8, early 82, check-floorplan 3, grade 419, reach 4, model 4).
 
 Partial tiles
 -------------

@@ -52,9 +52,9 @@ table on 3.1's routed DEF (run 44). Its own checks passed in run 43 and were not
 database that this commit builds for 3.2 is another, since the derate enters every stage of the
 flow. `signoff run` on it gives SIGNOFF OPEN spu_1g2_margin on its power goal alone, 111.05 mW,
 listed in `signoff/pending`, with setup +27.7 ps, hold +9.1 ps and every own check passed (run
-44). CI (`.ci/run` in a fresh clone of f0aa37b with an empty HOME, beside a sign-off run) passed 9
-of 9 steps in 14.4 minutes (run 44). The commits after f0aa37b change documents, run records and
-one comment in `flow/closing.tcl`.
+44). The commits after f0aa37b change documents, run records and one comment in `flow/closing.tcl`.
+CI (`.ci/run` in a fresh clone of c6518bb with an empty HOME, nothing else running) passed 9 of 9
+steps in 10.4 minutes (run 44).
 
 Release 4.0, the feature slots in eight 256x128 macros, is not signed off. `signoff run` on its
 database gives SIGNOFF OPEN (run 39): every check passes but the power goal of 111.0 mW, which it
